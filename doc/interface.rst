@@ -1,0 +1,612 @@
+Bobbin-TPF interface specification
+==================================
+
+Bobbin-TPF takes trace on a 512-bit AXI4-Stream in the ``clk_core`` domain,
+packs it into frames of 2,048 bytes and sends each frame striped over eight
+bonded PHY lanes in the ``clk_phy`` domain. Registers are reached through a
+request/acknowledge port in the ``clk_reg`` domain. This document gives
+everything that is seen at the ports of ``bobbin_tpf`` and of the lane
+partition ``tpf_lane``. Bit 0 is the least significant bit of every field.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - trace and packer clock, 1.0 GHz
+   * - ``clk_phy``
+     - in
+     - 1
+     -
+     - PHY word clock, 1.0 GHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - data-path reset, active low
+   * - ``rst_phy_n``
+     - in
+     - 1
+     - async
+     - data-path reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``trace_tvalid``
+     - in
+     - 1
+     - clk_core
+     - AXI4-Stream valid
+   * - ``trace_tready``
+     - out
+     - 1
+     - clk_core
+     - AXI4-Stream ready
+   * - ``trace_tdata``
+     - in
+     - 512
+     - clk_core
+     - byte ``i`` at bits ``8i+7:8i``
+   * - ``trace_tkeep``
+     - in
+     - 64
+     - clk_core
+     - bit ``i`` qualifies byte ``i``
+   * - ``trace_tlast``
+     - in
+     - 1
+     - clk_core
+     - end of a trace packet
+   * - ``phy_tx_data``
+     - out
+     - 512
+     - clk_phy
+     - lane ``n`` word at bits ``64n+63:64n``
+   * - ``phy_ready``
+     - in
+     - 8
+     - clk_phy
+     - bit ``n`` is lane ``n``'s PHY status
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 4
+     - clk_reg
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - request completed
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 19
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 19
+     -
+     - scan chain outputs
+
+Every output is driven from a flip-flop, except ``trace_tready`` at
+``INPUT_DEPTH`` = 1 (see below).
+
+Trace input
+-----------
+
+A beat transfers at a rising edge of ``clk_core`` where ``trace_tvalid`` and
+``trace_tready`` are both high. Bytes whose ``trace_tkeep`` bit is low are
+null bytes and are dropped. The kept bytes of a beat enter the byte stream in
+increasing byte index, and beats enter it in transfer order. A beat with no
+kept byte transfers normally and adds nothing to the stream except its
+``trace_tlast``.
+
+``trace_tready`` is low while the data path is in reset and stays low for at
+least one cycle after the core-domain reset ends. It also falls when the lane
+buffers have no room for the transfers that can be in flight. With the link
+running, the input sustains at least 875 beats in 1,000 cycles of full beats,
+for any ``trace_tlast`` pattern, and a 1,024-beat burst at one beat a cycle
+after an idle period of at least 1,000 cycles is accepted with
+``trace_tready`` high throughout.
+
+``INPUT_DEPTH`` (1 to 3, default 2) sets the entries of the input buffer.
+At depths 2 and 3 ``trace_tready`` is a flip-flop output. At depth 1 it is one
+gate from flip-flops.
+
+Frames
+------
+
+The byte stream is cut into frames. Byte ``b`` of a frame (0 to 2,047) is the
+``b``-th byte after the frame's start. A frame closes:
+
+- when it holds 2,048 bytes (a full frame), or
+- early, when ``trace_tvalid`` has been low for ``IDLE_CLOSE`` consecutive
+  ``clk_core`` cycles and the frame holds at least one byte. The frame then
+  holds exactly the bytes of the beats that transferred before those cycles.
+  Until the register settings have reached the ``clk_core`` domain after a
+  data-path reset, no frame closes early.
+
+A frame with no byte never closes. ``trace_tlast`` never closes a frame.
+The next byte after a close starts a new frame.
+
+Each frame has a 24-bit descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - ``count_m1``
+     - bytes in the frame minus 1 (0 to 2,047)
+   * - 11
+     - ``early``
+     - 1 if the frame closed early
+   * - 23:12
+     - ``last_end``
+     - bytes from the frame's start to the end of the last beat with
+       ``trace_tlast`` that fell in this frame (0 to 2,048), or 0xFFF for none
+
+A ``trace_tlast`` beat falls in the frame that holds its last kept byte. A
+``trace_tlast`` beat with no kept byte falls in the open frame at its current
+length, which can be 0 just after a close. A beat whose last kept byte is the
+2,048th byte of a frame gives that frame ``last_end`` = 2,048. Only the last
+such beat of a frame is recorded.
+
+Stripes and lane words
+----------------------
+
+A frame is stored as stripe words of 64 bytes. Stripe word ``k`` (0 to 31)
+holds frame bytes ``64k`` to ``64k+63``, and lane ``n`` takes its bytes
+``8n`` to ``8n+7`` as the lane word ``k``, byte ``j`` at bits ``8j+7:8j``.
+Bytes past the frame's count are 0. Lane ``n`` stores word ``k`` only if
+``64k + 8n < count``, so it stores::
+
+    words(n, count) = max(0, ceil((count - 8n) / 64))
+
+words of a frame, from 0 to 32. Each lane sends every frame as its own
+stripe of 34 blocks: a header, 32 data blocks and a trailer. Data block ``i``
+carries lane word ``i``, or 0 for ``i >= words(n, count)``. Every lane sends a
+stripe for every frame, also when it stores no word of it.
+
+Block formats
+-------------
+
+Each lane sends 64b/66b blocks. A block is 66 bits ``B[65:0] =
+{payload[63:0], sync[1:0]}``, and ``B[0]`` is sent first. Data blocks have
+``sync`` = 2'b10 (bit 0 is 0) and control blocks ``sync`` = 2'b01. The first
+payload byte, ``payload[7:0]``, of a control block is its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Type
+     - Payload fields
+     - Scrambled
+   * - data
+     - (data)
+     - lane word
+     - yes
+   * - IDLE
+     - 0x1E
+     - 63:8 zero
+     - yes
+   * - HEADER
+     - 0x78
+     - 10:8 lane number, 15:11 zero, 31:16 stripe sequence number, 63:32 zero
+     - yes
+   * - TRAILER
+     - 0x87
+     - 31:8 frame descriptor, 63:32 CRC-32
+     - yes
+   * - TRAIN
+     - 0x2D
+     - 10:8 lane number, 15:11 zero, 63:16 0x5555_5555_5555
+     - no
+   * - AM
+     - 0x4B
+     - 10:8 lane number, 11 first flag, 15:12 zero, 23:16 BIP-8,
+       63:24 0xC3_A596_F00F
+     - no
+
+- The stripe sequence number is 0 for the first stripe after a data-path
+  reset and counts up by one a stripe, modulo 2^16. All lanes carry the same
+  number in a stripe.
+- The CRC-32 is that of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial
+  value 0xFFFFFFFF, result inverted), over the 256 bytes of the stripe's 32
+  data payloads before scrambling, pad words included, word 0 byte 0 first.
+  It equals ``zlib.crc32`` of those bytes.
+- BIP-8 bit ``j`` is the XOR of payload bits ``8m+j`` (``m`` = 0 to 7) of
+  every block that the lane sent after its previous AM, as sent (after
+  scrambling), up to this AM. After a data-path reset the first sum starts at
+  the first block.
+- The first flag is set on the first AM after each training. Its BIP-8 covers
+  blocks that the far end may not have seen, so it is not checked.
+
+Scrambler
+---------
+
+Data, IDLE, HEADER and TRAILER payloads pass the self-synchronous scrambler
+with polynomial x^58 + x^39 + 1, one payload bit at a time from bit 0. With
+``s[k]`` the scrambled bit sent ``k`` bits earlier, each bit is sent as
+``out = in ^ s[39] ^ s[58]``. TRAIN and AM blocks and sync bits bypass the
+scrambler and do not advance it. After a data-path reset the 58 history bits
+are all ones. A descrambler with the same taps recovers the payload 58 bits
+after it starts, so a receiver locks on the IDLE blocks that follow training.
+
+Gearbox and PHY words
+---------------------
+
+Each lane issues one block in every block slot. Every 33rd ``clk_phy`` cycle is
+a PAUSE slot with no block. The lane's blocks form one bit stream, ``B[0]`` of
+each block first, and ``phy_tx_data`` of lane ``n`` sends 64 bits of it a
+cycle, bit 0 first in time. 32 blocks (2,112 bits) so fill 33 words exactly.
+While the data path is in reset and before the first block after it, the lane
+sends zero words. From its first block on, the stream has no gap. All lanes
+send the same kind of block in the same slot, and their words leave in the
+same ``clk_phy`` cycle.
+
+Link bonding
+------------
+
+One controller sends the same command to all eight lanes in each ``clk_phy``
+cycle. The link has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Blocks sent
+     - Leaves when
+   * - down
+     - IDLE
+     - ``LINK_ENABLE`` is 1 and all eight ``phy_ready`` are high: to training
+   * - training
+     - 64 TRAIN blocks, then AM with the first flag, then at least one IDLE
+     - the IDLE is sent: to running. A ``phy_ready`` low or ``LINK_ENABLE`` 0
+       first: to down
+   * - running
+     - stripes, AM, IDLE
+     - a ``phy_ready`` low or ``LINK_ENABLE`` 0 with no stripe in progress:
+       to down
+
+- After a data-path reset the link is down, and it stays down until the
+  register settings have reached the ``clk_phy`` domain.
+- In running, a stripe starts when every lane holds a complete stripe that
+  has not been sent. Its 34 blocks go out in consecutive block slots, except
+  that PAUSE and AM slots may come between them. Otherwise the lanes send IDLE.
+- A stripe once started is always finished, whatever ``phy_ready`` and
+  ``LINK_ENABLE`` do. The link then goes down and trains again. No stored
+  stripe is lost or sent twice.
+- AM blocks go out on all lanes 4,096 blocks apart, counted from the first AM
+  after training, in training and running.
+- ``phy_ready`` is status, not a handshake. The PHY takes a word in every
+  cycle.
+
+A stripe is complete in a lane once its frame's descriptor and all its lane
+words are readable on the ``clk_phy`` side. From the cycle in which the last
+of these becomes readable in the last lane, the stripe's header leaves within
+a bounded time: the bonding loop, from a lane's status flag to its next
+registered read data, is at most 5 ``clk_phy`` cycles.
+
+Registers
+---------
+
+The register port is synchronous to ``clk_reg``. A request is presented with
+``reg_req`` high and ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. It
+completes at the first rising edge at which ``reg_req`` and ``reg_ack`` are
+both high. ``reg_ack`` is a flip-flop output that is high for exactly one
+cycle per request and never in two consecutive cycles. ``reg_rdata`` is valid
+in that cycle, and is 0 after a write. The requester may hold ``reg_req`` high
+after the completing edge to present the next request. ``reg_ack`` stays low
+while the register domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - 0 ``LINK_ENABLE``; 31:1 read as 0
+   * - 0x1
+     - ``IDLE_CLOSE``
+     - RW
+     - 0x80
+     - 15:0 idle cycles before an early close; 31:16 read as 0
+   * - 0x2
+     - ``LINK_STATUS``
+     - RO
+     - 0x0
+     - 1:0 link state (0 down, 1 training, 2 running); 15:8 ``phy_ready`` as
+       seen by the controller; other bits 0
+   * - 0x3
+     - ``FRAME_COUNT``
+     - RO
+     - 0x0
+     - frames closed since the data-path reset, modulo 2^32
+   * - 0x4
+     - ``STRIPE_COUNT``
+     - RO
+     - 0x0
+     - stripes started since the data-path reset, modulo 2^32
+
+- Other addresses read as 0, and writes to them are acknowledged and ignored.
+- A write of ``IDLE_CLOSE`` below 128 stores 128. The minimum keeps the lanes
+  ahead of bursty input that averages 7 beats in 8 cycles, since each early
+  close costs a whole stripe on every lane.
+- A setting takes effect in its destination domain within 12 ``clk_reg``
+  cycles after the write completes. Until then the old value applies, and
+  the order of a setting change against traffic in that window is free.
+- The read-only registers are snapshots that are refreshed continuously. A
+  read returns a value that was current at most 12 ``clk_reg`` cycles before
+  the read completed.
+- A read of a register after a completed write to it returns the new value.
+
+Resets
+------
+
+All three resets are asynchronous at the ports and active low. Each passes a
+synchroniser in every domain that it acts on and then resets the logic
+synchronously, so the clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Acts on
+   * - ``rst_core_n``
+     - 16 ns with ``clk_core`` and ``clk_phy`` running
+     - the whole trace data path, both domains
+   * - ``rst_phy_n``
+     - 16 ns with ``clk_core`` and ``clk_phy`` running
+     - the whole trace data path, both domains
+   * - ``rst_reg_n``
+     - 80 ns with ``clk_reg`` running
+     - the registers only
+
+- ``rst_core_n`` and ``rst_phy_n`` act alike. Either one, alone or with the
+  other, empties the input buffer, the packer and every lane buffer, takes the
+  link down, clears the stripe sequence number, the scramblers, the BIP-8 sums
+  and the gearboxes, and clears ``FRAME_COUNT`` and ``STRIPE_COUNT``. Buffered
+  trace is lost. The reset is crossed once into each domain and reaches all
+  eight lanes and the controller on the same ``clk_phy`` edge, so the lanes
+  stay in lockstep.
+- ``rst_reg_n`` alone returns the registers to their reset values and does
+  not stop traffic. The settings are then sent again, so the data path takes
+  the reset values within 12 ``clk_reg`` cycles after the reset ends. While
+  ``rst_reg_n`` is low, the data path keeps the settings it had.
+- After a data-path reset the settings are sent again from the registers, so
+  their values in the data path never depend on how many writes came before.
+- ``trace_tready`` is low and ``reg_ack`` is low while the logic behind them is
+  in reset. An access in the first cycle after a reset ends is served
+  normally, or waits for ``trace_tready`` or ``reg_ack`` like any other.
+
+Scan
+----
+
+In scan shift all three clocks run at 100 MHz, ``scan_en`` is high and the
+resets are inactive. Each chain holds flip-flops of one clock domain only, and
+no chain ends on a synchroniser's first stage. Chains 0 to 15 are the lanes'
+(lane ``n``: chain ``2n`` for ``clk_core``, ``2n+1`` for ``clk_phy``), and
+chains 16, 17 and 18 are the top level's ``clk_core``, ``clk_phy`` and
+``clk_reg`` flip-flops. The chains invert, since the scan flip-flop has only
+an inverted output. In functional mode ``scan_en`` is low and ``scan_in`` is
+ignored. The RTL ties ``scan_out`` low, and the chains are stitched in the
+layout.
+
+Lane partition ports
+--------------------
+
+``tpf_lane`` is hardened once and placed eight times. Its resets come from the
+top level already synchronised, so both are synchronous to their clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``, ``clk_phy``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - synchronous data-path reset
+   * - ``rst_phy_n``
+     - in
+     - 1
+     - clk_phy
+     - synchronous data-path reset
+   * - ``wr_en``
+     - in
+     - 1
+     - clk_core
+     - a lane word is written
+   * - ``wr_data``
+     - in
+     - 64
+     - clk_core
+     - the lane word
+   * - ``wr_frame_end``
+     - in
+     - 1
+     - clk_core
+     - this transfer closes the frame
+   * - ``wr_desc``
+     - in
+     - 24
+     - clk_core
+     - frame descriptor, valid with ``wr_frame_end``
+   * - ``wr_space``
+     - out
+     - 1
+     - clk_core
+     - room for the transfers in flight
+   * - ``bond_lane_id``
+     - in
+     - 3
+     -
+     - lane number, static
+   * - ``bond_cmd``
+     - in
+     - 3
+     - clk_phy
+     - command of this cycle
+   * - ``bond_stripe_ready``
+     - out
+     - 1
+     - clk_phy
+     - a complete stripe waits to be sent
+   * - ``bond_phy_ready``
+     - out
+     - 1
+     - clk_phy
+     - ``phy_ready`` registered for the controller
+   * - ``phy_tx_data``
+     - out
+     - 64
+     - clk_phy
+     - PHY word
+   * - ``phy_ready``
+     - in
+     - 1
+     - clk_phy
+     - PHY status
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     -
+     - chain 0 ``clk_core``, chain 1 ``clk_phy``
+
+A transfer takes place at a rising edge of ``clk_core`` where ``wr_en`` or
+``wr_frame_end`` is high. It stores ``wr_data`` if ``wr_en`` is high and closes
+the open frame with ``wr_desc`` if ``wr_frame_end`` is high. Both may be high
+together, and ``wr_frame_end`` may be high with ``wr_en`` low. The lane takes
+the words of a frame in order. It checks neither the word count against the
+descriptor nor the order of words.
+
+``wr_space`` is a flip-flop output. It is high while the lane has at least 8
+free words and 8 free descriptor entries, counting every transfer up to and
+including this edge. A writer may make a transfer at edge ``t`` only if it saw
+``wr_space`` high at edge ``t - d``, with the same ``d`` from 1 to 8 for every
+transfer. With ``d`` = 8 and a writer that writes whenever it may, the buffer
+fills to exactly 256 words. The lane holds 256 words and 16 descriptors.
+
+``bond_cmd`` is registered in the lane before use. Its codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Lane sends
+   * - 0
+     - PAUSE
+     - no block (gearbox pause)
+   * - 1
+     - IDLE
+     - IDLE
+   * - 2
+     - TRAIN
+     - TRAIN
+   * - 3
+     - AM
+     - AM, first flag 0
+   * - 4
+     - HEADER
+     - HEADER of its oldest unsent stripe
+   * - 5
+     - DATA
+     - next data block of the stripe
+   * - 6
+     - TRAILER
+     - TRAILER of the stripe
+   * - 7
+     - AM_FIRST
+     - AM, first flag 1
+
+The lane counts a stripe as sent when HEADER reaches it.
+``bond_stripe_ready`` is high while the lane holds a complete stripe that has
+not been sent. A controller must send HEADER only when ``bond_stripe_ready``
+was high, then 32 DATA and one TRAILER before the next HEADER, and must not
+send HEADER again within 33 cycles of a HEADER. In every 33 cycles it sends
+exactly one PAUSE, and after a reset its first non-PAUSE command must follow
+a PAUSE-aligned count (32 block slots, then a PAUSE). The PHY word leaves a
+fixed number of cycles after the command.
+
+Where requests meet
+-------------------
+
+- A lane buffer's write and read sides never address the same word at once.
+  A word is read only after its write has been seen through the synchronised
+  write pointer and the read of that address has completed.
+- An early close and a new beat cannot meet. The close needs ``IDLE_CLOSE``
+  cycles with ``trace_tvalid`` low, and a beat that transfers after them
+  starts the next frame.
+- A register write and a setting's transfer to its domain in the same cycle:
+  the transfer carries the old or the new value, and the new one follows
+  within the bound above.
+- A reset and a transfer in the same cycle: the reset wins, and the transfer
+  is lost.
