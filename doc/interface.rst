@@ -264,6 +264,8 @@ payload byte, ``payload[7:0]``, of a control block is its type.
   every block that the lane sent after its previous AM, as sent (after
   scrambling), up to this AM. After a data-path reset the first sum starts at
   the first block.
+- A receiver tells TRAIN and AM blocks from scrambled control blocks by their
+  whole fixed part (type, zero bits and pattern), not by the type alone.
 - The first flag is set on the first AM after each training. Its BIP-8 covers
   blocks that the far end may not have seen, so it is not checked.
 
