@@ -1,0 +1,52 @@
+ifndef TOOLS_DIR
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# TEAM TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 4
+
+# OPEN TOOLS
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# COMMON COMMANDS
+# A layout script in the router.
+PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# The flow's make with the router in place of OpenROAD.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# The router draws no picture, so OpenROAD reads the DEF for it.
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+
+# LANE PARTITION (TPF_LANE)
+LANE_SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# Synthesis keeps to DFFHQN, the flop with a scan twin, in LVT. The platform's own list
+# (x1p and xp sizes, scan flops, clock gates) comes first.
+LANE_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* DFFHQN*_ASAP7_75t_SL
+
+# The platform sets DONT_USE_CELLS itself, so the lane's list goes on make's command line.
+# SDFH stays free for sizing once the flops are swapped.
+LANE_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*
+LANE_FLOW_MAKE = $(FLOW_MAKE) DONT_USE_CELLS='$(LANE_FLOW_DONT_USE)'
+
+# The reference for equivalence: $(call lane_reference,LIBERTY,OUTPUT) RTL
+lane_reference = $(GATESYN) ref --top tpf_lane $(addprefix --lib ,$(1)) --findings $(2).found -o $(2)
+
+# eqcheck refuses a path through a link and inputs in its own folder, so the job runs in
+# the real folder with its inputs one below. It takes equiv_lane.yaml with the Liberty
+# list filled in: $(call lane_equiv_job,LIBERTY,JOB)
+lane_nothing :=
+lane_comma := ,
+lane_equiv_job = sed "s|LIBERTY|$(subst $(lane_nothing) ,$(lane_comma) ,$(patsubst %,'%',$(1)))|" $(TOOLS_DIR)/equiv_lane.yaml > $(2)
+LANE_EQUIV_RUN = $(EQCHECK) --config
+
+# TOP LEVEL (BOBBIN_TPF)
+# Synthesis of the top with every lane a black box; floorplan and placement use FLOW_MAKE.
+TOP_SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth_top.tcl
+endif
