@@ -23,3 +23,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# Lane boundary budgets, derived in doc/lane_budgets.rst
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.02, 0.4]
+output_ns = [0.01, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "phy_ready"
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = "phy_tx_data*"
+modes = ["func"]
+output_ns = [0.01, 0.45]

@@ -1,0 +1,142 @@
+LANE_MK_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))))/..)
+include $(LANE_MK_ROOT)/tools/tools.mk
+
+# PATHS
+LANE_BUILD := build/tpf_lane
+LANE_SYNTH_DIR := $(LANE_BUILD)/synth
+LANE_FLOW := $(LANE_BUILD)/flow
+LANE_RESULTS := $(LANE_FLOW)/results/asap7/tpf_lane/base
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_KIT := $(FLOW_HOME)/platforms/asap7
+LANE_LIB_DIR := $(LANE_KIT)/lib/NLDM
+LANE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/tpf_lane.json'))['files']))")
+
+# MEMORY VIEWS
+include $(LANE_BUILD)/memory_views.mk
+
+$(LANE_BUILD)/memory_views.mk: designs/tpf_lane.json scripts/memory_views.py scripts/check_memory_release.py
+	$(PYTHON) scripts/memory_views.py --design designs/tpf_lane.json --kit $(LANE_KIT) --models models \
+	  --prefix LANE --make $@ --json $(LANE_BUILD)/memory_views.json
+
+# LIBRARIES
+# Standard cells of one corner, LVT first, then SLVT.
+lane_liberty = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(firstword $(wildcard $(LANE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+
+LANE_TECH_LEF := $(LANE_KIT)/lef/asap7_tech_1x_201209.lef
+LANE_CELL_LEF := $(LANE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+LANE_RC := $(LANE_KIT)/setRC.tcl
+
+# SYNTHESIS
+lane-synth: $(LANE_SYNTH_DIR)/tpf_lane.v
+
+$(LANE_SYNTH_DIR)/tpf_lane.v: $(LANE_RTL) constraints/tpf_lane_flow.sdc tools/synth.tcl $(LANE_BUILD)/memory_views.mk
+	mkdir -p $(LANE_SYNTH_DIR)
+	LANE_SYNTH_DIR=$(LANE_SYNTH_DIR) LANE_RTL="$(LANE_RTL)" LANE_SDC=constraints/tpf_lane_flow.sdc \
+	LANE_LIBERTY="$(call lane_liberty,SS)" LANE_MACRO_LIBERTY="$(LANE_MACRO_LIB)" \
+	LANE_LEF="$(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF)" \
+	LANE_DONT_USE='$(LANE_SYNTH_DONT_USE)' LANE_THREADS=$(THREADS) \
+	$(LANE_SYNTH_RUN) > $(LANE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(LANE_SYNTH_DIR)/synth.log; exit 1; }
+	tail -n 12 $(LANE_SYNTH_DIR)/synth.log
+
+# FLOORPLAN SIZE
+$(LANE_FLOW)/floorplan_size.mk: $(LANE_SYNTH_DIR)/tpf_lane.v flow/tpf_lane/floorplan.tcl
+	mkdir -p $(LANE_FLOW)
+	LANE_NETLIST=$(LANE_SYNTH_DIR)/tpf_lane.v LANE_TECH_LEF=$(LANE_TECH_LEF) LANE_CELL_LEF="$(LANE_CELL_LEF)" \
+	LANE_MACRO_LEF="$(LANE_MACRO_LEF)" LANE_SITE=asap7sc7p5t LANE_FLOORPLAN_SIZE=$@ \
+	$(PNR_RUN) flow/tpf_lane/floorplan.tcl > $(LANE_FLOW)/floorplan_size.log 2>&1 \
+	  || { tail -n 30 $(LANE_FLOW)/floorplan_size.log; exit 1; }
+	grep -E "^(Scan netlist|Core)" $(LANE_FLOW)/floorplan_size.log
+
+# FLOW STAGES
+# Each stage restarts from the database of the stage before it.
+LANE_FLOW_RUN = $(LANE_FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/tpf_lane/config.mk) WORK_HOME=$(abspath $(LANE_FLOW))
+LANE_FLOORPLAN_HOOKS := flow/tpf_lane/config.mk flow/tpf_lane/pins.tcl flow/tpf_lane/macro_place.tcl \
+  flow/tpf_lane/pdn.tcl flow/common/scan_swap.tcl
+
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_DIR)/tpf_lane.v
+	mkdir -p $(LANE_RESULTS)
+	cp $< $@
+
+$(LANE_RESULTS)/1_2_yosys.sdc: constraints/tpf_lane_flow.sdc
+	mkdir -p $(LANE_RESULTS)
+	cp $< $@
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc $(LANE_BUILD)/memory_views.mk \
+  $(LANE_FLOW)/floorplan_size.mk
+	$(LANE_FLOW_RUN) do-1_synth
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_FLOW)/floorplan_size.mk $(LANE_FLOORPLAN_HOOKS)
+	$(LANE_FLOW_RUN) do-floorplan
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(LANE_FLOW_RUN) do-place
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+# PLACEMENT REPORT AND PICTURE
+$(LANE_BUILD)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/place_report.tcl constraints/tpf_lane_flow.sdc
+	mkdir -p $(LANE_BUILD)/place
+	LANE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_RESULTS)/3_place.odb \
+	LANE_SDC=constraints/tpf_lane_func.sdc LANE_RC=$(LANE_RC) LANE_DEF=$(LANE_BUILD)/place/tpf_lane_placed.def \
+	$(PNR_RUN) flow/tpf_lane/place_report.tcl > $@ 2>&1 || { tail -n 30 $@; exit 1; }
+	grep -E "^(wns|tns|worst slack|Design area)" $@
+
+$(LANE_BUILD)/place/tpf_lane_floorplan.def: $(LANE_RESULTS)/2_floorplan.odb flow/common/write_def.tcl
+	mkdir -p $(LANE_BUILD)/place
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $(LANE_BUILD)/place/floorplan_def.log 2>&1
+
+$(LANE_BUILD)/tpf_lane_placed.png: $(LANE_BUILD)/place/timing.txt flow/common/layout_image.tcl
+	IMAGE_LEF="$(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF)" IMAGE_DEF=$(LANE_BUILD)/place/tpf_lane_placed.def \
+	IMAGE_PNG=$@ $(IMAGE_RUN) flow/common/layout_image.tcl > $(LANE_BUILD)/place/image.log 2>&1
+
+lane-report: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/tpf_lane_placed.png
+
+# CHECKS
+lane-check-floorplan: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/place/tpf_lane_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --config flow/tpf_lane/config.mk \
+	  --floorplan $(LANE_BUILD)/place/tpf_lane_floorplan.def --placed $(LANE_BUILD)/place/tpf_lane_placed.def \
+	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) --utilisation 52 --tolerance 1 \
+	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6
+
+lane-check-memory: $(LANE_BUILD)/memory_views.mk
+	$(PYTHON) scripts/check_memory_release.py rtl models constraints designs flow mk scripts signoff tools \
+	  $(wildcard $(LANE_BUILD)/*.mk $(LANE_SYNTH_DIR)/*.v $(LANE_RESULTS)/*.v $(LANE_RESULTS)/*.sdc \
+	  $(LANE_BUILD)/place/*.def $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib)
+
+# EQUIVALENCE
+# The placed netlist, scan flops included, against the RTL with scan_en held low.
+LANE_EQUIV := $(realpath build)/tpf_lane/equiv
+
+lane-equivalence: $(LANE_RESULTS)/3_place.odb flow/common/write_netlist.tcl tools/equiv_lane.yaml
+	rm -rf $(LANE_EQUIV)
+	mkdir -p $(LANE_EQUIV)/in
+	$(call lane_reference,$(call lane_liberty,SS) $(LANE_MACRO_LIB),$(LANE_EQUIV)/in/ref.v) $(LANE_RTL) \
+	  > $(LANE_EQUIV)/reference.log 2>&1 || { tail -n 20 $(LANE_EQUIV)/reference.log; exit 1; }
+	LAYOUT_ODB=$(LANE_RESULTS)/3_place.odb LAYOUT_NETLIST=$(LANE_EQUIV)/in/netlist.v \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1
+	$(call lane_equiv_job,$(call lane_liberty,SS) $(LANE_MACRO_LIB),$(LANE_EQUIV)/job.yaml)
+	cd $(LANE_EQUIV) && $(LANE_EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -n 5 equiv.log; exit 1; }
+	tail -n 1 $(LANE_EQUIV)/equiv.log
+
+# VIEWS FOR THE TOP
+# Each corner is written in a session of its own, from constraints without the driving
+# cell, which would otherwise be counted into every arc.
+$(LANE_VIEWS)/tpf_lane_views.sdc: constraints/tpf_lane_flow.sdc
+	mkdir -p $(LANE_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(LANE_VIEWS)/tpf_lane_%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/tpf_lane_views.sdc flow/tpf_lane/views.tcl
+	LANE_LIBERTY="$(call lane_liberty,$*) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_RESULTS)/3_place.odb \
+	LANE_SDC=$(LANE_VIEWS)/tpf_lane_views.sdc LANE_RC=$(LANE_RC) LANE_CORNER=$* LANE_LIB_OUT=$@ \
+	$(PNR_RUN) flow/tpf_lane/views.tcl > $(LANE_VIEWS)/tpf_lane_$*.log 2>&1 || { tail -n 30 $(LANE_VIEWS)/tpf_lane_$*.log; exit 1; }
+
+$(LANE_VIEWS)/tpf_lane.lef: $(LANE_RESULTS)/3_place.odb flow/common/abstract.tcl
+	mkdir -p $(LANE_VIEWS)
+	LAYOUT_ODB=$< LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(LANE_VIEWS)/tpf_lane_lef.log 2>&1
+
+lane-views: $(LANE_VIEWS)/tpf_lane.lef $(LANE_VIEWS)/tpf_lane_SS.lib $(LANE_VIEWS)/tpf_lane_TT.lib $(LANE_VIEWS)/tpf_lane_FF.lib
+
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-check-floorplan lane-check-memory lane-equivalence \
+  lane-views
