@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload +lane=3 +seed=1",
       "+test=depth +lane=0 +seed=2",
-      "+test=depth +lane=6 +seed=3",
+      "+test=depth +lane=6 +seed=3 +core_ratio=100",
       "+test=banks +lane=1 +seed=4",
       "+test=banks +lane=5 +seed=5",
       "+test=short +lane=7 +seed=6",
@@ -60,7 +60,7 @@
       "+test=partial +lane=0 +seed=8",
       "+test=descriptors +lane=4 +seed=9",
       "+test=resets +lane=5 +seed=10",
-      "+test=resets +lane=1 +seed=11",
+      "+test=resets +lane=1 +seed=11 +space_delay=2",
       "+test=retrain +lane=6 +seed=12"
     ]
   },

@@ -16,7 +16,8 @@ module tpf_lane_tb;
 
   localparam int SPACE_LAG         = 16;    // core cycles for a read to free space
   localparam int READY_LAG         = 4;     // phy cycles for HEADER to clear the flag
-  localparam real READY_TIMEOUT_NS = 24.0;  // frame end to bond_stripe_ready
+  localparam int READY_CORE_EDGES  = 3;     // frame end to bond_stripe_ready, core part
+  localparam int READY_PHY_EDGES   = 21;    // and phy part
   localparam int MAX_LATENCY       = 24;    // command to first PHY word
   localparam int ERROR_LIMIT       = 20;
 
@@ -28,6 +29,9 @@ module tpf_lane_tb;
   real phy_half_ns = 0.5;
   real phy_phase_ns = 0.0;
   real watchdog_ns = 100000.0;
+  real ready_timeout_ns = 24.0;
+  int core_ratio = 1;            // clk_core period in clk_phy periods
+  int space_delay = 8;           // the writer's d, 2 to 8
 
   int frame_total = 100;
   int write_chance = 256;        // of 256, a cycle
@@ -47,6 +51,8 @@ module tpf_lane_tb;
   int drop_total = 0;
   int min_stripes = 1;
   int min_markers = 0;
+  int drain_target = 0;          // headers before the link is held again
+  bit refill_wait = 1'b0;        // writer idle while the lane drains
 
   // DUT PORTS
   logic        clk_core = 1'b0;
@@ -125,6 +131,7 @@ module tpf_lane_tb;
   int reset_requests = 0;
   bit phy_in_reset = 1'b1;
   bit writer_done = 1'b0;
+  bit link_held = 1'b0;      // link down behind hold_link
 
   task automatic report_error(string message);
     errors++;
@@ -281,6 +288,16 @@ module tpf_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lane=%d", lane_number));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("core_ratio=%d", core_ratio));
+    void'($value$plusargs("space_delay=%d", space_delay));
+    if (core_ratio < 1 || core_ratio > 120) begin
+      report_error($sformatf("core_ratio %0d out of range", core_ratio));
+      core_ratio = 1;
+    end
+    if (space_delay < 2 || space_delay > 8) begin
+      report_error($sformatf("space_delay %0d out of range", space_delay));
+      space_delay = 8;
+    end
     if (lane_number < 0 || lane_number > 7) begin
       report_error($sformatf("lane %0d out of range", lane_number));
       lane_number = 0;
@@ -298,11 +315,15 @@ module tpf_lane_tb;
     core_half_ns = period_ns / 2.0;
     phy_half_ns = core_half_ns * (1.0 + (phy_random(2) == 0 ? 1.0 : -1.0) * (0.002 + 0.002 * phy_random(4)));
     phy_phase_ns = core_half_ns * phy_random(100) / 100.0;
-    watchdog_ns = 400000.0 * period_ns;
+    // A slow clk_core lets one core edge see more than 64 words taken, which only a wide release count holds.
+    core_half_ns = core_half_ns * core_ratio;
+    watchdog_ns = 400000.0 * period_ns + 8000.0 * core_half_ns;
+    ready_timeout_ns = 2.0 * core_half_ns * READY_CORE_EDGES + period_ns * READY_PHY_EDGES;
     core_reset_hold = 16 + core_random(4);
-    phy_reset_hold = 16 + phy_random(4);
-    $display("test %s, seed %0d, lane %0d, clk_core %0.4f ns, clk_phy %0.4f ns", test_name, seed, lane_number,
-             2.0 * core_half_ns, 2.0 * phy_half_ns);
+    // The phy side leaves reset only after the core side has been reset, also with a slow clk_core.
+    phy_reset_hold = (16 + phy_random(4)) * core_ratio;
+    $display("test %s, seed %0d, lane %0d, clk_core %0.4f ns, clk_phy %0.4f ns, writer delay %0d", test_name, seed,
+             lane_number, 2.0 * core_half_ns, 2.0 * phy_half_ns, space_delay);
     fork
       forever begin
         #(core_half_ns);
@@ -444,19 +465,43 @@ module tpf_lane_tb;
   endtask
 
   task automatic measure_hold();
+    int held_words;
+    int held_frames;
+    held_words = words_in - words_read;
+    held_frames = frames_in - headers;
     if (hold_mode == HOLD_WORDS) begin
-      $display("FIGURE buffer_words %0d", words_in);
-      if (words_in != LANE_WORDS) begin
-        report_error($sformatf("writer stopped after %0d words, expected %0d", words_in, LANE_WORDS));
+      if (hold_checked == 0) begin
+        $display("FIGURE buffer_words %0d", held_words);
+      end else begin
+        $display("words held after the refill: %0d", held_words);
+      end
+      if (held_words != LANE_WORDS) begin
+        report_error($sformatf("fill %0d: writer stopped with %0d words held, expected %0d", hold_checked + 1,
+                               held_words, LANE_WORDS));
       end
     end else begin
-      $display("descriptors accepted before wr_space fell: %0d", frames_in);
-      if (frames_in != LANE_DESCRIPTORS) begin
-        report_error($sformatf("writer stopped after %0d frames, expected %0d", frames_in, LANE_DESCRIPTORS));
+      $display("descriptors held when wr_space fell: %0d", held_frames);
+      if (held_frames != LANE_DESCRIPTORS) begin
+        report_error($sformatf("fill %0d: writer stopped with %0d frames held, expected %0d", hold_checked + 1,
+                               held_frames, LANE_DESCRIPTORS));
       end
     end
     hold_checked++;
     hold_link = 1'b0;
+    blocked_cycles = 0;
+
+    // SECOND FILL
+    // The writer stays idle while some stripes drain, then fills the lane again behind a held link. Space must
+    // come back exactly, which also needs the drain's releases to be counted in full.
+    if (hold_checked == 1) begin
+      refill_wait = 1'b1;
+      if (hold_mode == HOLD_WORDS) begin
+        drain_target = headers + 3 + core_random(4);
+      end else begin
+        drain_target = headers + LANE_DESCRIPTORS - SPACE_MARGIN + core_random(5);
+      end
+      return;
+    end
     size_mode = size_mode_after_hold;
     burst_mode = hold_mode == HOLD_WORDS;
   endtask
@@ -473,7 +518,11 @@ module tpf_lane_tb;
     next_desc = 24'(core_random_word());
     wanted = 1'b0;
 
-    if (gap_left > 0) begin
+    if (refill_wait) begin
+      // Resumes once the link is held and down again.
+      refill_wait = drain_target != 0 || !link_held;
+      eager = !refill_wait;
+    end else if (gap_left > 0) begin
       gap_left--;
     end else if (pause_left > 0) begin
       pause_left--;
@@ -484,8 +533,8 @@ module tpf_lane_tb;
         writer_done = 1'b1;
       end else if (eager || core_random(256) < write_chance) begin
         wanted = 1'b1;
-        // The transfer at the next edge needs wr_space as it stood after the edge 8 before it.
-        if (space_history[6]) begin
+        // The transfer at the next edge needs wr_space as it stood after the edge d before it.
+        if (space_history[space_delay-2]) begin
           if (!frame_open) begin
             // Each burst waits behind a held link, so the lane holds 1 to 7 frames when the link comes up.
             if (burst_mode && burst_left == 0) begin
@@ -981,7 +1030,7 @@ module tpf_lane_tb;
     end
     if (!s_stripe_ready && pending > 0) begin
       waiting_since = end_time_queue[0] > phy_release_time ? end_time_queue[0] : phy_release_time;
-      if ($realtime - waiting_since > READY_TIMEOUT_NS * period_ns) begin
+      if ($realtime - waiting_since > ready_timeout_ns) begin
         report_error($sformatf("bond_stripe_ready low with %0d complete stripes waiting", pending));
       end
     end
@@ -1143,7 +1192,7 @@ module tpf_lane_tb;
       phy_reset_wait = phy_random(2);
     end
     if (phy_reset_wait == 0) begin
-      phy_reset_hold = 16 + phy_random(4);
+      phy_reset_hold = (16 + phy_random(4)) * core_ratio;
     end
     if (phy_reset_wait >= 0) begin
       phy_reset_wait--;
@@ -1173,6 +1222,14 @@ module tpf_lane_tb;
       end
       drive_status();
     end
+
+    // REFILL HOLD
+    if (drain_target > 0 && headers >= drain_target) begin
+      hold_link = 1'b1;
+      drain_target = 0;
+    end
+    link_held = hold_link && link_state == LINK_DOWN;
+
     ready_seen = s_stripe_ready;
     status_seen = s_bond_phy_ready;
     bond_cmd <= command_next;

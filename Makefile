@@ -1,0 +1,43 @@
+include tools/tools.mk
+include mk/tpf_lane.mk
+include mk/bobbin_tpf.mk
+include mk/model.mk
+
+SIGNOFF ?= signoff
+JOBS ?= 4
+SIGNOFF_OUT := build/signoff
+
+.DEFAULT_GOAL := test
+.PHONY: test check-model unit bench-lane bench-top early-lane early-top
+
+# CI CHECKS
+# Everything that a landing must pass, in order: models, unit tests, the
+# sign-off bench groups of both levels, the lane flow through placement with
+# its checks and equivalence, and the early sign-off of both levels.
+test: check-model unit bench-lane bench-top lane-report lane-check-floorplan lane-check-memory \
+  lane-equivalence early-lane early-top
+
+check-model:
+	$(PYTHON) -m pytest -q tests/model
+
+unit:
+	tests/unit/lane/run_lane.sh
+	tests/unit/packer/run_packer.sh
+	tests/unit/top/run_top.sh
+	tests/unit/bond/run_bond.sh
+
+bench-lane:
+	$(SIGNOFF) run signoff/tpf_lane.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/bobbin_tpf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf.bench
+
+early-lane: lane-report
+	$(SIGNOFF) run signoff/tpf_lane.toml --early $(LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane.early
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/bobbin_tpf.toml --early $(TOP_NETLIST) -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf.early
