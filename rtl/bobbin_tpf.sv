@@ -1,6 +1,6 @@
 // Top level of the Bobbin-TPF trace port formatter.
 module bobbin_tpf #(
-  parameter int INPUT_DEPTH = 2
+  parameter int INPUT_DEPTH = 1
 ) (
   input          clk_core,
   input          clk_phy,
@@ -63,11 +63,23 @@ module bobbin_tpf #(
   logic       packer_rst_n;
   logic       stripe_rst_n;
   logic       regs_core_rst_n;
+  logic       input_start;         // every lane has reported space
+  logic       space_ok;
+
+  // The input buffer leaves reset only after the lanes first report space,
+  // so trace_tready cannot rise while a lane is still in reset.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_trunk_n) begin
+      input_start <= 1'b0;
+    end else if (space_ok) begin
+      input_start <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     core_rst_trunk_n <= core_rst_sync_n;
     lane_core_rst_n <= {8{core_rst_trunk_n}};
-    input_rst_n <= core_rst_trunk_n;
+    input_rst_n <= core_rst_trunk_n & input_start;
     packer_rst_n <= core_rst_trunk_n;
     stripe_rst_n <= core_rst_trunk_n;
     regs_core_rst_n <= core_rst_trunk_n;
@@ -93,7 +105,6 @@ module bobbin_tpf #(
   logic         buffer_last;
   logic [15:0]  idle_close;
   logic         idle_close_valid;
-  logic         space_ok;
   logic [7:0]   packer_lane_en;
   logic [511:0] packer_data;
   logic         packer_frame_end;
