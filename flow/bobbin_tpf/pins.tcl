@@ -1,0 +1,102 @@
+# PIN PLACEMENT
+# Every pin is placed here by query of the lanes and the die, so the flow's own pin
+# placement is skipped. Each pin is the layer's least width and 0.5 um long, like the lane's
+# own pins, which stand two M5 tracks apart.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_left [ord::dbu_to_microns [$die xMin]]
+set die_bottom [ord::dbu_to_microns [$die yMin]]
+set ::pin_depth 0.5
+
+proc edge_pin {name layer x y} {
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    set size [list $::pin_depth $width]
+  } else {
+    set size [list $width $::pin_depth]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+
+# LEFT EDGE: TRACE PORT
+# Byte i's data bits and keep bit stand together, byte 0 at the top, on M4 and M6 in turn,
+# beside the left arm and the band.
+set trace_pins {trace_tvalid trace_tready trace_tlast}
+for {set byte 0} {$byte < 64} {incr byte} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend trace_pins "trace_tdata\[[expr {8 * $byte + $bit}]\]"
+  }
+  lappend trace_pins "trace_tkeep\[$byte\]"
+}
+
+set y [expr {[ord::dbu_to_microns [$die yMax]] - 1.0}]
+set step 0.18
+set index 0
+foreach name $trace_pins {
+  edge_pin $name [expr {$index % 2 ? "M6" : "M4"}] [expr {$die_left + $::pin_depth / 2}] $y
+  set y [expr {$y - $step}]
+  incr index
+}
+
+# LEFT EDGE: CORE CLOCK, RESET AND SCAN
+set y [expr {$y - 1.0}]
+set scan_pins {clk_core rst_core_n scan_en}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach name $scan_pins {
+  edge_pin $name M4 [expr {$die_left + $::pin_depth / 2}] $y
+  set y [expr {$y - 0.4}]
+}
+
+# BOTTOM EDGE: PHY PORT
+# Each PHY pin stands straight below the lane pin that it joins.
+foreach inst $lanes {
+  regexp {(\d+)$} [$inst getName] -> lane
+  foreach iterm [$inst getITerms] {
+    set lane_pin [[$iterm getMTerm] getName]
+    if {[regexp {^phy_tx_data\[(\d+)\]$} $lane_pin -> bit]} {
+      set name "phy_tx_data\[[expr {64 * $lane + $bit}]\]"
+    } elseif {$lane_pin eq "phy_ready"} {
+      set name "phy_ready\[$lane\]"
+    } else {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    edge_pin $name M5 $x [expr {$die_bottom + $::pin_depth / 2}]
+  }
+}
+
+# BOTTOM EDGE: PHY CLOCK AND RESET
+# In the channel between lanes 3 and 4, below the bonding controller.
+set channel_x [ord::dbu_to_microns $channel_middle]
+edge_pin clk_phy M5 [expr {$channel_x - 1.0}] [expr {$die_bottom + $::pin_depth / 2}]
+edge_pin rst_phy_n M5 [expr {$channel_x + 1.0}] [expr {$die_bottom + $::pin_depth / 2}]
+
+# NOTCH EDGES: REGISTER PORT
+# Requests come in on the notch's upright edge and answers leave on its lower edge, both
+# starting next to the inner corner, which faces the block in the notch.
+set notch_x_um [ord::dbu_to_microns $notch_x]
+set request_pins {clk_reg rst_reg_n reg_req reg_write}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend request_pins "reg_addr\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend request_pins "reg_wdata\[$bit\]"
+}
+set y [expr {$notch_y_um + 1.0}]
+foreach name $request_pins {
+  edge_pin $name M4 [expr {$notch_x_um - $::pin_depth / 2}] $y
+  set y [expr {$y + 0.4}]
+}
+
+set answer_pins {reg_ack}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend answer_pins "reg_rdata\[$bit\]"
+}
+set x [expr {$notch_x_um + 1.0}]
+foreach name $answer_pins {
+  edge_pin $name M5 $x [expr {$notch_y_um - $::pin_depth / 2}]
+  set x [expr {$x + 0.4}]
+}

@@ -1,0 +1,2 @@
+set ::env(TOP_STAGE_NAME) 2_floorplan
+source $::env(FLOW_DIR)/area_report.tcl
