@@ -248,3 +248,16 @@ Each counterexample above is a case for the lane and top benches:
 #. A stripe that is waiting when an AM falls due, so that the AM comes
    between the stripe's blocks, and AMs exactly 4,096 blocks apart from the
    AM_FIRST through several stripes.
+
+Where the cases run:
+
+- Cases 1 and 8: lane run ``banks``, whose controller model puts PAUSE and
+  AM slots inside stripes, and the top runs, which pass several AMs.
+- Case 2: lane run ``partial`` and top run ``short_frames``.
+- Cases 3, 4 and 6: ``tests/unit/bond`` drives each lane's
+  ``stripe_ready`` and ``phy_ready`` at random with link flapping, and
+  compares every command with the reference model. No directed run aims at
+  these three cases yet.
+- Case 5: lane run ``retrain`` and top run ``lane_drop``.
+- Case 7: every top run checks an IDLE before the first header, with one
+  far-end descrambler across all resets.

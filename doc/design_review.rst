@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was given with the requirements to reviewers who had no part in it.
+Each worked concrete cases through it and reported only faults that it could
+show. A second review of the plan added cases A to D. The plan was fixed as
+the table says, and each row names the test or run in this repository that
+covers it. Lane bench runs are ``tb/tpf_lane_tb.sv`` with ``+test=NAME``, top
+bench runs are ``tb/bobbin_tpf_tb.sv`` with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The macro latches the address and the bank mux feeds a register, so a
+       read takes two edges. DATA on consecutive cycles sends W0, W0, W1 and
+       loses W31.
+     - high
+     - Two-entry prefetch queue after the read-data register. The reference
+       FIFO's one-clock guards are not copied.
+     - Lane runs ``banks`` (back-to-back stripes over all four banks, every
+       word compared). Every top bench run compares each frame end to end.
+   * - 2
+     - A "32 readable words" flag counts words whose DATA commands are still
+       in flight, so a stripe is granted on 29 words.
+     - high
+     - ``bond_stripe_ready`` counts complete stripes not yet granted, less one
+       when HEADER reaches the lane.
+     - Murphi cycle model (``make model``). Lane run ``partial`` (61 words,
+       a pause, more words). Top run ``short_frames``.
+   * - 3
+     - A "not full" ``wr_space`` ignores the round trip, so beats overwrite
+       unread words while the link trains.
+     - high
+     - ``wr_space`` only with at least 8 free words and 8 free descriptor
+       entries. The lane still fills to 256.
+     - Lane runs ``depth`` (``FIGURE buffer_words`` 256, every word checked
+       after the drain) and ``descriptors``. Top run ``link_hold``.
+   * - 4
+     - A ``tlast`` on beat 32 gives count 2,048 like a full frame, and a
+       keep-zero ``tlast`` after a close gives count 0.
+     - medium
+     - 24-bit descriptor with count, early flag and the last ``tlast`` end.
+       An empty frame never closes.
+     - Top run ``short_frames`` (``tlast`` on the last byte, keep-zero ``tlast``
+       after a close, descriptors checked). Model tests.
+   * - 5
+     - Pad words crossed the stripe bus, holding ``trace_tready`` low for up
+       to 31 cycles after a close.
+     - medium
+     - The lanes pad short stripes. A close costs one transfer.
+     - Top run ``burst`` (early close just before the burst,
+       ``FIGURE burst_beats_accepted``).
+   * - 6
+     - A frame close per ``tlast`` costs a stripe per packet, so single-beat
+       packets run at one beat in 35 cycles.
+     - high
+     - ``tlast`` never closes a frame. Frames close when full or after the
+       idle timeout.
+     - Top runs ``workload`` (random ``tlast``) and ``tlast_every``, each
+       with ``FIGURE input_beats_per_1000_cycles`` of at least 875.
+   * - 7
+     - One lane's ``phy_ready`` falls mid-stripe and that lane falls behind
+       the others.
+     - high
+     - ``phy_ready`` is status. Exits finish the granted stripe, then the
+       link retrains.
+     - Lane run ``retrain``. Top run ``lane_drop``. Murphi message model.
+   * - 8
+     - A two-phase toggle carries a setting, so after an even number of
+       writes a destination reset leaves the default in place.
+     - medium
+     - A continuous four-phase handshake sends the setting again after a
+       reset of either side.
+     - Top run ``registers`` (even and odd writes, each reset alone).
+   * - 9
+     - Training bypasses the scrambler, so after a reset the far end's
+       descrambler garbles the first header.
+     - medium
+     - At least one scrambled IDLE after training before the first grant.
+     - Lane runs ``resets`` and ``retrain``, top run ``resets``: one
+       descrambler across every reset.
+   * - 10
+     - With ``scan_en`` held high in the flow, the ICG passes no edge, and a
+       chain can end on a synchroniser's first stage.
+     - medium
+     - One flow SDC with ``scan_en`` free. Sign-off mode SDCs set it by case
+       analysis. No chain ends on a synchroniser's first stage.
+     - ``signoff run`` in ``shift``, the crossings check and the scan flush
+       simulation (after stitching; not run yet).
+   * - 11
+     - With one entry and a registered ready, ready is high every other
+       cycle.
+     - medium
+     - At depth 1 ``trace_tready`` is one gate from flops.
+     - The top bench at the default ``INPUT_DEPTH`` of 1, and
+       ``tests/depth`` at depths 2 and 3 (throughput and burst).
+   * - 12
+     - One stock M5 strap over a macro drops 0.86% against the lane's 0.8%.
+     - medium
+     - Macro grid with M5 at about 1 um pitch over each macro, fed by M6.
+     - Lane ``signoff run --only ir`` (needs the routed lane; not run yet).
+   * - 13
+     - The lane outline was sized before the scan swap.
+     - medium
+     - The outline comes from the scan netlist.
+     - ``scripts/check_floorplan.py`` in CI.
+   * - 14
+     - The left arm was too small for the packer's registers and shifter.
+     - medium
+     - The left arm is about 100 um wide, the last packer stage sits at the
+       band's left end.
+     - Top placement record in ``runs/``.
+   * - 15
+     - The burst estimate left out the first stripe and the loop delay.
+     - low
+     - About 132 words, derived in ``plan.rst``.
+     - Top run ``burst`` reports the highest lane occupancy
+       (``FIGURE burst_peak_lane_words``).
+   * - A
+     - With an idle close of 1 and a one-byte beat every second cycle, ten
+       descriptors meet eight entries.
+     - high
+     - 16 descriptor entries, ``wr_space`` only with 8 free, and
+       ``IDLE_CLOSE`` at least 128.
+     - Top run ``short_frames`` (``IDLE_CLOSE`` written to 1 reads 128).
+       Lane run ``descriptors`` (exactly 16 descriptors accepted).
+   * - B
+     - Each lane crosses the reset on its own, so one lane can leave reset a
+       cycle late and lose lockstep.
+     - high
+     - The data-path reset is crossed once at the top and reaches every lane
+       and the controller through equal register stages.
+     - Top runs ``resets`` and ``reset_transfer``: every run checks that
+       all lanes start in lockstep after each reset.
+   * - C
+     - 483 full beats and 69 idle cycles average 7/8 but need 544 slots in
+       535 with a 64-cycle idle close.
+     - high
+     - ``IDLE_CLOSE`` default and minimum of 128, derived in ``plan.rst``.
+     - Top run ``bursty``. Model test
+       ``test_bursty_input_needs_idle_close_above_107``.
+   * - D
+     - No marker between training and the first data, and the first marker's
+       parity covers blocks never seen.
+     - medium
+     - AM with the first flag after every training, before the IDLE. Its
+       parity is not checked.
+     - Every top run checks 64 TRAIN, a first-flagged AM and an IDLE
+       before the first header. Top run ``skew`` (late-locking, skewed
+       lanes align on markers).

@@ -1,0 +1,238 @@
+Bobbin-TPF design plan
+======================
+
+Bobbin-TPF is the trace port formatter of a server processor's debug
+subsystem. It takes trace from the debug fabric on a 512-bit AXI4-Stream,
+packs it into 2 KB frames and stripes each frame across eight bonded 64-bit
+PHY lanes. It is built in ASAP7 at 1.0 GHz as one top level, ``bobbin_tpf``,
+with eight copies of one hardened lane partition, ``tpf_lane``. Each lane
+buffer holds 256 words of 64 bits on four ``fakeregfile_64x64`` two-clock
+macros, 32 macros in all. The withdrawn ``fakeregfile_128x64`` shape is not
+used anywhere. What is seen at the ports is specified in ``interface.rst``.
+
+Data flow
+---------
+
+Top level, in data order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``tpf_input_buffer``
+     - clk_core
+     - ``INPUT_DEPTH`` beats (1 to 3, default 2) between the port and the packer
+   * - ``tpf_frame_packer``
+     - clk_core
+     - drops null bytes, packs stripe words, cuts frames, writes descriptors
+   * - ``tpf_stripe_bus``
+     - clk_core
+     - band register stage to the lanes and the ``wr_space`` return path
+   * - ``tpf_bond_ctrl``
+     - clk_phy
+     - link state machine and the command broadcast to all lanes
+   * - ``tpf_regs``
+     - clk_reg
+     - registers and the handshakes that carry settings and status
+
+Lane partition, in data order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``tpf_lane_buffer``
+     - clk_core to clk_phy
+     - 256-word data FIFO on four macros, 16-entry descriptor FIFO, prefetch
+   * - ``tpf_lane_framer``
+     - clk_phy
+     - header, 32 data blocks and a trailer with CRC-32 per stripe
+   * - ``tpf_lane_encoder``
+     - clk_phy
+     - 64b/66b sync bits and control block payloads
+   * - ``tpf_lane_scrambler``
+     - clk_phy
+     - x^58 + x^39 + 1 over the payload, bypassed by TRAIN and AM
+   * - ``tpf_lane_marker``
+     - clk_phy
+     - alignment markers with lane number and BIP-8
+   * - ``tpf_lane_gearbox``
+     - clk_phy
+     - 66-bit blocks to 64-bit PHY words, one pause in 33 cycles
+
+SRAMs, clock gates and synchronisers sit behind the wrappers
+``tpf_sram_64x64``, ``tpf_clock_gate``, ``tpf_sync`` and ``tpf_reset_sync``.
+
+The packer writes all eight lanes together, one stripe word (64 bytes) a
+transfer. A frame is 32 stripe words, so each lane sees every frame as a
+stripe of up to 32 words. ``trace_tlast`` never closes a frame. A close per
+packet would cost a whole stripe on every lane, and single-beat packets would
+then run at about one beat in 35 cycles. Frames close when full, or early
+after the input has been idle.
+
+Throughput
+----------
+
+Each lane carries 64 bits a ``clk_phy`` cycle. Three overheads reduce that:
+
+- the gearbox pause, 32 blocks in 33 cycles,
+- the stripe's header and trailer, 32 data blocks in 34,
+- the alignment marker, one block in 4,096.
+
+Eight lanes then carry 64 x 32/33 x 32/34 x 4095/4096 = 58.40 bytes a
+cycle. The requirement of 7 beats in 8 cycles is 56 bytes a cycle, so the
+margin is 4.3% with full frames. The reference model's test
+``test_lane_capacity_margin`` counts the same figure from the command stream.
+
+An early close costs the rest of its frame on the lanes, since every lane
+pads its stripe to 32 words. Take a bursty input of ``B`` full beats then
+``G`` idle cycles at 7/8 load, so ``B`` = 7\ ``G``. Each period needs
+``ceil(7G/32)`` stripes of 34 slots, and the lanes offer 8\ ``G`` x 0.9694
+slots. That holds for every ``G`` above 107, and fails at ``G`` = 69 (483
+beats need 544 slots against 535). ``IDLE_CLOSE`` therefore has a minimum
+and a default of 128 cycles.
+
+Burst absorption
+----------------
+
+A 1,024-beat burst at one beat a cycle with the link running brings 64 bytes
+a cycle against 58.40 drained, so each lane buffer grows by 1,024 x
+(64 - 58.40) / 64 = 90 words. Add one stripe of 32 words that waits before
+the first grant and about 10 words of synchroniser and loop delay, and the
+peak is about 132 words. The lane asserts ``wr_space`` until 248 words are
+stored, so ``trace_tready`` stays high through the burst at every
+``INPUT_DEPTH``.
+
+Flow control
+------------
+
+The lane raises ``wr_space`` while it has at least 8 free words and 8 free
+descriptor entries. The loop through the stripe bus is 5 edges: the lane's
+flag, the band register, the packer-side register, the packer's output
+register and the lane's input register. A writer with a loop of ``d`` edges
+may therefore leave the buffer at 256 - (8 - ``d``) words. At the top level
+``d`` = 5 and the buffer stops at 253 words. The lane bench writes with
+``d`` = 8 and measures the full 256.
+
+Frame ends come at least 32 transfers apart with full frames, and early
+closes at least 128 cycles apart, so 16 descriptor entries hold the eight
+frames of a full buffer with the 8-entry reserve to spare. A one-byte frame
+every two cycles cannot occur, because ``IDLE_CLOSE`` is at least 128.
+
+Bonding loop
+------------
+
+The controller grants a stripe when every lane reports a complete stripe
+that has not been sent. The loop from a lane's status flag to its next
+registered read data is 5 ``clk_phy`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What is registered
+   * - 0
+     - ``bond_stripe_ready`` in the lane
+   * - 1
+     - that flag at the controller's input
+   * - 2
+     - the controller's command
+   * - 3
+     - the command at the lane's input
+   * - 4
+     - the read address in the SRAM
+   * - 5
+     - the bank-muxed read data
+
+The lane counts a stripe as sent when HEADER reaches it, at edge 3. A
+stripe occupies 34 block slots, so the next grant decision comes at least 34
+cycles after a HEADER, well after the lane's flag has followed it. The
+prefetch queue usually holds the stripe's first words before the grant, so 5
+edges is a bound and not the usual latency. The controller sits in the band
+between lanes 3 and 4, so each wire of the loop crosses at most about 380 um
+in its cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns
+     - input buffer, packer, stripe bus, lane write sides
+   * - ``clk_phy``
+     - 1.0 ns
+     - bonding controller, lane read sides and transmit pipelines
+   * - ``clk_reg``
+     - 10.0 ns
+     - registers
+
+The clocks are mutually asynchronous. Every crossing goes through a
+``tpf_sync`` or ``tpf_reset_sync``:
+
+- the lane buffers' Gray write and read pointers, and the descriptor
+  pointers, with the data held in the macros and the descriptor registers;
+- the register handshakes, whose data is held while the request is high;
+- the reset synchronisers.
+
+Each crossing path carries ``set_max_delay`` of 1 ns with
+``-ignore_clock_latency`` and a false hold path, named by its registers.
+
+In ``shift`` all three clocks run at 100 MHz from their own ports,
+``scan_en`` is high and the resets are held inactive. Chains are per clock
+domain and end on no synchroniser's first stage. The flow reads one SDC with
+``scan_en`` free, so hold on shift paths through clock gates is repaired.
+The sign-off mode SDCs set ``scan_en`` by case analysis.
+
+Resets
+------
+
+The two data-path resets are ANDed and crossed once into ``clk_core`` and
+once into ``clk_phy`` at the top level. Equal register stages then carry them
+to every lane, the packer and the controller, so all eight lanes and the
+controller leave reset on the same ``clk_phy`` edge and stay in lockstep. A
+crossing per lane would let one lane leave reset a cycle late, which no RTL
+simulation and no timing check would show. The register reset is crossed
+into ``clk_reg`` alone. The reset rules seen at the ports are in
+``interface.rst``.
+
+Settings cross from ``clk_reg`` by a four-phase handshake that runs
+continuously, so a destination copy is sent again after a reset of either
+side. After a data-path reset the link stays down and no frame closes early
+until the first copy has arrived.
+
+Power
+-----
+
+Static IR drop is 2% per rail with 5 mW per macro. We share it as 0.8%
+inside the lane and 1.2% at the top, as the locked limits state. Each macro
+draws 7.1 mA from its M4 supply pins. One stock M5 strap over a macro drops
+about 6.0 mV through 18 V4 crossings, 0.86% against the lane's 0.8%, so the
+lane has a macro grid with M5 straps at about 1 um pitch over each macro,
+fed by M6 at about 2.7 um.
+
+- Lane: M1 and M2 rails, M5 straps, M6 straps that are the lane's supply
+  pins. Nothing above M6.
+- Top: the same in its own area, M7 straps joining the lanes' M6 pins, and
+  an M8 and M9 mesh for power only. Signals stop at M7.
+
+Implementation
+--------------
+
+- Vt: LVT for flip-flops, clock buffers and most logic, SLVT for at most 28%
+  of instances.
+- Full scan with synchronous resets. Flip-flops are swapped for scan
+  flip-flops after the floorplan and stitched by placement. Wide load-enabled
+  registers are clock gated through ``tpf_clock_gate`` with ``scan_en`` on the
+  test enable.
+- The lane is hardened first and written as LEF and Liberty for SS, TT and
+  FF, each corner in its own session. The top uses these views and is also
+  timed flat with each lane's netlist and parasitics.
