@@ -393,6 +393,9 @@ while the register domain is in reset.
   read returns a value that was current at most 12 ``clk_reg`` cycles before
   the read completed.
 - A read of a register after a completed write to it returns the new value.
+- After a register reset, a read of ``LINK_STATUS``, ``FRAME_COUNT`` or
+  ``STRIPE_COUNT`` waits for that register's first snapshot, so it is
+  acknowledged only while ``clk_core`` and ``clk_phy`` run.
 
 Resets
 ------
@@ -451,7 +454,9 @@ Lane partition ports
 --------------------
 
 ``tpf_lane`` is hardened once and placed eight times. Its resets come from the
-top level already synchronised, so both are synchronous to their clocks.
+top level already synchronised, so both are synchronous to their clocks. The
+top asserts both together for at least 9 cycles of each clock and may release
+them on unrelated edges.
 
 .. list-table::
    :header-rows: 1

@@ -224,6 +224,87 @@ fed by M6 at about 2.7 um.
 - Top: the same in its own area, M7 straps joining the lanes' M6 pins, and
   an M8 and M9 mesh for power only. Signals stop at M7.
 
+Size
+----
+
+The requirements' sizes are estimates: 20,000 instances a lane and 14,000 at
+the top, about 174,000 placed in all. The first synthesis at the slow corner
+gives far less, and we correct the plan to it rather than the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - First synthesis
+     - Placed
+   * - ``tpf_lane``
+     - 20,000 + 4 SRAMs
+     - 5,002 cells, 1,622 flip-flops
+     - 5,807 (240 buffers, 565 taps)
+   * - ``bobbin_tpf``, ``INPUT_DEPTH`` 1
+     - 14,000
+     - 17,445 cells
+     - see ``runs/``
+   * - ``bobbin_tpf``, ``INPUT_DEPTH`` 2
+     - 14,000
+     - 18,467 cells
+     - 31,284 (6,154 buffers, 6,641 taps)
+   * - ``bobbin_tpf``, ``INPUT_DEPTH`` 3
+     - 14,000
+     - 19,235 cells
+     -
+
+``INPUT_DEPTH`` is the only size lever, and depth 1 comes nearest the
+planned 14,000, so it is the default. The top is 25% over its estimate, since
+the packer's compaction network alone takes about 6,000 cells and the kit's
+flip-flop has only an inverted output. The lane is a quarter of its estimate,
+so its outline is 62.4 um square rather than 89 um, and the top's L shrinks
+with it (see Floorplan). The whole design is then about 77,000 placed
+instances rather than 174,000. The figures come from the lane flow's first
+run and the top flow's first runs at each depth, before the input buffer's
+reset change, which adds a flip-flop.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - lane outline
+     - 62.37 x 62.37 (core 60.21 square)
+     - four macros in two columns at the core's left and right edges, pins
+       facing inwards; write side at the top, read register and prefetch
+       queue between the columns, transmit pipeline along the bottom
+   * - top bounding box
+     - 586.24 x 169.83
+     -
+   * - notch, upper right
+     - 486.24 x 77.22
+     - the debug access controller, not ours (38% of the box)
+   * - lane row
+     - 8 lanes, 10 um channels
+     - lane 0 at the left, along the bottom edge
+   * - band
+     - about 584 x 28
+     - stripe-bus stages, the packer's last stage at the left end, the
+       bonding controller in the middle
+   * - left arm
+     - about 99 x 76
+     - input buffer, packer, registers at the inner corner
+
+The lane is sized at 52% utilisation from the netlist with scan flip-flops.
+Lane pins for the write port, bonding, clocks, resets and scan are on its top
+edge and the PHY port on its bottom edge. At the top, trace pins,
+``clk_core``, ``rst_core_n`` and scan are on the left edge, each lane's PHY
+pins on the bottom edge beneath it in lane order, ``clk_phy`` and
+``rst_phy_n`` in the channel between lanes 3 and 4, and the register pins
+with ``clk_reg`` and ``rst_reg_n`` on the notch's two edges near its inner
+corner.
+
 Implementation
 --------------
 
