@@ -38,6 +38,6 @@ early-lane: lane-report
 	$(SIGNOFF) run signoff/tpf_lane.toml --early $(LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/tpf_lane.early
 
-early-top: top-synth
+early-top: lane-views top-synth
 	$(SIGNOFF) run signoff/bobbin_tpf.toml --early $(TOP_NETLIST) -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/bobbin_tpf.early
