@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 include tools/tools.mk
 include mk/tpf_lane.mk
 include mk/bobbin_tpf.mk
@@ -41,3 +43,14 @@ early-lane: lane-report
 early-top: lane-views top-synth
 	$(SIGNOFF) run signoff/bobbin_tpf.toml --early $(TOP_NETLIST) -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/bobbin_tpf.early
+
+# PLACEMENT GATE
+# The placed lane fails CI on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal or loose macro, or an unconnected supply.
+.PHONY: lane-gate
+test: lane-gate
+
+lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
+	GATE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" GATE_ODB=$(LANE_RESULTS)/3_place.odb \
+	GATE_SDC=constraints/tpf_lane_flow.sdc GATE_RC=$(LANE_RC) \
+	$(PNR_RUN) flow/common/placement_gate.tcl 2>&1 | tail -n 25; test $${PIPESTATUS[0]} -eq 0
