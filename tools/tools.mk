@@ -36,7 +36,10 @@ LANE_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DFFASR
 LANE_FLOW_MAKE = $(FLOW_MAKE) DONT_USE_CELLS='$(LANE_FLOW_DONT_USE)'
 
 # The reference for equivalence: $(call lane_reference,LIBERTY,OUTPUT) RTL
-lane_reference = $(GATESYN) ref --top tpf_lane $(addprefix --lib ,$(1)) --findings $(2).found -o $(2)
+# The scan outputs are stitched in layout only, so the reference and the netlist copy
+# both go without them.
+lane_reference = $(GATESYN) ref --top tpf_lane $(addprefix --lib ,$(1)) --remove-port scan_out \
+  --findings $(2).found -o $(2)
 
 # eqcheck refuses a path through a link and inputs in its own folder, so the job runs in
 # the real folder with its inputs one below. It takes equiv_lane.yaml with the Liberty
@@ -50,3 +53,7 @@ LANE_EQUIV_RUN = $(EQCHECK) --config
 # Synthesis of the top with every lane a black box; floorplan and placement use FLOW_MAKE.
 TOP_SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth_top.tcl
 endif
+
+# OWN CHECKS
+# The four-state harnesses run in Poppy through xcheck.sh: $(XCHECK_RUN) DESIGN OUT_DIR RTL_DIR OPTIONS
+XCHECK_RUN = POPPY=$(POPPY) THREADS=$(THREADS) $(abspath $(TOOLS_DIR))/xcheck.sh
