@@ -69,11 +69,77 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yos
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_FLOW)/floorplan_size.mk $(LANE_FLOORPLAN_HOOKS)
 	$(LANE_FLOW_RUN) do-floorplan
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl flow/tpf_lane/layer_rc.tcl
 	$(LANE_FLOW_RUN) do-place
+	cat $(LANE_FLOW)/logs/asap7/tpf_lane/base/3_3_place_gp.log | grep "^Scan chain"
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/pre_cts.tcl flow/tpf_lane/post_cts.tcl \
+  constraints/tpf_lane_flow.sdc
+	$(LANE_FLOW_RUN) do-cts
+
+# The router takes its own thread count.
+LANE_ROUTE_THREADS ?= 8
+
+$(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW_RUN) NUM_CORES=$(LANE_ROUTE_THREADS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ECO
+# A scripted round on the routed and filled layout, which repairs what extracted timing
+# still misses and otherwise passes the layout on unchanged. Its output is the flow's
+# 5_route.odb, from which the final stages start.
+LANE_ECO := $(LANE_BUILD)/eco
+LANE_ECO_HOLD_MARGIN ?= 0
+
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/tpf_lane/eco.tcl
+	mkdir -p $(LANE_ECO)
+	LANE_SLOW_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" \
+	LANE_FAST_LIBERTY="$(call lane_liberty,FF) $(LANE_MACRO_LIB)" \
+	LANE_ECO_IN=$< LANE_ECO_OUT=$@ LANE_ECO_DIR=$(LANE_ECO) LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	LANE_FLOW_SDC=constraints/tpf_lane_flow.sdc LANE_LAYER_RC=flow/tpf_lane/layer_rc.tcl PLATFORM_DIR=$(LANE_KIT) \
+	LANE_RCX_RULES=$(LANE_KIT)/rcx_patterns.rules \
+	LANE_FILL_CELLS="$(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))" \
+	$(LAYPNR) -threads $(LANE_ROUTE_THREADS) -no_splash -exit flow/tpf_lane/eco.tcl > $(LANE_ECO)/eco.log 2>&1 \
+	  || { tail -n 30 $(LANE_ECO)/eco.log; exit 1; }
+	grep "^ECO" $(LANE_ECO)/eco.log
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_4_eco.odb
+	cp $< $@
+
+# FINAL LAYOUT AND GDS
+$(LANE_RESULTS)/6_final.def: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW_RUN) do-finish
+
+# The final stage writes its database, netlist and SPEF with the DEF.
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef: $(LANE_RESULTS)/6_final.def
+	test -f $@
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
+	$(LANE_FLOW_RUN) do-gds
+
+LANE_FINAL := $(LANE_BUILD)/final
+
+$(LANE_FINAL)/tpf_lane.def: $(LANE_RESULTS)/6_final.def
+	mkdir -p $(LANE_FINAL)
+	cp $< $@
+
+$(LANE_FINAL)/tpf_lane.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_FINAL)
+	cp $< $@
 
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_3_fillcell.odb
+lane-eco: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_FINAL)/tpf_lane.def $(LANE_FINAL)/tpf_lane.gds
+
+# ROUTED PICTURE
+$(LANE_BUILD)/tpf_lane_routed.png: $(LANE_FINAL)/tpf_lane.def flow/common/layout_image.tcl
+	IMAGE_LEF="$(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF)" IMAGE_DEF=$< \
+	IMAGE_PNG=$@ IMAGE_WIDTH=400 $(IMAGE_RUN) flow/common/layout_image.tcl > $(LANE_BUILD)/final/image.log 2>&1
+
+lane-image: $(LANE_BUILD)/tpf_lane_routed.png
 
 # PLACEMENT REPORT AND PICTURE
 $(LANE_BUILD)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/place_report.tcl constraints/tpf_lane_flow.sdc
@@ -105,16 +171,25 @@ lane-check-memory: $(LANE_BUILD)/memory_views.mk
 	  $(wildcard $(LANE_BUILD)/*.mk $(LANE_SYNTH_DIR)/*.v $(LANE_RESULTS)/*.v $(LANE_RESULTS)/*.sdc \
 	  $(LANE_BUILD)/place/*.def $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib)
 
-# EQUIVALENCE
-# The placed netlist, scan flops included, against the RTL with scan_en held low.
-LANE_EQUIV := $(realpath build)/tpf_lane/equiv
+# Scan chains of the final layout, traced port to port.
+lane-check-scan: $(LANE_FINAL)/tpf_lane.def flow/common/scan_check.tcl
+	LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb SCAN_CHAIN_CLOCKS="clk_core clk_phy" SCAN_FIRST_STAGES='*_sync.capture*' \
+	  $(PNR_RUN) flow/common/scan_check.tcl > $(LANE_BUILD)/final/scan_check.log 2>&1 \
+	  || { tail -n 20 $(LANE_BUILD)/final/scan_check.log; exit 1; }
+	tail -n 3 $(LANE_BUILD)/final/scan_check.log
 
-lane-equivalence: $(LANE_RESULTS)/3_place.odb flow/common/write_netlist.tcl tools/equiv_lane.yaml
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL with scan_en held low.
+# LANE_EQUIV_STAGE=6_final takes the routed netlist instead.
+LANE_EQUIV := $(realpath build)/tpf_lane/equiv
+LANE_EQUIV_STAGE ?= 3_place
+
+lane-equivalence: $(LANE_RESULTS)/$(LANE_EQUIV_STAGE).odb flow/common/write_netlist.tcl tools/equiv_lane.yaml
 	rm -rf $(LANE_EQUIV)
 	mkdir -p $(LANE_EQUIV)/in
 	$(call lane_reference,$(call lane_liberty,SS) $(LANE_MACRO_LIB),$(LANE_EQUIV)/in/ref.v) $(LANE_RTL) \
 	  > $(LANE_EQUIV)/reference.log 2>&1 || { tail -n 20 $(LANE_EQUIV)/reference.log; exit 1; }
-	LAYOUT_ODB=$(LANE_RESULTS)/3_place.odb LAYOUT_NETLIST=$(LANE_EQUIV)/in/netlist.v \
+	LAYOUT_ODB=$(LANE_RESULTS)/$(LANE_EQUIV_STAGE).odb LAYOUT_NETLIST=$(LANE_EQUIV)/in/netlist.v LAYOUT_REMOVE_PORTS='scan_out*' \
 	  $(PNR_RUN) flow/common/write_netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1
 	$(call lane_equiv_job,$(call lane_liberty,SS) $(LANE_MACRO_LIB),$(LANE_EQUIV)/job.yaml)
 	cd $(LANE_EQUIV) && $(LANE_EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -n 5 equiv.log; exit 1; }
@@ -122,21 +197,42 @@ lane-equivalence: $(LANE_RESULTS)/3_place.odb flow/common/write_netlist.tcl tool
 
 # VIEWS FOR THE TOP
 # Each corner is written in a session of its own, from constraints without the driving
-# cell, which would otherwise be counted into every arc.
+# cell, which would otherwise be counted into every arc. All views come from the final
+# layout and its extracted parasitics.
+LANE_FINAL_ODB := $(LANE_RESULTS)/6_final.odb
+LANE_FINAL_SPEF := $(LANE_RESULTS)/6_final.spef
+
 $(LANE_VIEWS)/tpf_lane_views.sdc: constraints/tpf_lane_flow.sdc
 	mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_VIEWS)/tpf_lane_%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/tpf_lane_views.sdc flow/tpf_lane/views.tcl
-	LANE_LIBERTY="$(call lane_liberty,$*) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_RESULTS)/3_place.odb \
-	LANE_SDC=$(LANE_VIEWS)/tpf_lane_views.sdc LANE_RC=$(LANE_RC) LANE_CORNER=$* LANE_LIB_OUT=$@ \
+$(LANE_VIEWS)/tpf_lane_%.lib: $(LANE_FINAL)/tpf_lane.def $(LANE_VIEWS)/tpf_lane_views.sdc flow/tpf_lane/views.tcl
+	LANE_LIBERTY="$(call lane_liberty,$*) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_FINAL_ODB) LANE_SPEF=$(LANE_FINAL_SPEF) \
+	LANE_SDC=$(LANE_VIEWS)/tpf_lane_views.sdc LANE_CORNER=$* LANE_LIB_OUT=$@ \
 	$(PNR_RUN) flow/tpf_lane/views.tcl > $(LANE_VIEWS)/tpf_lane_$*.log 2>&1 || { tail -n 30 $(LANE_VIEWS)/tpf_lane_$*.log; exit 1; }
 
-$(LANE_VIEWS)/tpf_lane.lef: $(LANE_RESULTS)/3_place.odb flow/common/abstract.tcl
+$(LANE_VIEWS)/tpf_lane.lef: $(LANE_FINAL)/tpf_lane.def flow/common/abstract.tcl
 	mkdir -p $(LANE_VIEWS)
-	LAYOUT_ODB=$< LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(LANE_VIEWS)/tpf_lane_lef.log 2>&1
+	LAYOUT_ODB=$(LANE_FINAL_ODB) LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(LANE_VIEWS)/tpf_lane_lef.log 2>&1
 
 lane-views: $(LANE_VIEWS)/tpf_lane.lef $(LANE_VIEWS)/tpf_lane_SS.lib $(LANE_VIEWS)/tpf_lane_TT.lib $(LANE_VIEWS)/tpf_lane_FF.lib
 
+# HAND-OFF
+# Netlist, parasitics and constraints as the final stage wrote them, and the GDS.
+$(LANE_VIEWS)/tpf_lane.v: $(LANE_FINAL)/tpf_lane.def
+	cp $(LANE_RESULTS)/6_final.v $@
+
+$(LANE_VIEWS)/tpf_lane.spef: $(LANE_FINAL)/tpf_lane.def
+	cp $(LANE_FINAL_SPEF) $@
+
+$(LANE_VIEWS)/tpf_lane.sdc: $(LANE_FINAL)/tpf_lane.def
+	cp $(LANE_RESULTS)/6_final.sdc $@
+
+$(LANE_VIEWS)/tpf_lane.gds: $(LANE_FINAL)/tpf_lane.gds
+	cp $< $@
+
+lane-handoff: lane-views $(LANE_VIEWS)/tpf_lane.v $(LANE_VIEWS)/tpf_lane.spef $(LANE_VIEWS)/tpf_lane.sdc \
+  $(LANE_VIEWS)/tpf_lane.gds
+
 .PHONY: lane-synth lane-floorplan lane-place lane-report lane-check-floorplan lane-check-memory lane-equivalence \
-  lane-views
+  lane-views lane-cts lane-route lane-eco lane-final lane-image lane-handoff lane-check-scan

@@ -42,3 +42,15 @@ input_ns = [0.02, 0.5]
 name = "phy_tx_data*"
 modes = ["func"]
 output_ns = [0.01, 0.45]
+
+# Clock domain crossings of the lane buffer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.read_gray", "u_buffer.u_desc_fifo.send_gray", "u_buffer.u_desc_fifo.write_gray", "u_buffer.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per update, each bit into a two-flop tpf_sync in the reading domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer.u_desc_fifo.g_entry[*].stored"]
+to = ["u_buffer.check_words", "u_buffer.u_desc_fifo.head_entry"]
+reason = "descriptor entries are read in clk_phy only after the synchronised write pointer has passed them, and hold until the send pointer releases them"

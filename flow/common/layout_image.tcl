@@ -3,4 +3,6 @@ foreach lef [lrange $::env(IMAGE_LEF) 1 end] {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1200 $::env(IMAGE_PNG)
+
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width $::env(IMAGE_PNG)

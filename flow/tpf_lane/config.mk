@@ -44,3 +44,31 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CORNERS
+# Repair sees the slow and the fast corner together. The register file has one view,
+# which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_MACRO_LIB)
+export LAYER_PARASITICS_FILE = $(LANE_CONFIG_DIR)/layer_rc.tcl
+
+# SCAN CHAINS
+# Stitched by location after the global placement with pins placed.
+export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk_core clk_phy
+export SCAN_FIRST_STAGES = *_sync.capture*
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# Skew is bounded, or the tree builder spends it on data paths and the port registers
+# drift from the mean arrival. Repair waits for the constraints read after the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export PRE_CTS_TCL = $(LANE_CONFIG_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LANE_CONFIG_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_FLOW_SDC = $(LANE_ROOT)/constraints/tpf_lane_flow.sdc
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

@@ -44,8 +44,11 @@ proc on_track_below {top height pin_offset track_origin track_step} {
   return [expr {$tracks * $track_step + $track_origin - $pin_offset}]
 }
 
+# The two macros of a column stand 1 um apart. Abutted, their M4 supply rails broke the
+# M4 spacing rule across the seam.
+set column_gap [expr {round(1.0 * $dbu)}]
 set upper_y [on_track_below [$core yMax] $height $pin_offset $track_origin $track_step]
-set lower_y [on_track_below $upper_y $height $pin_offset $track_origin $track_step]
+set lower_y [on_track_below [expr {$upper_y - $column_gap}] $height $pin_offset $track_origin $track_step]
 
 # The left column is mirrored when the pins lie on the master's left edge.
 set left_orient [expr {$pins_on_left ? "MY" : "R0"}]
