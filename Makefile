@@ -4,6 +4,7 @@ include tools/tools.mk
 include mk/tpf_lane.mk
 include mk/bobbin_tpf.mk
 include mk/model.mk
+include mk/checks.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -54,3 +55,16 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 	GATE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" GATE_ODB=$(LANE_RESULTS)/3_place.odb \
 	GATE_SDC=constraints/tpf_lane_flow.sdc GATE_RC=$(LANE_RC) \
 	$(PNR_RUN) flow/common/placement_gate.tcl 2>&1 | tail -n 25; test $${PIPESTATUS[0]} -eq 0
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level,
+# and the project's own checks. Runs outside CI; one whole sign-off run at a
+# time, since a run takes most of the machine's memory at the top.
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-lane signoff-top checks
+
+signoff-lane: lane-final lane-handoff lane-check-scan
+	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 --out $(SIGNOFF_OUT)/tpf_lane_full
+
+signoff-top: signoff-lane top-place
+	$(SIGNOFF) run signoff/bobbin_tpf.toml -j 8 --out $(SIGNOFF_OUT)/bobbin_tpf_full
