@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+``bobbin_tpf`` is one hard block for the chip's debug subsystem. The chip
+carries one instance. These notes give what chip integration needs beyond
+the ports and formats of ``interface.rst``.
+
+Views
+-----
+
+``make`` builds the hand-off views under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Lane partition
+     - Top level
+   * - GDS
+     - ``build/tpf_lane/final/tpf_lane.gds``
+     - ``build/bobbin_tpf/final/bobbin_tpf.gds`` (open)
+   * - LEF
+     - ``build/tpf_lane/views/tpf_lane.lef``
+     - open
+   * - Liberty, SS, TT and FF
+     - ``build/tpf_lane/views/tpf_lane_{SS,TT,FF}.lib``
+     - open
+   * - netlist, SPEF, SDC
+     - ``build/tpf_lane/views/tpf_lane.{v,spef,sdc}``
+     - open
+
+Each Liberty view is written in a session with one corner loaded, from an SDC
+without ``set_driving_cell``, so the fast view carries the fast clock to
+output. Timing through the register files rests on their typical-only view
+and is an estimate.
+
+Clocks and resets
+-----------------
+
+- ``clk_core`` and ``clk_phy`` are 1.0 GHz and ``clk_reg`` 100 MHz, all
+  mutually asynchronous. No clock is generated inside the block.
+- All three must run during a reset. The minimum reset lengths are in
+  ``interface.rst``. ``rst_core_n`` and ``rst_phy_n`` act alike, so either can
+  be driven from the chip's trace reset.
+- The block holds its own reset synchronisers, so the resets may be driven
+  asynchronously.
+
+Pins and floorplan
+------------------
+
+- The outline is an L with the notch at the upper right for the debug access
+  controller. Sizes are in ``plan.rst``.
+- Trace input, ``clk_core``, ``rst_core_n`` and the scan pins are on the left
+  edge. Each PHY lane's pins are on the bottom edge beneath its lane, in SerDes
+  lane order, with ``clk_phy`` and ``rst_phy_n`` between lanes 3 and 4.
+- The register port with ``clk_reg`` and ``rst_reg_n`` is on the notch's two
+  edges near its inner corner, facing the debug access controller.
+- Signals use M1 to M7. M8 and M9 carry the block's power mesh only.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget inside the block
+   * - ``trace_*`` inputs
+     - clk_core
+     - arrive 400 ps after the clock
+   * - ``trace_tready``
+     - clk_core
+     - 450 ps are left outside
+   * - ``phy_ready``
+     - clk_phy
+     - arrive 400 ps after the clock
+   * - ``phy_tx_data``
+     - clk_phy
+     - 350 ps are left outside
+   * - ``reg_*``
+     - clk_reg
+     - 5 ns each way
+
+Budgets count from the mean clock arrival at the block's port registers. At
+``INPUT_DEPTH`` 1, ``trace_tready`` is one gate from flip-flops, and at 2 and
+3 it is a flip-flop output.
+
+Power
+-----
+
+The static IR-drop limit of 2% per rail is shared as 0.8% inside each lane
+and 1.2% at the top. The macros are assumed to draw 5 mW each, an estimate of
+the abstract model. The chip's bumps feed the block's M9 mesh.
+
+Test
+----
+
+- Full scan with 19 chains, one clock domain each (``interface.rst``).
+  ``scan_en`` must be low in functional mode.
+- Shift runs at 100 MHz on all three clocks with the resets held inactive.
+- The chains invert at every flip-flop, since the kit's scan flip-flop has
+  only an inverted output.
