@@ -159,12 +159,17 @@ module bobbin_tpf_tb;
   realtime phy_offset = 0.0;
   realtime reg_half = 0.0;
   bit clocks_on = 0;
+  bit core_stopped = 0;     // clk_core held low
+  bit phy_stopped = 0;      // clk_phy held low
+  realtime core_edge_t = 0.0;
+  realtime phy_edge_t = 0.0;
 
   initial begin
     clk_core = 0;
     wait (clocks_on);
     forever begin
       #(core_low);
+      wait (!core_stopped);
       clk_core = 1;
       #(core_high);
       clk_core = 0;
@@ -177,6 +182,7 @@ module bobbin_tpf_tb;
     #(phy_offset);
     forever begin
       #(phy_low);
+      wait (!phy_stopped);
       clk_phy = 1;
       #(phy_high);
       clk_phy = 0;
@@ -348,6 +354,7 @@ module bobbin_tpf_tb;
     bit taken;
     epoch current;
     t = $realtime;
+    core_edge_t = t;
     core_count++;
     taken = trace_tvalid === 1'b1 && trace_tready === 1'b1;
     current = model.current;
@@ -417,6 +424,7 @@ module bobbin_tpf_tb;
     logic [63:0] word;
     logic [63:0] delayed;
     t = $realtime;
+    phy_edge_t = t;
     env.ready_sample(phy_ready, t);
     if (!hunt)
       link.sample(phy_tx_data, t);
@@ -668,6 +676,13 @@ module bobbin_tpf_tb;
       return;
     end
     current = model.current;
+
+    // A snapshot needs edges of its source clock after the register reset.
+    if (addr == ADDR_FRAME_COUNT && core_edge_t < reg_release_t)
+      fail("FRAME_COUNT read acknowledged with no clk_core edge since rst_reg_n ended");
+    if ((addr == ADDR_LINK_STATUS || addr == ADDR_STRIPE_COUNT) && phy_edge_t < reg_release_t)
+      fail($sformatf("address %0d read acknowledged with no clk_phy edge since rst_reg_n ended", addr));
+
     case (addr)
       ADDR_CONTROL:
         if (result != control_value)
@@ -945,6 +960,24 @@ module bobbin_tpf_tb;
     reg_write_task(ADDR_CONTROL, 1);
     wait_trained(mark, "LINK_ENABLE set");
     drain("small frames held");
+
+    // LANE 0 FILLS FIRST
+    // Frames of 1985 to 1992 bytes put 32 words into lane 0 and 31 into every
+    // other lane, so only lane 0's space flag can stop the input in time.
+    reg_write_task(ADDR_CONTROL, 0);
+    core_cycles(300);
+    stalls = tready_lows;
+    for (int i = 0; i < 10; i++) begin
+      add_bytes(1985 + $urandom_range(7));
+      add_idle(130);
+    end
+    core_cycles(10 * 162 + 500);
+    if (tready_lows == stalls)
+      fail("ten frames held with the link down and trace_tready never fell");
+    mark = link.first_markers;
+    reg_write_task(ADDR_CONTROL, 1);
+    wait_trained(mark, "LINK_ENABLE set");
+    drain("frames longer in lane 0");
   endtask
 
   // one lane's phy_ready drops in the middle of a stripe
@@ -1168,6 +1201,33 @@ module bobbin_tpf_tb;
     wait_trained(mark, "reset during training");
     core_cycles(800);
     drain("resets");
+
+    // REGISTER RESETS WITH A DATA-PATH CLOCK STOPPED
+    // A register reset needs only clk_reg, so clk_core or clk_phy may stop across
+    // it, and a status read posted for the end of the reset must wait for the
+    // clock. The stops come ever later after two frames close, so they walk
+    // through the phases of the status handshakes.
+    for (int trial = 0; trial < 14; trial++) begin
+      add_bytes(2 * FRAME_BYTES);
+      run_script();
+      if (trial < 10) begin
+        core_cycles(16 + 8 * trial);
+        core_stopped = 1;
+        ticket = reg_post_at_release(0, ADDR_FRAME_COUNT, 0);
+      end
+      else begin
+        core_cycles(400 + 20 * (trial - 10));
+        phy_stopped = 1;
+        ticket = reg_post_at_release(0, trial % 2 ? ADDR_LINK_STATUS : ADDR_STRIPE_COUNT, 0);
+      end
+      pulse_resets(0, 0, 1, 0.0, 100.0);
+      #(150.0);
+      core_stopped = 0;
+      phy_stopped = 0;
+      reg_wait(ticket);
+      reg_read_check(ADDR_FRAME_COUNT);
+    end
+    drain("register resets with a clock stopped");
     reg_read_check(ADDR_FRAME_COUNT);
     reg_read_check(ADDR_STRIPE_COUNT);
   endtask
