@@ -52,8 +52,16 @@ LANE_EQUIV_RUN = $(EQCHECK) --config
 # TOP LEVEL (BOBBIN_TPF)
 # Synthesis of the top with every lane a black box; floorplan and placement use FLOW_MAKE.
 TOP_SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth_top.tcl
+
+# The router's tree builder spends skew on timing unless a bound is given.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 endif
 
 # OWN CHECKS
 # The four-state harnesses run in Poppy through xcheck.sh: $(XCHECK_RUN) DESIGN OUT_DIR RTL_DIR OPTIONS
 XCHECK_RUN = POPPY=$(POPPY) THREADS=$(THREADS) $(abspath $(TOOLS_DIR))/xcheck.sh
+
+# SCAN AND FLAT TIMING
+# Flat timing runs in laypnr. sta reads the same script far more slowly, and in shift mode it
+# leaves the registers behind a clock gate untimed, which the script then fails.
+FLAT_TIMING_RUN = $(PNR_RUN)
