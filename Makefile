@@ -5,6 +5,7 @@ include mk/tpf_lane.mk
 include mk/bobbin_tpf.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/scan_flat.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -61,7 +62,7 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # and the project's own checks. Runs outside CI; one whole sign-off run at a
 # time, since a run takes most of the machine's memory at the top.
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top checks
+signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing
 
 signoff-lane: lane-final lane-handoff lane-check-scan
 	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 --out $(SIGNOFF_OUT)/tpf_lane_full
