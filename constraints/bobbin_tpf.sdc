@@ -115,26 +115,30 @@ set_max_delay 1000 -ignore_clock_latency -from $reg_reset_source -to $handshake_
 set_false_path -hold -from $reg_reset_source -to $handshake_reset_capture
 
 # REGISTER HANDSHAKES
-set request_source [get_cells {u_regs.u_*_crossing.req_q*}]
-set request_capture [get_cells {u_regs.u_*_crossing.u_req_sync.capture*}]
-set acknowledge_source [get_cells {u_regs.u_*_crossing.ack_q*}]
-set acknowledge_capture [get_cells {u_regs.u_*_crossing.u_ack_sync.capture*}]
-set held_value [get_cells {u_regs.u_*_crossing.hold_q*}]
-set value_copy [get_cells {u_regs.u_*_crossing.copy_q*}]
+# Each register crossing passes a request and an acknowledge through tpf_sync. The
+# exceptions are set crossing by crossing, because the scan chains link flops of different
+# crossings in one clock, and those links must keep their hold checks.
+foreach crossing {u_idle_close_crossing u_link_enable_crossing u_frame_count_crossing u_phy_status_crossing} {
+  set request_source [get_cells u_regs.$crossing.req_q*]
+  set request_capture [get_cells u_regs.$crossing.u_req_sync.capture*]
+  set acknowledge_source [get_cells u_regs.$crossing.ack_q*]
+  set acknowledge_capture [get_cells u_regs.$crossing.u_ack_sync.capture*]
+  set held_value [get_cells u_regs.$crossing.hold_q*]
+  set value_copy [get_cells u_regs.$crossing.copy_q*]
 
-# Each register crossing passes a request and an acknowledge through tpf_sync. Both are
-# bounded to one fast-clock period.
-set_max_delay 1000 -ignore_clock_latency -from $request_source -to $request_capture
-# Synchronised request, so hold is not checked.
-set_false_path -hold -from $request_source -to $request_capture
+  # Request into the destination domain, bounded to one fast-clock period.
+  set_max_delay 1000 -ignore_clock_latency -from $request_source -to $request_capture
+  # Synchronised request, so hold is not checked.
+  set_false_path -hold -from $request_source -to $request_capture
 
-# Acknowledge back into the source domain, bounded like the request.
-set_max_delay 1000 -ignore_clock_latency -from $acknowledge_source -to $acknowledge_capture
-# Synchronised acknowledge, so hold is not checked.
-set_false_path -hold -from $acknowledge_source -to $acknowledge_capture
+  # Acknowledge back into the source domain, bounded like the request.
+  set_max_delay 1000 -ignore_clock_latency -from $acknowledge_source -to $acknowledge_capture
+  # Synchronised acknowledge, so hold is not checked.
+  set_false_path -hold -from $acknowledge_source -to $acknowledge_capture
 
-# The held value is copied only after the request has passed its synchroniser, so it has
-# been stable for two destination cycles. The bound keeps its skew well inside that.
-set_max_delay 1000 -ignore_clock_latency -from $held_value -to $value_copy
-# Stable when the copy loads, so hold is not checked.
-set_false_path -hold -from $held_value -to $value_copy
+  # The held value is copied only after the request has passed its synchroniser, so it has
+  # been stable for two destination cycles. The bound keeps its skew well inside that.
+  set_max_delay 1000 -ignore_clock_latency -from $held_value -to $value_copy
+  # Stable when the copy loads, so hold is not checked.
+  set_false_path -hold -from $held_value -to $value_copy
+}
