@@ -12,8 +12,10 @@ TOP_VT_LIST ?= LVT SLVT
 TOP_LANE_VIEWS ?= build/tpf_lane/views
 TOP_LANE_LEF_SOURCE ?= $(TOP_LANE_VIEWS)/tpf_lane.lef
 TOP_LANE_LIB_SOURCE ?= $(TOP_LANE_VIEWS)/tpf_lane_SS.lib
+TOP_LANE_LIB_FAST_SOURCE ?= $(TOP_LANE_VIEWS)/tpf_lane_FF.lib
 TOP_LANE_LEF = $(TOP_BUILD)/lane_views/tpf_lane.lef
 TOP_LANE_LIB = $(TOP_BUILD)/lane_views/tpf_lane_SS.lib
+TOP_LANE_LIB_FAST = $(TOP_BUILD)/lane_views/tpf_lane_FF.lib
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC = constraints/bobbin_tpf.sdc
@@ -39,12 +41,13 @@ TOP_FLOW = $(FLOW_MAKE) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
   TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) \
+  TOP_LANE_LIB_FAST=$(abspath $(TOP_LANE_LIB_FAST)) \
   DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)' \
   POST_PDN_TCL=$(CURDIR)/flow/bobbin_tpf/post_pdn.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/bobbin_tpf/post_detail_place.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-clean
 
 # LANE VIEWS
 $(TOP_LANE_LEF): $(TOP_LANE_LEF_SOURCE)
@@ -52,6 +55,10 @@ $(TOP_LANE_LEF): $(TOP_LANE_LEF_SOURCE)
 	cp $< $@
 
 $(TOP_LANE_LIB): $(TOP_LANE_LIB_SOURCE)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_LANE_LIB_FAST): $(TOP_LANE_LIB_FAST_SOURCE)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -99,6 +106,49 @@ top-place: $(TOP_RESULTS)/1_2_yosys.v
 	TOP_IMAGE_CONGESTION=1 \
 	$(IMAGE_RUN) flow/bobbin_tpf/images.tcl
 	cat $(TOP_REPORTS)/bobbin_tpf_3_place.rpt $(TOP_REPORTS)/bobbin_tpf_3_place_timing.rpt
+
+# CLOCK TREE
+# Slow and fast corner from here on. The tree's own options are the tool layer's.
+TOP_LATE_CORNERS = CORNERS='slow fast'
+
+top-cts: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_LIB_FAST)
+	$(TOP_FLOW) $(TOP_LATE_CORNERS) CTS_ARGS='$(TOP_CTS_ARGS)' do-cts
+	cat $(TOP_REPORTS)/bobbin_tpf_4_cts.rpt
+
+# ROUTING
+# The router takes its own thread count.
+TOP_ROUTE_THREADS ?= 8
+
+top-route: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) $(TOP_LATE_CORNERS) do-5_1_grt
+	$(TOP_FLOW) $(TOP_LATE_CORNERS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	$(TOP_FLOW) $(TOP_LATE_CORNERS) do-5_3_fillcell do-5_route.sdc
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+
+# FINAL LAYOUT AND GDS
+# The lanes' GDS is merged into the top's, with the register files inside them left empty.
+TOP_LANE_GDS_SOURCE ?= build/tpf_lane/final/tpf_lane.gds
+TOP_LANE_GDS = $(TOP_BUILD)/lane_views/tpf_lane.gds
+TOP_FINAL = $(TOP_BUILD)/final
+
+$(TOP_LANE_GDS): $(TOP_LANE_GDS_SOURCE)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+top-final: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_GDS)
+	$(TOP_FLOW) $(TOP_LATE_CORNERS) ADDITIONAL_GDS=$(abspath $(TOP_LANE_GDS)) GDS_ALLOW_EMPTY='fake.*' do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/bobbin_tpf.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bobbin_tpf.gds
+
+# Routed picture, small enough for the run records
+$(TOP_FINAL)/bobbin_tpf_routed.png: $(TOP_FINAL)/bobbin_tpf.def flow/common/layout_image.tcl
+	IMAGE_LEF='$(TOP_IMAGE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1200 \
+	$(IMAGE_RUN) flow/common/layout_image.tcl > $(TOP_FINAL)/image.log 2>&1
+
+top-image: $(TOP_FINAL)/bobbin_tpf_routed.png
+
+.PHONY: top-route top-final top-image
 
 top-clean:
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/synth_depth* $(TOP_BUILD)/lane_views

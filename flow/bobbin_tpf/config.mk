@@ -67,6 +67,32 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export TOP_PLACE_SETUP_MARGIN = 10
+
+# Eight rows above each lane for its band stage, about a quarter full.
+export BAND_STRIP_ROWS = 8
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/band_regions.tcl
+
+# SCAN CHAINS
+# The top's own flops after global placement, one chain a clock. Lane chains pass through.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export TOP_SCAN_CHAINS = 16 clk_core 17 clk_phy 18 clk_reg
+export TOP_SCAN_FIRST_STAGES = *.capture*
+export TOP_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# Both corners from the tree onwards (the make include sets CORNERS for those stages), the
+# lanes' fast view with the kit's. The tree counts the lanes' own insertion delay from their
+# views, so their flops and the top's are clocked together.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_LANE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_LANE_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # RUN
 export NUM_CORES = 4

@@ -22,10 +22,20 @@ set row_width [expr {8 * $lane_width + 7 * $channel}]
 set die [$block getDieArea]
 set die_width [$die dx]
 
-# Centre the row on the die and keep every lane on the site and row grid.
-set row_x [expr {($die_width - $row_width) / 2 / $site_width * $site_width}]
+# Centre the row on the die and keep every lane on the site and row grid. The lanes' pins
+# stand on their own M5 tracks, so each lane's origin must also be a whole number of M5
+# pitches from the die's. With the site grid alone, every other lane sat half a track off
+# and the router found no access to its pins.
+set pin_pitch [[[ord::get_db_tech] findLayer M5] getPitchX]
+set a $site_width
+set b $pin_pitch
+while {$b != 0} {
+  lassign [list $b [expr {$a % $b}]] a b
+}
+set lane_grid [expr {$site_width * $pin_pitch / $a}]
+set row_x [expr {($die_width - $row_width) / 2 / $lane_grid * $lane_grid}]
 set row_y [expr {[ord::microns_to_dbu $::env(LANE_ROW_Y)] / $row_height * $row_height}]
-set lane_pitch [expr {($lane_width + $channel) / $site_width * $site_width}]
+set lane_pitch [expr {round(double($lane_width + $channel) / $lane_grid) * $lane_grid}]
 
 set lane_x {}
 foreach inst $lanes {
@@ -50,11 +60,11 @@ foreach {x y} $::env(TOP_DIE_OUTLINE) {
 }
 set band_top $notch_y
 set notch_y_um [ord::dbu_to_microns $notch_y]
-puts "lane row [ord::dbu_to_microns $row_width] um wide, band [ord::dbu_to_microns $band_bottom] to [ord::dbu_to_microns $band_top] um"
+puts "lane row [ord::dbu_to_microns [expr {7 * $lane_pitch + $lane_width}]] um wide, band [ord::dbu_to_microns $band_bottom] to [ord::dbu_to_microns $band_top] um"
 
 # UNIT PLACEMENT
-# No region is set, because the placer left an inclusive region's own registers outside it
-# and kept all other cells out. The pins and lanes draw each unit to its place instead.
+# The pins and lanes draw each unit to its place. Only the band stages are fenced, before
+# global placement (band_regions.tcl), since nothing else held them above their lanes.
 set channel_middle [expr {[lindex $lane_x 4] - $channel / 2}]
 
 source $::env(FLOW_DIR)/pins.tcl

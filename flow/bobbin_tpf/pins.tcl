@@ -8,14 +8,32 @@ set die_left [ord::dbu_to_microns [$die xMin]]
 set die_bottom [ord::dbu_to_microns [$die yMin]]
 set ::pin_depth 0.5
 
-proc edge_pin {name layer x y} {
-  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+# Nearest track of a layer to a coordinate in microns, across the layer's direction
+proc track_near {layer coordinate} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set steps [expr {round(double([ord::microns_to_dbu $coordinate] - $origin) / $step)}]
+  ord::dbu_to_microns [expr {$origin + $steps * $step}]
+}
+
+# Each pin is centred on a track of its layer, or the router reports it off the grid.
+proc edge_pin {name layer_name x y} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [ord::dbu_to_microns [$layer getWidth]]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
     set size [list $::pin_depth $width]
+    set y [track_near $layer $y]
   } else {
     set size [list $width $::pin_depth]
+    set x [track_near $layer $x]
   }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size $size
 }
 
 # LEFT EDGE: TRACE PORT
@@ -77,7 +95,10 @@ edge_pin rst_phy_n M5 [expr {$channel_x + 1.0}] [expr {$die_bottom + $::pin_dept
 # NOTCH EDGES: REGISTER PORT
 # Requests come in on the notch's upright edge and answers leave on its lower edge, both
 # starting next to the inner corner, which faces the block in the notch.
+# The router takes the notch for an obstruction, and a pin that ends on its edge is short
+# to it, so these pins stand back from the edge by the notch inset.
 set notch_x_um [ord::dbu_to_microns $notch_x]
+set notch_inset 0.1
 set request_pins {clk_reg rst_reg_n reg_req reg_write}
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend request_pins "reg_addr\[$bit\]"
@@ -87,7 +108,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set y [expr {$notch_y_um + 1.0}]
 foreach name $request_pins {
-  edge_pin $name M4 [expr {$notch_x_um - $::pin_depth / 2}] $y
+  edge_pin $name M4 [expr {$notch_x_um - $notch_inset - $::pin_depth / 2}] $y
   set y [expr {$y + 0.4}]
 }
 
@@ -97,6 +118,6 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 set x [expr {$notch_x_um + 1.0}]
 foreach name $answer_pins {
-  edge_pin $name M5 $x [expr {$notch_y_um - $::pin_depth / 2}]
+  edge_pin $name M5 $x [expr {$notch_y_um - $notch_inset - $::pin_depth / 2}]
   set x [expr {$x + 0.4}]
 }
