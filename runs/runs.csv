@@ -3,22 +3,22 @@ tpf_lane_route_1,2026-12-25,tpf_lane,detail route,0.0,0.0,,,2,,pre-1cf6d96,M4 sp
 tpf_lane_signoff_1,2026-12-25,tpf_lane,signoff,0.0,0.0,0.013,,0,1131.0,pre-1cf6d96,clocks failed: clock pin slew 85.9 ps at TT (limit 60) on 24 flops of a leaf shared by two register file clock pins; setup slack +0.185
 tpf_lane_signoff_2,2026-12-25,tpf_lane,signoff,0.0,0.0,0.014,5,0,1107.5,pre-1cf6d96,SIGNOFF PASS with --record; setup slack +0.159 at SS; overflow is the first global route's final figure
 tpf_lane_signoff_3,2026-12-25,tpf_lane,signoff,0.0,0.0,0.014,5,0,1107.5,1cf6d96,SIGNOFF PASS after a rebuild from placement gave the same DEF; record check 16 of 16
-bobbin_tpf_place_1,2026-12-25,bobbin_tpf,place,0.1203,0.0,0.0112,6,,3554.7,bcf929c,INPUT_DEPTH 1 on the lane views from before the lane's scan stitching; lane scan pins untimed; band stages unfenced; overflow is tracks over capacity in a trial global route
-bobbin_tpf_place_2,2026-12-25,bobbin_tpf,place,-0.0509,-0.0730,0.0109,9,,3516.8,bcf929c,INPUT_DEPTH 1 on the routed lane views; band stages unfenced; worst path u_lane7/scan_in[1]
-bobbin_tpf_place_3,2026-12-25,bobbin_tpf,place,-0.0429,-0.1479,0.0111,4,,3510.6,bcf929c,INPUT_DEPTH 1 with the band stages fenced above their lanes; 5 failing endpoints all scan feed-throughs; early sign-off PARTIAL with no failure; band fences not yet committed
-bobbin_tpf_place_depth2,2026-12-25,bobbin_tpf,place,-0.0833,-0.2290,0.0128,,,3798.7,bcf929c,INPUT_DEPTH 2 fenced; worst path scan_out[13]; band fences not yet committed
-bobbin_tpf_place_depth3,2026-12-25,bobbin_tpf,place,-0.0528,-0.0735,0.0148,,,4049.6,bcf929c,INPUT_DEPTH 3 fenced; worst path scan_out[14]; band fences not yet committed
-bobbin_tpf_place_4,2026-12-25,bobbin_tpf,place,-0.0046,-0.0046,0.0111,1,,3528.2,bcf929c,INPUT_DEPTH 1 with band fences; lanes on the M5 track grid; pins on tracks; scan chains 16 to 18; setup repair at placement from -0.1423; not yet committed
-bobbin_tpf_place_depth2_b,2026-12-25,bobbin_tpf,place,0.0064,0.0,0.0129,,,3814.8,bcf929c,INPUT_DEPTH 2 with the flow of bobbin_tpf_place_4; -0.0508 before the placement repair; not yet committed
-bobbin_tpf_place_depth3_b,2026-12-25,bobbin_tpf,place,-0.0068,-0.0068,0.0147,,,4116.2,bcf929c,INPUT_DEPTH 3 with the flow of bobbin_tpf_place_4; -0.1183 before the placement repair; worst path scan_out[14]; not yet committed
-bobbin_tpf_cts_1,2026-12-25,bobbin_tpf,cts,-0.0009,-0.0009,0.0116,,,,bcf929c,after repair at SS and FF; one endpoint scan_out[14]; skew bound 20 ps; not yet committed
-bobbin_tpf_route_1,2026-12-25,bobbin_tpf,detail route,,,,,,,bcf929c,stopped with no pin access: lanes 1 3 5 7 half an M5 track off; fixed in the floorplan
-bobbin_tpf_route_2,2026-12-25,bobbin_tpf,detail route,,,,,841,,bcf929c,695 pins off their tracks and 146 shorts and end-of-line spacings at the notch pins; fixed in the pin script
-bobbin_tpf_route_3,2026-12-25,bobbin_tpf,detail route,,,,1,0,,bcf929c,overflow is the global route's edges over capacity; not yet committed
-bobbin_tpf_signoff_1,2026-12-25,bobbin_tpf,signoff,0.0434,0.0,0.0129,,,,bcf929c,--only slack clocks electrical on the routed GDS with lanes merged; all pass; clock latency 0.414 skew 0.0175; not yet committed
-bobbin_tpf_place_5,2026-12-25,bobbin_tpf,place,0.0117,0.0,0.0109,2,,3520.4,bcf929c,as bobbin_tpf_place_4 with the crossing exceptions set per crossing; -0.1448 before the placement repair; overflow is the flow's global route; not yet committed
-bobbin_tpf_place_depth2_c,2026-12-25,bobbin_tpf,place,-0.0056,-0.0056,0.0129,,,3804.0,bcf929c,INPUT_DEPTH 2 with the flow of bobbin_tpf_place_5; -0.1022 before the placement repair; worst path scan_out[14]; not yet committed
-bobbin_tpf_place_depth3_c,2026-12-25,bobbin_tpf,place,-0.0062,-0.0062,0.0145,,,4100.5,bcf929c,INPUT_DEPTH 3 with the flow of bobbin_tpf_place_5; -0.0642 before the placement repair; worst path scan_out[14]; not yet committed
-bobbin_tpf_cts_2,2026-12-25,bobbin_tpf,cts,0.0039,0.0,0.0150,,,,bcf929c,after repair at SS and FF from bobbin_tpf_place_5; not yet committed
-bobbin_tpf_route_4,2026-12-25,bobbin_tpf,detail route,,,,2,0,,bcf929c,from bobbin_tpf_cts_2; GDS merged with the lanes; not yet committed
-bobbin_tpf_signoff_2,2026-12-25,bobbin_tpf,signoff,0.0554,0.0,0.0127,,,,bcf929c,--only slack clocks electrical on bobbin_tpf_route_4 with lanes merged; all pass; clock latency 0.415 skew 0.0272; not yet committed
+bobbin_tpf_place_1,2026-12-25,bobbin_tpf,place,0.1203,0.0,0.0112,6,,3554.7,pre-c657a33,INPUT_DEPTH 1 on the lane views from before the lane's scan stitching; lane scan pins untimed; band stages unfenced; overflow is tracks over capacity in a trial global route
+bobbin_tpf_place_2,2026-12-25,bobbin_tpf,place,-0.0509,-0.0730,0.0109,9,,3516.8,pre-c657a33,INPUT_DEPTH 1 on the routed lane views; band stages unfenced; worst path u_lane7/scan_in[1]
+bobbin_tpf_place_3,2026-12-25,bobbin_tpf,place,-0.0429,-0.1479,0.0111,4,,3510.6,pre-c657a33,INPUT_DEPTH 1 with the band stages fenced above their lanes; 5 failing endpoints all scan feed-throughs; early sign-off PARTIAL with no failure; band fences
+bobbin_tpf_place_depth2,2026-12-25,bobbin_tpf,place,-0.0833,-0.2290,0.0128,,,3798.7,pre-c657a33,INPUT_DEPTH 2 fenced; worst path scan_out[13]; band fences
+bobbin_tpf_place_depth3,2026-12-25,bobbin_tpf,place,-0.0528,-0.0735,0.0148,,,4049.6,pre-c657a33,INPUT_DEPTH 3 fenced; worst path scan_out[14]; band fences
+bobbin_tpf_place_4,2026-12-25,bobbin_tpf,place,-0.0046,-0.0046,0.0111,1,,3528.2,pre-c657a33,INPUT_DEPTH 1 with band fences; lanes on the M5 track grid; pins on tracks; scan chains 16 to 18; setup repair at placement from -0.1423
+bobbin_tpf_place_depth2_b,2026-12-25,bobbin_tpf,place,0.0064,0.0,0.0129,,,3814.8,pre-c657a33,INPUT_DEPTH 2 with the flow of bobbin_tpf_place_4; -0.0508 before the placement repair
+bobbin_tpf_place_depth3_b,2026-12-25,bobbin_tpf,place,-0.0068,-0.0068,0.0147,,,4116.2,pre-c657a33,INPUT_DEPTH 3 with the flow of bobbin_tpf_place_4; -0.1183 before the placement repair; worst path scan_out[14]
+bobbin_tpf_cts_1,2026-12-25,bobbin_tpf,cts,-0.0009,-0.0009,0.0116,,,,pre-c657a33,after repair at SS and FF; one endpoint scan_out[14]; skew bound 20 ps
+bobbin_tpf_route_1,2026-12-25,bobbin_tpf,detail route,,,,,,,pre-c657a33,stopped with no pin access: lanes 1 3 5 7 half an M5 track off; fixed in the floorplan
+bobbin_tpf_route_2,2026-12-25,bobbin_tpf,detail route,,,,,841,,pre-c657a33,695 pins off their tracks and 146 shorts and end-of-line spacings at the notch pins; fixed in the pin script
+bobbin_tpf_route_3,2026-12-25,bobbin_tpf,detail route,,,,1,0,,pre-c657a33,overflow is the global route's edges over capacity
+bobbin_tpf_signoff_1,2026-12-25,bobbin_tpf,signoff,0.0434,0.0,0.0129,,,,pre-c657a33,--only slack clocks electrical on the routed GDS with lanes merged; all pass; clock latency 0.414 skew 0.0175
+bobbin_tpf_place_5,2026-12-25,bobbin_tpf,place,0.0117,0.0,0.0109,2,,3520.4,c657a33,as bobbin_tpf_place_4 with the crossing exceptions set per crossing; -0.1448 before the placement repair; overflow is the flow's global route
+bobbin_tpf_place_depth2_c,2026-12-25,bobbin_tpf,place,-0.0056,-0.0056,0.0129,,,3804.0,c657a33,INPUT_DEPTH 2 with the flow of bobbin_tpf_place_5; -0.1022 before the placement repair; worst path scan_out[14]
+bobbin_tpf_place_depth3_c,2026-12-25,bobbin_tpf,place,-0.0062,-0.0062,0.0145,,,4100.5,c657a33,INPUT_DEPTH 3 with the flow of bobbin_tpf_place_5; -0.0642 before the placement repair; worst path scan_out[14]
+bobbin_tpf_cts_2,2026-12-25,bobbin_tpf,cts,0.0039,0.0,0.0150,,,,c657a33,after repair at SS and FF from bobbin_tpf_place_5
+bobbin_tpf_route_4,2026-12-25,bobbin_tpf,detail route,,,,2,0,,c657a33,from bobbin_tpf_cts_2; GDS merged with the lanes
+bobbin_tpf_signoff_2,2026-12-25,bobbin_tpf,signoff,0.0554,0.0,0.0127,,,,c657a33,--only slack clocks electrical on bobbin_tpf_route_4 with lanes merged; all pass; clock latency 0.415 skew 0.0272
