@@ -42,8 +42,8 @@ early-lane: lane-report
 	$(SIGNOFF) run signoff/tpf_lane.toml --early $(LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/tpf_lane.early
 
-early-top: lane-views top-synth
-	$(SIGNOFF) run signoff/bobbin_tpf.toml --early $(TOP_NETLIST) -j $(JOBS) \
+early-top: lane-views top-place
+	$(SIGNOFF) run signoff/bobbin_tpf.toml --early $(TOP_RESULTS)/3_place.def -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/bobbin_tpf.early
 
 # PLACEMENT GATE
