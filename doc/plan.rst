@@ -286,8 +286,9 @@ Floorplan
      - 486.24 x 77.22
      - the debug access controller, not ours (38% of the box)
    * - lane row
-     - 8 lanes, 10 um channels
-     - lane 0 at the left, along the bottom edge
+     - 8 lanes at a 72.576 um pitch, 10.21 um channels
+     - lane 0 at the left, along the bottom edge; the pitch puts every lane's
+       pins on the M5 tracks
    * - band
      - about 584 x 28
      - stripe-bus stages, the packer's last stage at the left end, the

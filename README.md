@@ -7,14 +7,15 @@ encoding, scrambling and alignment markers. It is built in ASAP7 at 1.0 GHz
 as the top level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each
 holding its 256-word lane buffer on four `fakeregfile_64x64` macros.
 
-![routed lane partition](runs/tpf_lane_routed.png)
+![routed top level](runs/bobbin_tpf_routed.png)
 
 ## Status
 
 The design is **not signed off**. The lane partition `tpf_lane` gives SIGNOFF
-PASS in a whole sign-off run (commit 1cf6d96). The top level is placed; its
-clock tree, routing and sign-off are open. Figures below come from the run and
-commit named in each row.
+PASS in a whole sign-off run (commit 1cf6d96). The top level is routed with
+the lanes merged, and sign-off's slack, clock and electrical checks pass on it
+(commit c657a33); its whole sign-off run is open. Figures below come from the
+run and commit named in each row.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -22,12 +23,15 @@ commit named in each row.
 | Burst after idle | 1,024 beats with ready high | 1,024 | top bench `burst`, 3ed4b24 |
 | Lane buffer depth | 256 words | 256 | lane bench `depth`, d0e89e0 |
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.159 ns at SS, hold +0.014 ns, clock slew 23.4 ps, IR drop 0.43% of 0.8%, no router marker | `signoff run signoff/tpf_lane.toml`, 1cf6d96 |
-| Top placed setup slack, SS with OCV | within 5% of 1.0 ns | +65.8 ps at `INPUT_DEPTH` 2 (ideal clocks, early lane view) | top flow, 7c25d54 |
+| Top placed setup slack, SS with OCV | within 5% of 1.0 ns | +11.7 ps at `INPUT_DEPTH` 1 (ideal clocks) | `runs/bobbin_tpf_first_place.rst`, c657a33 |
+| Top routed slack | setup and hold met at SS and FF | setup +55.4 ps, hold +12.7 ps, skew 27 ps | `signoff run --only slack,clocks,electrical`, c657a33 |
+| Flat timing across the hierarchy | no negative slack | setup +48.0 ps at SS, hold +5.1 ps at FF | `make flat-timing`, c657a33 |
+| Scan shift through every chain | every chain flushes | 2 lane chains and 19 top chains pass | `make scan-flush-lane scan-flush-top` |
 | SLVT share | at most 28% | lane 0.34%, top 3.35% after placement | `make check-vt` |
 | Channels between lanes | at most 12 um | 9.99 um | `make check-channels`, top placement |
 | Coverage | 90% lines and branches | lane 100% / 100%, top passes | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | lane and top pass | `signoff --only mutants` |
-| Top setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Top IR drop, DRC, LVS, equivalence, crossings | sign-off | whole top run open | |
 | Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of three 200,000-cycle runs | `make check-loop` |
 | Memory release | no reference to the withdrawn macro | passes on the lane's files and build outputs | `make lane-check-memory` |
 
