@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/tpf_lane.mk
 include mk/bobbin_tpf.mk
+include mk/bobbin_tpf_handoff.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/scan_flat.mk
@@ -67,5 +68,5 @@ signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-tim
 signoff-lane: lane-final lane-handoff lane-check-scan
 	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 --out $(SIGNOFF_OUT)/tpf_lane_full
 
-signoff-top: signoff-lane top-place
+signoff-top: signoff-lane top-final top-handoff
 	$(SIGNOFF) run signoff/bobbin_tpf.toml -j 8 --out $(SIGNOFF_OUT)/bobbin_tpf_full

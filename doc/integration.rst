@@ -17,22 +17,30 @@ Views
      - Lane partition
      - Top level
    * - GDS
-     - ``build/tpf_lane/final/tpf_lane.gds``
-     - ``build/bobbin_tpf/final/bobbin_tpf.gds`` (open)
+     - ``build/tpf_lane/views/tpf_lane.gds``
+     - ``build/bobbin_tpf/views/bobbin_tpf.gds``
    * - LEF
      - ``build/tpf_lane/views/tpf_lane.lef``
-     - open
+     - ``build/bobbin_tpf/views/bobbin_tpf.lef``
    * - Liberty, SS, TT and FF
      - ``build/tpf_lane/views/tpf_lane_{SS,TT,FF}.lib``
-     - open
+     - ``build/bobbin_tpf/views/bobbin_tpf_{SS,TT,FF}.lib``
    * - netlist, SPEF, SDC
      - ``build/tpf_lane/views/tpf_lane.{v,spef,sdc}``
-     - open
+     - ``build/bobbin_tpf/views/bobbin_tpf.{v,spef,sdc}``
+
+``make lane-handoff top-handoff`` writes them.
 
 Each Liberty view is written in a session with one corner loaded, from an SDC
 without ``set_driving_cell``, so the fast view carries the fast clock to
 output. Timing through the register files rests on their typical-only view
 and is an estimate.
+
+Two limits of the top's views are open. The abstract LEF is the L's bounding
+rectangle, blocked on every layer, so it also blocks the notch meant for the
+debug access controller. The timing models leave out exceptions that end on
+the reset synchronisers, so the reset ports carry hold and setup arcs that
+the SDC does not time, which is pessimistic.
 
 Clocks and resets
 -----------------
