@@ -59,3 +59,41 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Unused write data
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 15, so the register map ignores those write data bits"
+
+# Clock domain crossings of the top level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frame_count_crossing.ack_q", "u_regs.u_frame_count_crossing.req_q", "u_regs.u_idle_close_crossing.ack_q", "u_regs.u_idle_close_crossing.req_q", "u_regs.u_link_enable_crossing.ack_q", "u_regs.u_link_enable_crossing.req_q", "u_regs.u_phy_status_crossing.ack_q", "u_regs.u_phy_status_crossing.req_q"]
+reason = "four-phase handshake levels, each into a two-flop tpf_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_phy_status_crossing.hold_q", "u_regs.u_link_enable_crossing.hold_q", "u_regs.u_idle_close_crossing.hold_q", "u_regs.u_frame_count_crossing.hold_q"]
+to = ["u_regs.u_phy_status_crossing.copy_q", "u_regs.u_link_enable_crossing.copy_q", "u_regs.u_idle_close_crossing.copy_q", "u_regs.u_frame_count_crossing.copy_q"]
+reason = "held data: the source holds it stable while its request is high, and the copy loads only on the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_phy_n"]
+to = ["u_core_reset_sync.capture_n", "u_phy_reset_sync.capture_n"]
+reason = "asynchronous data-path resets, ANDed and crossed once into each domain by tpf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.capture_n"]
+reason = "asynchronous register reset, crossed into clk_reg by tpf_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reg_reset_sync.stable_n"]
+reason = "the register reset restarts the status handshakes' source sides, through a tpf_reset_sync in each data-path domain"
