@@ -22,3 +22,6 @@ bobbin_tpf_place_depth3_c,2026-12-25,bobbin_tpf,place,-0.0062,-0.0062,0.0145,,,4
 bobbin_tpf_cts_2,2026-12-25,bobbin_tpf,cts,0.0039,0.0,0.0150,,,,c657a33,after repair at SS and FF from bobbin_tpf_place_5
 bobbin_tpf_route_4,2026-12-25,bobbin_tpf,detail route,,,,2,0,,c657a33,from bobbin_tpf_cts_2; GDS merged with the lanes
 bobbin_tpf_signoff_2,2026-12-25,bobbin_tpf,signoff,0.0554,0.0,0.0127,,,,c657a33,--only slack clocks electrical on bobbin_tpf_route_4 with lanes merged; all pass; clock latency 0.415 skew 0.0272
+tpf_lane_signoff_4,2026-12-25,tpf_lane,signoff,0.0,0.0,0.014,5,0,1107.5,c657a33,SIGNOFF PASS on the lane GDS that the top merges; record check 16 of 16
+bobbin_tpf_signoff_3,2026-12-25,bobbin_tpf,signoff,0.0,0.0,0.0127,2,0,4249.5,c657a33,"whole run: 26 passed; structure and crossings unlisted, levels (lane GDS rebuilt after its run), record (no row); IR 0.78% without the lanes own power"
+bobbin_tpf_signoff_4,2026-12-25,bobbin_tpf,signoff,0.0,0.0,0.0127,2,0,4249.5,c657a33,whole run with --record after the crossing and allow entries: 28 passed; ir failed 3.34% VDD 3.08% VSS with the lanes 46.6 mW each
