@@ -87,7 +87,7 @@ package tpf_tb_pkg;
     endcase
   endfunction
 
-  // STRIPE HELPERS
+  // STRIPE FUNCTIONS
   function automatic int words_of(int lane, int count);
     int rest;
     rest = count - 8 * lane;
