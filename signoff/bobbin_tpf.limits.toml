@@ -71,3 +71,7 @@ min = 875
 [[goal]]
 figure = "bench_burst_beats_accepted"
 min = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 99562

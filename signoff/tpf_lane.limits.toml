@@ -36,3 +36,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_buffer_words"
 min = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 3891
