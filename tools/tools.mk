@@ -14,8 +14,10 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 # COMMON COMMANDS
-# A layout script in the router.
-PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# A layout script in the router, and the same with its own thread count:
+# $(call pnr_run_threads,COUNT) SCRIPT
+PNR_RUN = $(call pnr_run_threads,$(THREADS))
+pnr_run_threads = $(LAYPNR) -threads $(1) -no_splash -exit
 
 # The flow's make with the router in place of OpenROAD.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
