@@ -99,7 +99,7 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/tpf_lane/eco.
 	LANE_RCX_RULES=$(LANE_KIT)/rcx_patterns.rules \
 	LANE_FILL_CELLS="$(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))" \
-	$(LAYPNR) -threads $(LANE_ROUTE_THREADS) -no_splash -exit flow/tpf_lane/eco.tcl > $(LANE_ECO)/eco.log 2>&1 \
+	$(call pnr_run_threads,$(LANE_ROUTE_THREADS)) flow/tpf_lane/eco.tcl > $(LANE_ECO)/eco.log 2>&1 \
 	  || { tail -n 30 $(LANE_ECO)/eco.log; exit 1; }
 	grep "^ECO" $(LANE_ECO)/eco.log
 
