@@ -62,6 +62,8 @@ endif
 # OWN CHECKS
 # The four-state harnesses run in Poppy through xcheck.sh: $(XCHECK_RUN) DESIGN OUT_DIR RTL_DIR OPTIONS
 XCHECK_RUN = POPPY=$(POPPY) THREADS=$(THREADS) $(abspath $(TOOLS_DIR))/xcheck.sh
+# With --netlist first, a colon-separated list of netlists takes the place of RTL_DIR, and the
+# simulator runs them with the kit's cell models from XCHECK_KIT_MODELS and no specify blocks.
 
 # SCAN AND FLAT TIMING
 # Flat timing runs in laypnr. sta reads the same script far more slowly, and in shift mode it
