@@ -50,6 +50,9 @@ Clocks and resets
 - All three must run during a reset. The minimum reset lengths are in
   ``interface.rst``. ``rst_core_n`` and ``rst_phy_n`` act alike, so either can
   be driven from the chip's trace reset.
+- At power-up ``rst_core_n`` and ``rst_phy_n`` must stay low until at least
+  three ``clk_reg`` cycles after ``rst_reg_n`` falls (``interface.rst``).
+  Later resets need only the minimum lengths.
 - The block holds its own reset synchronisers, so the resets may be driven
   asynchronously.
 

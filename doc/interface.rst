@@ -431,6 +431,11 @@ synchronously, so the clocks must run during a reset.
   not stop traffic. The settings are then sent again, so the data path takes
   the reset values within 12 ``clk_reg`` cycles after the reset ends. While
   ``rst_reg_n`` is low, the data path keeps the settings it had.
+- After power-up the registers hold no defined value until ``rst_reg_n`` has
+  acted, which takes three ``clk_reg`` cycles. The data-path resets must
+  therefore stay low until at least three ``clk_reg`` cycles after
+  ``rst_reg_n`` falls at power-up. Later resets of any domain have only the
+  minimum lengths of the table.
 - After a data-path reset the settings are sent again from the registers, so
   their values in the data path never depend on how many writes came before.
 - ``trace_tready`` is low and ``reg_ack`` is low while the logic behind them is

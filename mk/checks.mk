@@ -43,14 +43,20 @@ checks: check-xcheck check-loop check-vt check-channels check-layers
 checks-cases: check-xcheck-case check-loop-case check-vt-case check-channels-case check-layers-case
 
 # FOUR-STATE X CHECK
+# The RTL runs first, then the netlists. The top's netlist holds every lane as a black box,
+# so the lane's netlist goes with it and the whole chip runs as gates.
 XCHECK_OUT = $(CHECKS_BUILD)/xcheck
+XCHECK_KIT_MODELS ?= $(CHECKS_KIT)/verilog/stdcell
+XCHECK_NETLIST_RUN = XCHECK_KIT_MODELS=$(XCHECK_KIT_MODELS) $(XCHECK_RUN) --netlist
+XCHECK_TOP_NETLISTS = $(CHECK_TOP_NETLIST):$(CHECK_LANE_NETLIST)
 
 check-xcheck:
 	@passed=0; \
 	failed=0; \
 	for run in "tpf_lane --seed 1" "tpf_lane --seed 2" "bobbin_tpf --seed 1 +resets=both" \
-	  "bobbin_tpf --seed 2 +resets=core" "bobbin_tpf --seed 3 +resets=phy" \
-	  "bobbin_tpf --seed 4 -G INPUT_DEPTH=2" "bobbin_tpf --seed 5 -G INPUT_DEPTH=3"; do \
+	  "bobbin_tpf --seed 2 +resets=core" "bobbin_tpf --seed 3 +resets=phy" "bobbin_tpf --seed 4 +resets=reg" \
+	  "bobbin_tpf --seed 5 +resets=all" "bobbin_tpf --seed 6 -G INPUT_DEPTH=2" \
+	  "bobbin_tpf --seed 7 -G INPUT_DEPTH=3"; do \
 	  set -- $$run; \
 	  design=$$1; \
 	  shift; \
@@ -60,15 +66,43 @@ check-xcheck:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	for run in "tpf_lane $(CHECK_LANE_NETLIST) --seed 1" "tpf_lane $(CHECK_LANE_NETLIST) --seed 2" \
+	  "bobbin_tpf $(XCHECK_TOP_NETLISTS) --seed 1 +resets=both" \
+	  "bobbin_tpf $(XCHECK_TOP_NETLISTS) --seed 2 +resets=core" \
+	  "bobbin_tpf $(XCHECK_TOP_NETLISTS) --seed 3 +resets=phy" \
+	  "bobbin_tpf $(XCHECK_TOP_NETLISTS) --seed 4 +resets=reg" \
+	  "bobbin_tpf $(XCHECK_TOP_NETLISTS) --seed 5 +resets=all"; do \
+	  set -- $$run; \
+	  design=$$1; \
+	  netlists=$$2; \
+	  shift 2; \
+	  if $(XCHECK_NETLIST_RUN) $$design $(XCHECK_OUT) $$netlists "$$@"; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "xcheck: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The netlist cases take the reset off the lane's word counter at its D inputs, as the
+# RTL patch does. The last case releases the data path 16 ns after power-up, before the
+# register reset has acted, which only the netlist shows.
 XCHECK_CASE = $(CHECKS_BUILD)/xcheck_case
+XCHECK_CASE_LANE = $(XCHECK_CASE)/tpf_lane.v
 
 check-xcheck-case:
 	$(call patched_rtl,$(XCHECK_CASE),tests/cases/xcheck/word_count_no_reset.patch)
-	$(call expect_miss,xcheck_lane,$(XCHECK_RUN) tpf_lane $(XCHECK_CASE)/out $(XCHECK_CASE)/rtl --seed 1,wr_space is unknown)
+	$(call expect_miss,xcheck_lane,$(XCHECK_RUN) tpf_lane $(XCHECK_CASE)/out $(XCHECK_CASE)/rtl --seed 1,UNKNOWN wr_space)
 	$(call expect_miss,xcheck_top,$(XCHECK_RUN) bobbin_tpf $(XCHECK_CASE)/out $(XCHECK_CASE)/rtl --seed 1,XCHECK FAIL bobbin_tpf)
+	$(PYTHON) tests/cases/xcheck/drop_netlist_reset.py --netlist $(CHECK_LANE_NETLIST) --out $(XCHECK_CASE_LANE) \
+	  --flops 'u_buffer.word_count[' --reset core_rst_q
+	$(call expect_miss,xcheck_lane_netlist,$(XCHECK_NETLIST_RUN) tpf_lane $(XCHECK_CASE)/out $(XCHECK_CASE_LANE) \
+	  --seed 1,UNKNOWN wr_space)
+	$(call expect_miss,xcheck_top_netlist,$(XCHECK_NETLIST_RUN) bobbin_tpf $(XCHECK_CASE)/out \
+	  $(CHECK_TOP_NETLIST):$(XCHECK_CASE_LANE) --seed 1,UNKNOWN trace_tready)
+	$(call expect_miss,xcheck_top_power_up,$(XCHECK_NETLIST_RUN) bobbin_tpf $(XCHECK_CASE)/out \
+	  $(XCHECK_TOP_NETLISTS) --seed 1 +powerup_ns=16,UNKNOWN trace_tready)
 
 # BONDING LOOP
 check-loop:

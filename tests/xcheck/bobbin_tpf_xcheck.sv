@@ -6,10 +6,19 @@ module bobbin_tpf_xcheck #(
   parameter int INPUT_DEPTH = 1
 );
 
+  // VIEW UNDER TEST
+`ifdef XCHECK_NETLIST
+  localparam string VIEW = "netlist";
+`else
+  localparam string VIEW = "RTL";
+`endif
+
   // SETTINGS
-  int    cycles = 5000;    // clk_core cycles after reset
-  int    settle = 0;       // cycles after reset before the outputs are checked
-  string resets = "both";  // data-path resets pulsed: both, core or phy
+  int    cycles = 5000;       // clk_core cycles after the power-up reset
+  int    settle = 0;          // cycles after the power-up reset before the outputs are checked
+  string resets = "both";     // reset pulsed in traffic: both, core, phy, reg or all
+  int    reset_cycle = 1500;  // clk_core cycle of that reset
+  real   powerup_ns = 30.0;   // data-path resets held after rst_reg_n falls at power-up
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -45,11 +54,16 @@ module bobbin_tpf_xcheck #(
   logic [31:0]  reg_wdata;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
-  logic [18:0]  scan_out;
+  logic [22:0]  scan_out;
 
+  // A netlist is synthesized at one depth and has no parameter left.
+`ifdef XCHECK_NETLIST
+  bobbin_tpf dut (
+`else
   bobbin_tpf #(
     .INPUT_DEPTH (INPUT_DEPTH)
   ) dut (
+`endif
     .clk_core     (clk_core),
     .clk_phy      (clk_phy),
     .clk_reg      (clk_reg),
@@ -70,26 +84,33 @@ module bobbin_tpf_xcheck #(
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .scan_in      ({19{1'bx}}),
+    .scan_in      ({23{1'bx}}),
     .scan_out     (scan_out)
   );
 
   // RESETS
-  // Every register and input starts unknown. Each reset is then held low for its minimum
-  // length (16 ns for the data path, 80 ns for the registers) and released between edges.
-  // With one data-path reset pulsed, the other goes from unknown straight to high.
+  // Every register and input starts unknown. At power-up all three resets fall together and
+  // the data-path resets stay low for three clk_reg cycles, since the registers are unknown
+  // until rst_reg_n has acted on the third clk_reg edge (26.3 ns here). The run's own reset
+  // then comes in traffic at exactly its minimum length, 16 ns for the data path and 80 ns
+  // for the registers, starting and ending between clock edges.
+  localparam real DATA_RESET_NS = 16.0;
+  localparam real REG_RESET_NS = 80.0;
+
   logic data_running = 1'b0;
   logic reg_running = 1'b0;
+  logic reset_started = 1'b0;
+  logic reset_done = 1'b0;
 
   initial begin
     rst_core_n = 1'bx;
     rst_phy_n = 1'bx;
     rst_reg_n = 1'bx;
     #2.0;
-    rst_core_n = resets == "phy" ? 1'b1 : 1'b0;
-    rst_phy_n = resets == "core" ? 1'b1 : 1'b0;
+    rst_core_n = 1'b0;
+    rst_phy_n = 1'b0;
     rst_reg_n = 1'b0;
-    #16.0;
+    #(powerup_ns);
     rst_core_n = 1'b1;
     rst_phy_n = 1'b1;
     data_running = 1'b1;
@@ -97,9 +118,52 @@ module bobbin_tpf_xcheck #(
 
   initial begin
     #2.0;
-    #80.0;
+    #(REG_RESET_NS);
     rst_reg_n = 1'b1;
     reg_running = 1'b1;
+  end
+
+  initial begin
+    wait (data_running);
+    repeat (reset_cycle) @(posedge clk_core);
+    #0.25;
+    reset_started = 1'b1;
+    case (resets)
+      "both": begin
+        rst_core_n = 1'b0;
+        rst_phy_n = 1'b0;
+        #(DATA_RESET_NS);
+        rst_core_n = 1'b1;
+        rst_phy_n = 1'b1;
+      end
+      "core": begin
+        rst_core_n = 1'b0;
+        #(DATA_RESET_NS);
+        rst_core_n = 1'b1;
+      end
+      "phy": begin
+        rst_phy_n = 1'b0;
+        #(DATA_RESET_NS);
+        rst_phy_n = 1'b1;
+      end
+      "reg": begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      "all": begin
+        rst_core_n = 1'b0;
+        rst_phy_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(DATA_RESET_NS);
+        rst_core_n = 1'b1;
+        rst_phy_n = 1'b1;
+        #(REG_RESET_NS - DATA_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      default: $fatal(1, "XCHECK FAIL bobbin_tpf: no reset named %s", resets);
+    endcase
+    reset_done = 1'b1;
   end
 
   // TRACE SOURCE
@@ -177,7 +241,7 @@ module bobbin_tpf_xcheck #(
     end else begin
       phy_cycle <= phy_cycle + 1;
       phy_ready <= (phy_cycle >= 3000 && phy_cycle < 3030) ? 8'hEF : 8'hFF;
-      if (dut.u_bond_ctrl.cmd == 3'd4) begin
+      if (dut.u_lane0.bond_cmd == 3'd4) begin
         stripes <= stripes + 1;
       end
     end
@@ -226,13 +290,30 @@ module bobbin_tpf_xcheck #(
   // CHECKS
   int samples = 0;
   int unknown = 0;
-  int phy_checked = 0;
   int reg_cycle = 0;
+
+  int  unknown_count[string];
+  real unknown_first[string];
+  real unknown_last[string];
 
   task automatic report_unknown(string name);
     unknown++;
     if (unknown <= 10) begin
       $error("%s is unknown at %0t", name, $realtime);
+    end
+    if (!unknown_count.exists(name)) begin
+      unknown_count[name] = 0;
+      unknown_first[name] = $realtime;
+    end
+    unknown_count[name]++;
+    unknown_last[name] = $realtime;
+  endtask
+
+  // Every output that was unknown, once each, before the result line
+  task automatic list_unknown();
+    foreach (unknown_count[name]) begin
+      $display("UNKNOWN %s: %0d samples from %0t to %0t", name, unknown_count[name],
+               unknown_first[name], unknown_last[name]);
     end
   endtask
 
@@ -271,6 +352,27 @@ module bobbin_tpf_xcheck #(
     end
   end
 
+  // TRAFFIC AROUND THE RUN'S RESET
+  int beats_before;
+  int stripes_before;
+  int acks_before;
+  int beats_at_release;
+  int stripes_at_release;
+  int acks_at_release;
+  int samples_at_release;
+
+  initial begin
+    wait (reset_started);
+    beats_before = beats_sent;
+    stripes_before = stripes;
+    acks_before = acks;
+    wait (reset_done);
+    beats_at_release = beats_sent;
+    stripes_at_release = stripes;
+    acks_at_release = acks;
+    samples_at_release = samples;
+  end
+
   // START STATE
   // A simulator that starts registers at 0 would pass every check, so the start is checked.
   logic started_unknown;
@@ -282,19 +384,34 @@ module bobbin_tpf_xcheck #(
 
   // RUN
   initial begin
+    string figures;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("settle=%d", settle));
     void'($value$plusargs("resets=%s", resets));
+    void'($value$plusargs("reset_cycle=%d", reset_cycle));
+    void'($value$plusargs("powerup_ns=%f", powerup_ns));
     wait (data_running);
     repeat (cycles) @(posedge clk_core);
     #0.1;
-    if (unknown == 0 && started_unknown && beats_sent > 0 && stripes > 0 && acks > 0) begin
-      $display("XCHECK PASS bobbin_tpf depth %0d resets=%s: %0d samples from %0d cycles after reset, %0d beats, %0d stripes, %0d register accesses, 0 unknown",
-               INPUT_DEPTH, resets, samples, settle, beats_sent, stripes, acks);
+    list_unknown();
+    if (!reset_done) begin
+      $error("XCHECK FAIL bobbin_tpf %s: the %s reset at cycle %0d did not end within %0d cycles",
+             VIEW, resets, reset_cycle, cycles);
+      $finish;
+    end
+    figures = $sformatf("%0d samples, %0d after the reset, beats %0d then %0d, stripes %0d then %0d, register accesses %0d then %0d",
+                        samples, samples - samples_at_release, beats_before, beats_sent - beats_at_release,
+                        stripes_before, stripes - stripes_at_release, acks_before, acks - acks_at_release);
+    if (unknown == 0 && started_unknown && samples > samples_at_release
+        && beats_before > 0 && stripes_before > 0 && acks_before > 0
+        && beats_sent > beats_at_release && stripes > stripes_at_release && acks > acks_at_release) begin
+      $display("XCHECK PASS bobbin_tpf %s depth %0d, power-up %0.1f ns, resets=%s at cycle %0d: 0 unknown in %s",
+               VIEW, INPUT_DEPTH, powerup_ns, resets, reset_cycle, figures);
     end else begin
-      $error("XCHECK FAIL bobbin_tpf depth %0d resets=%s: %0d unknown in %0d samples from %0d cycles after reset, start %s, %0d beats, %0d stripes, %0d register accesses",
-             INPUT_DEPTH, resets, unknown, samples, settle, started_unknown ? "unknown" : "known", beats_sent, stripes, acks);
+      $error("XCHECK FAIL bobbin_tpf %s depth %0d, power-up %0.1f ns, resets=%s at cycle %0d: %0d unknown in %s, start %s",
+             VIEW, INPUT_DEPTH, powerup_ns, resets, reset_cycle, unknown, figures,
+             started_unknown ? "unknown" : "known");
     end
     $finish;
   end

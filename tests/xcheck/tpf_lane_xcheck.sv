@@ -4,9 +4,17 @@
 
 module tpf_lane_xcheck;
 
+  // VIEW UNDER TEST
+`ifdef XCHECK_NETLIST
+  localparam string VIEW = "netlist";
+`else
+  localparam string VIEW = "RTL";
+`endif
+
   // SETTINGS
-  int cycles = 4000;       // clk_phy cycles after reset
-  int settle = 0;          // cycles after reset before the outputs are checked
+  int cycles = 4000;       // clk_phy cycles after the power-up reset
+  int settle = 0;          // cycles after the power-up reset before the outputs are checked
+  int reset_cycle = 1200;  // clk_phy cycle of the reset in traffic
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -74,10 +82,29 @@ module tpf_lane_xcheck;
   );
 
   // RESETS
-  // Every register and input starts unknown. The resets are held for the top's minimum of
-  // 16 ns in each domain and end at a clock edge, since the lane's resets are synchronous.
+  // Every register and input starts unknown. The power-up reset is held for 16 cycles of each
+  // clock. The reset in traffic is the partition's minimum of 9 cycles of each clock, with both
+  // resets asserted together and released on unrelated edges, as the top level drives them.
+  // Both start and end just after a clock edge, since the lane's resets are synchronous.
+  localparam int POWERUP_CYCLES = 16;
+  localparam int RESET_CYCLES = 9;
+
   logic core_running = 1'b0;
   logic phy_running = 1'b0;
+  logic reset_started = 1'b0;
+  logic reset_done = 1'b0;
+
+  task automatic hold_core_reset(int length);
+    repeat (length) @(posedge clk_core);
+    #0.05;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic hold_phy_reset(int length);
+    repeat (length) @(posedge clk_phy);
+    #0.05;
+    rst_phy_n = 1'b1;
+  endtask
 
   initial begin
     rst_core_n = 1'bx;
@@ -88,23 +115,28 @@ module tpf_lane_xcheck;
     #2.0;
     rst_core_n = 1'b0;
     rst_phy_n = 1'b0;
-  end
+    fork
+      begin
+        hold_core_reset(POWERUP_CYCLES);
+        core_running = 1'b1;
+      end
+      begin
+        hold_phy_reset(POWERUP_CYCLES);
+        phy_ready = 1'b1;
+        phy_running = 1'b1;
+      end
+    join
 
-  initial begin
-    wait (rst_core_n === 1'b0);
-    repeat (16) @(posedge clk_core);
+    repeat (reset_cycle) @(posedge clk_phy);
     #0.05;
-    rst_core_n = 1'b1;
-    core_running = 1'b1;
-  end
-
-  initial begin
-    wait (rst_phy_n === 1'b0);
-    repeat (16) @(posedge clk_phy);
-    #0.05;
-    rst_phy_n = 1'b1;
-    phy_ready = 1'b1;
-    phy_running = 1'b1;
+    rst_core_n = 1'b0;
+    rst_phy_n = 1'b0;
+    reset_started = 1'b1;
+    fork
+      hold_core_reset(RESET_CYCLES);
+      hold_phy_reset(RESET_CYCLES);
+    join
+    reset_done = 1'b1;
   end
 
   // WRITER
@@ -114,7 +146,6 @@ module tpf_lane_xcheck;
   int         frame_left;
   int         gap_left;
   int         frame_number;
-  int         words_written;
   int         frames_written;
 
   always @(posedge clk_core) begin
@@ -123,7 +154,6 @@ module tpf_lane_xcheck;
       frame_left <= 0;
       gap_left <= 20;
       frame_number <= 0;
-      words_written <= 0;
       frames_written <= 0;
       wr_data <= 'x;
       wr_desc <= 'x;
@@ -141,7 +171,6 @@ module tpf_lane_xcheck;
       end else if (frame_left > 0 && space_seen && $urandom_range(3) != 0) begin
         wr_en <= 1'b1;
         wr_data <= {frame_number[15:0], 16'hA5C3, 24'd0, frame_left[7:0]};
-        words_written <= words_written + 1;
         frame_left <= frame_left - 1;
         if (frame_left == 1) begin
           wr_frame_end <= 1'b1;
@@ -173,10 +202,28 @@ module tpf_lane_xcheck;
   int samples = 0;
   int unknown = 0;
 
+  int  unknown_count[string];
+  real unknown_first[string];
+  real unknown_last[string];
+
   task automatic report_unknown(string name);
     unknown++;
     if (unknown <= 10) begin
       $error("%s is unknown at %0t", name, $realtime);
+    end
+    if (!unknown_count.exists(name)) begin
+      unknown_count[name] = 0;
+      unknown_first[name] = $realtime;
+    end
+    unknown_count[name]++;
+    unknown_last[name] = $realtime;
+  endtask
+
+  // Every output that was unknown, once each, before the result line
+  task automatic list_unknown();
+    foreach (unknown_count[name]) begin
+      $display("UNKNOWN %s: %0d samples from %0t to %0t", name, unknown_count[name],
+               unknown_first[name], unknown_last[name]);
     end
   endtask
 
@@ -209,6 +256,23 @@ module tpf_lane_xcheck;
     end
   end
 
+  // TRAFFIC AROUND THE RESET
+  int frames_before;
+  int headers_before;
+  int frames_at_release;
+  int headers_at_release;
+  int samples_at_release;
+
+  initial begin
+    wait (reset_started);
+    frames_before = frames_written;
+    headers_before = headers;
+    wait (reset_done);
+    frames_at_release = frames_written;
+    headers_at_release = headers;
+    samples_at_release = samples;
+  end
+
   // START STATE
   // A simulator that starts registers at 0 would pass every check, so the start is checked.
   logic started_unknown;
@@ -220,18 +284,30 @@ module tpf_lane_xcheck;
 
   // RUN
   initial begin
+    string figures;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("settle=%d", settle));
+    void'($value$plusargs("reset_cycle=%d", reset_cycle));
     wait (phy_running);
     repeat (cycles) @(posedge clk_phy);
     #0.1;
-    if (unknown == 0 && started_unknown && headers > 0 && frames_written > 0) begin
-      $display("XCHECK PASS tpf_lane: %0d samples from %0d cycles after reset, %0d frames and %0d words written, %0d stripes sent, 0 unknown",
-               samples, settle, frames_written, words_written, headers);
+    list_unknown();
+    if (!reset_done) begin
+      $error("XCHECK FAIL tpf_lane %s: the reset at cycle %0d did not end within %0d cycles",
+             VIEW, reset_cycle, cycles);
+      $finish;
+    end
+    figures = $sformatf("%0d samples, %0d after the reset, frames %0d then %0d, stripes %0d then %0d",
+                        samples, samples - samples_at_release, frames_before,
+                        frames_written - frames_at_release, headers_before, headers - headers_at_release);
+    if (unknown == 0 && started_unknown && samples > samples_at_release
+        && frames_before > 0 && headers_before > 0
+        && frames_written > frames_at_release && headers > headers_at_release) begin
+      $display("XCHECK PASS tpf_lane %s, reset at cycle %0d: 0 unknown in %s", VIEW, reset_cycle, figures);
     end else begin
-      $error("XCHECK FAIL tpf_lane: %0d unknown in %0d samples from %0d cycles after reset, start %s, %0d frames written, %0d stripes sent",
-             unknown, samples, settle, started_unknown ? "unknown" : "known", frames_written, headers);
+      $error("XCHECK FAIL tpf_lane %s, reset at cycle %0d: %0d unknown in %s, start %s",
+             VIEW, reset_cycle, unknown, figures, started_unknown ? "unknown" : "known");
     end
     $finish;
   end
