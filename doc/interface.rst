@@ -566,6 +566,20 @@ including this edge. A writer may make a transfer at edge ``t`` only if it saw
 transfer. With ``d`` = 8 and a writer that writes whenever it may, the buffer
 fills to exactly 256 words. The lane holds 256 words and 16 descriptors.
 
+The lane registers ``rst_core_n`` once, so its ``clk_core`` side is still in
+reset at the first edge at which ``rst_core_n`` is high. A transfer at an edge
+at which ``rst_core_n`` is low, or at that first edge, is lost, and neither its
+word nor its frame end is stored or counted. Every later transfer is taken,
+because ``wr_space`` does not gate transfers. A transfer made while
+``wr_space`` is low is stored, counted and sent like any other, as long as the
+lane then holds at most 256 words and 16 descriptors. A word is held until the
+DATA command that takes it reaches the lane, and a descriptor until its HEADER
+reaches the lane. A transfer beyond these limits overwrites stored entries,
+and the lane's stripes are undefined until the next data-path reset. After a
+reset ``wr_space`` can first rise at the second edge at which ``rst_core_n``
+is high, so a writer that keeps the rule above makes its first transfer at
+the third edge or later.
+
 ``bond_cmd`` is registered in the lane before use. Its codes:
 
 .. list-table::
@@ -621,4 +635,5 @@ Where requests meet
   the transfer carries the old or the new value, and the new one follows
   within the bound above.
 - A reset and a transfer in the same cycle: the reset wins, and the transfer
-  is lost.
+  is lost. At the lane ports this also holds for a transfer at the first
+  ``clk_core`` edge after ``rst_core_n`` rises (see Lane partition ports).

@@ -132,6 +132,68 @@ def stripe_crc(payloads):
     return zlib.crc32(b"".join(word.to_bytes(8, "little") for word in payloads))
 
 
+# LANE WRITE PORT
+
+LANE_WORDS = 256
+LANE_DESCRIPTORS = 16
+SPACE_MARGIN = 8
+
+
+class LaneWritePort:
+    """The clk_core side of one lane buffer, one edge() call a rising edge.
+
+    The lane registers rst_core_n once, so it is in reset at every edge that
+    samples rst_core_n low and at the first edge that samples it high. A
+    transfer at such an edge is lost. Every other transfer is taken, also
+    while wr_space is low, since wr_space only informs the writer. Past 256
+    held words or 16 held descriptors the lane overwrites stored entries, and
+    `overflow` marks its stripes as undefined until the next reset.
+    """
+
+    def __init__(self):
+        self._reset_sampled = False
+        self._clear()
+
+    def _clear(self):
+        self._open = []
+        self.stripes = []
+        self.held_words = 0
+        self.held_descriptors = 0
+        self.space = False
+        self.overflow = False
+
+    def edge(self, rst_n, wr_en=False, data=0, frame_end=False, descriptor=0):
+        """Return True if the transfer at this edge was taken."""
+        in_reset = not self._reset_sampled
+        self._reset_sampled = bool(rst_n)
+        if in_reset:
+            self._clear()
+            return False
+        if wr_en:
+            self._open.append(data & MASK64)
+            self.held_words += 1
+        if frame_end:
+            self.stripes.append((descriptor, self._open))
+            self._open = []
+            self.held_descriptors += 1
+        if self.held_words > LANE_WORDS or self.held_descriptors > LANE_DESCRIPTORS:
+            self.overflow = True
+        self.space = (LANE_WORDS - self.held_words >= SPACE_MARGIN
+                      and LANE_DESCRIPTORS - self.held_descriptors >= SPACE_MARGIN)
+        return bool(wr_en or frame_end)
+
+    def release(self, words=0, descriptors=0):
+        """Words taken by DATA blocks and descriptors whose HEADER reached the lane.
+
+        They count from the next edge on. The lane may see them later, so
+        wr_space can stay low longer than `space`, never rise earlier.
+        """
+        if words > self.held_words or descriptors > self.held_descriptors:
+            raise ValueError("release of more than the lane holds")
+        self.held_words -= words
+        self.held_descriptors -= descriptors
+
+
 # BLOCKS
 
 class Block:

@@ -53,6 +53,8 @@ module tpf_lane_tb;
   int min_markers = 0;
   int drain_target = 0;          // headers before the link is held again
   bit refill_wait = 1'b0;        // writer idle while the lane drains
+  bit overrun = 1'b0;            // writes against wr_space within the lane's capacity
+  int min_overruns = 0;
 
   // DUT PORTS
   logic        clk_core = 1'b0;
@@ -104,7 +106,12 @@ module tpf_lane_tb;
   int trainings = 0;
   int resets_done = 0;
   int drops_done = 0;
-  int first_accesses = 0;
+  int core_releases = 0;
+  int first_edge_attempts = 0;   // write attempts at the first edge after a reset
+  int reset_attempts = 0;        // transfers driven while rst_core_n is low
+  int low_space_transfers = 0;   // taken with wr_space low at their edge
+  int overruns = 0;              // taken against the writer's own rule
+  int peak_words = 0;            // written and not yet read, away from resets
   int first_delay_min = 1000;
   int first_delay_max = 0;
   int core_released_first = 0;
@@ -152,8 +159,11 @@ module tpf_lane_tb;
     $display("back-to-back stripes %0d, banks entered %b, link idle beside a part-written frame %0d cycles",
              back_to_back, banks_entered, held_cycles);
     $display("releases with clk_core first %0d, clk_phy first %0d", core_released_first, phy_released_first);
-    $display("first transfer %0d to %0d clk_core cycles after each reset, %0d in the first cycle",
-             first_delay_min, first_delay_max, first_accesses);
+    $display("write attempts lost to reset: %0d at the first edge of %0d releases, %0d inside the reset",
+             first_edge_attempts, core_releases, reset_attempts);
+    $display("first stored transfer %0d to %0d clk_core cycles after each reset", first_delay_min, first_delay_max);
+    $display("transfers with wr_space low %0d, against the writer's rule %0d, peak %0d words held",
+             low_space_transfers, overruns, peak_words);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -260,6 +270,8 @@ module tpf_lane_tb;
         header_chance = 70;
         reset_total = 8;
         reset_spacing = 2500;
+        overrun = 1'b1;
+        min_overruns = 20;
       end
       "retrain": begin
         frame_total = 700;
@@ -304,6 +316,7 @@ module tpf_lane_tb;
     end
     bond_lane_id = 3'(lane_number);
     core_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    attempt_state = 64'hA076_1D64_78BD_642F ^ (64'(seed) << 3);
     phy_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 7);
     void'(core_random(2));
     void'(phy_random(2));
@@ -368,6 +381,9 @@ module tpf_lane_tb;
   bit eager = 1'b0;
   bit awaiting_first = 1'b0;
   int first_delay = 0;
+  bit writer_end = 1'b0;         // the writer's own frame end, for the next edge
+  bit overrun_driven = 1'b0;
+  logic [63:0] attempt_state = 64'h3;
 
   initial begin
     for (int k = 0; k < SPACE_LAG; k++) begin
@@ -506,17 +522,35 @@ module tpf_lane_tb;
     burst_mode = hold_mode == HOLD_WORDS;
   endtask
 
+  // A transfer that wr_space did not allow must still be taken while the lane holds at most 256 words and
+  // 16 descriptors. One is made at the first edge out of the lane's reset, where wr_space is still low. Within
+  // the margin every wanted transfer is made, so the lane fills to exactly 256 words whenever it gets there.
+  function automatic bit against_rule();
+    int held;
+    if (!overrun || !core_reset_next || space_history[space_delay-2]) begin
+      return 1'b0;
+    end
+    if (core_sample_reset && !core_previous_reset) begin
+      return 1'b1;
+    end
+    held = words_in - words_read;
+    return core_quiet >= 2 * SPACE_LAG && !phy_in_reset && held < LANE_WORDS && frames_in - headers < LANE_DESCRIPTORS
+           && (held >= LANE_WORDS - SPACE_MARGIN || core_random(4) == 0);
+  endfunction
+
   task automatic drive_writer();
     logic        next_en;
     logic        next_end;
     logic [63:0] next_data;
     logic [23:0] next_desc;
     bit          wanted;
+    bit          allowed;
     next_en = 1'b0;
     next_end = 1'b0;
     next_data = core_random_word();
     next_desc = 24'(core_random_word());
     wanted = 1'b0;
+    overrun_driven = 1'b0;
 
     if (refill_wait) begin
       // Resumes once the link is held and down again.
@@ -534,7 +568,9 @@ module tpf_lane_tb;
       end else if (eager || core_random(256) < write_chance) begin
         wanted = 1'b1;
         // The transfer at the next edge needs wr_space as it stood after the edge d before it.
-        if (space_history[space_delay-2]) begin
+        allowed = space_history[space_delay-2];
+        overrun_driven = !allowed && against_rule();
+        if (allowed || overrun_driven) begin
           if (!frame_open) begin
             // Each burst waits behind a held link, so the lane holds 1 to 7 frames when the link comes up.
             if (burst_mode && burst_left == 0) begin
@@ -590,6 +626,19 @@ module tpf_lane_tb;
       hold_link = 1'b0;
     end
 
+    // ATTEMPTS IN RESET
+    // The lane registers rst_core_n once, so it is still in reset at the first edge that samples it high. A write
+    // is made there after every reset, and random ones while rst_core_n is low. All of them must be lost.
+    writer_end = next_end;
+    if (!core_reset_next || !core_sample_reset) begin
+      attempt_state = xorshift(attempt_state);
+      next_en = core_reset_next ? 1'b1 : attempt_state[0];
+      next_end = attempt_state[1] && attempt_state[2];
+      next_data = attempt_state;
+      next_desc = attempt_state[63:40];
+      overrun_driven = 1'b0;
+    end
+
     wr_en <= next_en;
     wr_frame_end <= next_end;
     wr_data <= next_data;
@@ -605,9 +654,15 @@ module tpf_lane_tb;
     check_space();
 
     // TRANSFER MONITOR
-    if (!core_sample_reset) begin
+    if (!core_sample_reset || !core_previous_reset) begin
+      if (!core_sample_reset) begin
+        reset_attempts += (wr_en || wr_frame_end) ? 1 : 0;
+      end else begin
+        core_releases++;
+        first_edge_attempts += wr_en ? 1 : 0;
+      end
       // A frame cut by the reset is written again afterwards.
-      if (frame_open || wr_frame_end) begin
+      if (frame_open || writer_end) begin
         frames_driven--;
         writer_done = 1'b0;
       end
@@ -627,7 +682,6 @@ module tpf_lane_tb;
       if (awaiting_first && (wr_en || wr_frame_end)) begin
         awaiting_first = 1'b0;
         first_delay = core_edge - core_release_edge;
-        first_accesses += first_delay == 0 ? 1 : 0;
         first_delay_min = first_delay < first_delay_min ? first_delay : first_delay_min;
         first_delay_max = first_delay > first_delay_max ? first_delay : first_delay_max;
       end
@@ -639,6 +693,15 @@ module tpf_lane_tb;
         descriptor_queue.push_back(wr_desc);
         end_time_queue.push_back($realtime);
         frames_in++;
+      end
+      if ((wr_en || wr_frame_end) && !core_sample_space) begin
+        low_space_transfers++;
+      end
+      if (overrun_driven) begin
+        overruns++;
+      end
+      if (core_quiet >= 2 * SPACE_LAG && !phy_in_reset && words_in - words_read > peak_words) begin
+        peak_words = words_in - words_read;
       end
     end
 
@@ -1275,6 +1338,14 @@ module tpf_lane_tb;
       end
       if (drops_done < drop_total) begin
         report_error($sformatf("only %0d of %0d status drops made", drops_done, drop_total));
+      end
+      if (core_releases != resets_done + 1 || first_edge_attempts != core_releases) begin
+        report_error($sformatf("%0d write attempts at the first edge of %0d releases after %0d resets",
+                               first_edge_attempts, core_releases, resets_done));
+      end
+      if (overrun && (overruns < min_overruns || first_delay_max != 1 || peak_words != LANE_WORDS)) begin
+        report_error($sformatf("%0d transfers against wr_space, first stored %0d to %0d edges after reset, %0d words",
+                               overruns, first_delay_min, first_delay_max, peak_words));
       end
       finish_run();
     end

@@ -122,6 +122,84 @@ def test_short_frame_pads_with_zero():
     assert all(word == 0 for word in m.stripe_payloads(frame, 2))
 
 
+def test_header_sequence_wraps_to_zero():
+    assert m.header_block(5, 0x10000) == m.header_block(5, 0)
+    assert (m.header_block(5, 0xFFFF).payload >> 16) & 0xFFFF == 0xFFFF
+    assert m.header_block(5, 0xFFFF).payload >> 32 == 0
+
+
+# LANE WRITE PORT
+
+def released_port():
+    port = m.LaneWritePort()
+    for _ in range(9):
+        assert not port.edge(False, wr_en=True, data=0xDEAD, frame_end=True)
+    return port
+
+
+def test_lane_loses_transfers_up_to_the_first_edge_after_reset():
+    port = released_port()
+    assert not port.edge(True, wr_en=True, data=0xBAD, frame_end=True, descriptor=0x123)
+    assert not port.space
+    assert port.edge(True, wr_en=True, data=0x11)
+    assert port.space
+    assert port.edge(True, wr_en=True, data=0x22, frame_end=True, descriptor=0x456)
+    assert port.stripes == [(0x456, [0x11, 0x22])]
+    assert (port.held_words, port.held_descriptors) == (2, 1)
+
+
+def test_lane_takes_writes_while_space_is_low():
+    port = released_port()
+    port.edge(True)
+    words = list(range(1000, 1000 + m.LANE_WORDS))
+    for index, word in enumerate(words):
+        assert port.edge(True, wr_en=True, data=word, frame_end=index % 32 == 31, descriptor=index)
+        assert port.space == (index < m.LANE_WORDS - m.SPACE_MARGIN)
+    assert not port.overflow
+    assert [word for _, stripe in port.stripes for word in stripe] == words
+    port.edge(True, wr_en=True, data=1)
+    assert port.overflow
+
+
+def test_lane_takes_frame_ends_up_to_16_descriptors():
+    port = released_port()
+    port.edge(True)
+    for index in range(m.LANE_DESCRIPTORS):
+        assert port.edge(True, frame_end=True, descriptor=index)
+        assert port.space == (index < m.LANE_DESCRIPTORS - m.SPACE_MARGIN)
+    assert not port.overflow
+    assert [descriptor for descriptor, _ in port.stripes] == list(range(m.LANE_DESCRIPTORS))
+    port.release(descriptors=1)
+    assert port.edge(True, frame_end=True)
+    assert not port.overflow
+    port.edge(True, frame_end=True)
+    assert port.overflow
+
+
+def test_lane_reset_clears_an_overflow():
+    port = released_port()
+    port.edge(True)
+    for _ in range(m.LANE_WORDS + 1):
+        port.edge(True, wr_en=True)
+    assert port.overflow
+    port.edge(False)
+    port.edge(True)
+    assert not port.overflow and port.held_words == 0 and port.stripes == []
+
+
+@pytest.mark.parametrize("delay", range(1, 9))
+def test_writer_with_delay_fills_lane_to_its_margin(delay):
+    # A writer may transfer at edge t if wr_space was high after edge t - d.
+    port = released_port()
+    space_after = []
+    for edge in range(400):
+        allowed = edge >= delay and space_after[edge - delay]
+        port.edge(True, wr_en=allowed, data=edge)
+        space_after.append(port.space)
+    assert not port.overflow
+    assert port.held_words == m.LANE_WORDS - m.SPACE_MARGIN + delay
+
+
 # SCRAMBLER
 
 def test_scrambler_matches_recurrence():

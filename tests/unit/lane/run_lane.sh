@@ -75,5 +75,84 @@ for args in "${cases[@]}"; do
   grep -E "^(PASS|FAIL|ERROR|INFO)" "$log" | head -n 8
 done
 
+# SEQUENCE NUMBER WRAP
+# The natural case sends 65,541 stripes through the wrap. The preset cases deposit a number just below
+# bit 15 and just below the top, and every broken framer copy must fail one of the cases.
+wrap_cases=(
+  "natural +stripes=65541"
+  "below_bit15 +preset=7ffd +stripes=6"
+  "below_top +preset=fffb +stripes=10"
+)
+broken_framers=(sequence_saturates sequence_15_bits)
+
+build_framer_wrap() {
+  local dir="$1"
+  local framer="$2"
+  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique \
+    --top-module tb_framer_wrap -Mdir "$dir" -o tb_framer_wrap \
+    "$here/tb_framer_wrap.sv" "$framer" "$rtl/tpf_lane_crc.sv" > "$dir.log" 2>&1
+}
+
+run_framer_wrap() {
+  local bench="$1"
+  local log="$2"
+  shift 2
+  timeout 120 "$bench" +verilator+rand+reset+2 +verilator+seed+5 "$@" > "$log" 2>&1
+}
+
+if build_framer_wrap "$build/framer_wrap" "$rtl/tpf_lane_framer.sv"; then
+  for entry in "${wrap_cases[@]}"; do
+    name="${entry%% *}"
+    log="$build/framer_wrap_$name.log"
+    if run_framer_wrap "$build/framer_wrap/tb_framer_wrap" "$log" ${entry#* } && grep -q "^TEST PASS" "$log"; then
+      passed=$((passed + 1))
+      echo "PASS sequence wrap $name: $(grep -h "headers checked" "$log")"
+    else
+      failed=$((failed + 1))
+      echo "FAIL sequence wrap $name (log $log)"
+      grep -E "ERROR|TEST FAIL" "$log" | head -n 5
+    fi
+  done
+else
+  tail -n 30 "$build/framer_wrap.log"
+  failed=$((failed + 1))
+  echo "FAIL sequence wrap build"
+fi
+
+for name in "${broken_framers[@]}"; do
+  dir="$build/broken_$name"
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$rtl/tpf_lane_framer.sv" "$dir/rtl/"
+  if ! patch -s -f -d "$dir" -p1 < "$repo/tests/cases/wrap/$name.patch"; then
+    failed=$((failed + 1))
+    echo "FAIL broken framer $name: the patch does not apply"
+    continue
+  fi
+  if ! build_framer_wrap "$dir/obj" "$dir/rtl/tpf_lane_framer.sv"; then
+    failed=$((failed + 1))
+    echo "FAIL broken framer $name: does not build"
+    continue
+  fi
+  # Only a reported miss counts, not a crash or a time-out
+  caught=""
+  for entry in "${wrap_cases[@]}"; do
+    case_name="${entry%% *}"
+    log="$dir/$case_name.log"
+    run_framer_wrap "$dir/obj/tb_framer_wrap" "$log" ${entry#* }
+    if grep -q "^TEST FAIL" "$log"; then
+      caught="$caught $case_name"
+    fi
+  done
+  if [ -n "$caught" ]; then
+    passed=$((passed + 1))
+    echo "PASS broken framer $name rejected by$caught: $(grep -h -m1 ERROR "$dir"/*.log | head -n 1)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL broken framer $name passed every wrap case"
+  fi
+done
+
 echo "lane unit cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -22,6 +22,19 @@ build_bench tb_regs "$rtl/tpf_regs.sv" "$rtl/tpf_regs_crossing.sv" "$rtl/tpf_reg
 build_bench tb_stripe_bus "$rtl/tpf_stripe_bus.sv" "$rtl/tpf_clock_gate.sv" models/asap7_icg.v \
   || { echo "BUILD FAIL tb_stripe_bus"; failed_builds=1; }
 
+# Counter wraps, on the design and on each broken counter copy
+build_counter_wrap() {
+  local dir=$1
+  local counter=$2
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --top-module tb_counter_wrap -Mdir "$dir" -o tb_counter_wrap \
+    tests/unit/top/tb_counter_wrap.sv "$rtl/tpf_regs.sv" "$rtl/tpf_regs_crossing.sv" "$counter" \
+    "$rtl/tpf_reset_sync.sv" "$rtl/tpf_sync.sv" > "$dir.log" 2>&1
+}
+
+build_counter_wrap "$build/tb_counter_wrap" "$rtl/tpf_regs_counter.sv" \
+  || { echo "BUILD FAIL tb_counter_wrap"; failed_builds=1; }
+
 # The top-level smoke test needs every module of the design
 top_built=1
 build_bench tb_top "$rtl"/*.sv models/*.v || { echo "BUILD FAIL tb_top"; top_built=0; }
@@ -57,6 +70,7 @@ if [ "$failed_builds" -eq 0 ]; then
   run_bench regs_near tb_regs +verilator+seed+13 +core_ps=1000 +phy_ps=1003 +reg_ps=10000
   run_bench regs_slow_phy tb_regs +verilator+seed+14 +core_ps=800 +phy_ps=1300 +reg_ps=7300
   run_bench regs_slow_reg tb_regs +verilator+seed+15 +core_ps=1250 +phy_ps=950 +reg_ps=13100
+  run_bench counter_wrap tb_counter_wrap +verilator+seed+16
 else
   failed=$((failed + 1))
 fi
@@ -66,6 +80,34 @@ if [ "$top_built" -eq 1 ]; then
 else
   failed=$((failed + 1))
 fi
+
+# BROKEN COUNTERS
+# Only a reported miss counts, not a crash or a time-out.
+for name in counter_saturates counter_carry_lost; do
+  dir="$build/broken_$name"
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$rtl/tpf_regs_counter.sv" "$dir/rtl/"
+  if ! patch -s -f -d "$dir" -p1 < "tests/cases/wrap/$name.patch"; then
+    failed=$((failed + 1))
+    echo "FAIL broken counter $name: the patch does not apply"
+    continue
+  fi
+  if ! build_counter_wrap "$dir/obj" "$dir/rtl/tpf_regs_counter.sv"; then
+    failed=$((failed + 1))
+    echo "FAIL broken counter $name: does not build"
+    continue
+  fi
+  log="$dir/run.log"
+  timeout 300 "$dir/obj/tb_counter_wrap" +verilator+rand+reset+2 +verilator+seed+16 > "$log" 2>&1
+  if grep -q "^TEST FAIL" "$log"; then
+    passed=$((passed + 1))
+    echo "PASS broken counter $name rejected: $(grep -h -m1 ERROR "$log")"
+  else
+    failed=$((failed + 1))
+    echo "FAIL broken counter $name passed the wrap test (log $log)"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
