@@ -58,19 +58,17 @@ proc grid_offset {center origin pitch} {
 
 # STRAP SIZES
 # The sign-off solver draws each lane's current from the middle of every M6 supply pin, so
-# a VDD strap on M7 runs over that line with a VSS strap at either side, 80 nm away. M8
+# a VDD strap on M7 runs over that line with a VSS strap at either side, 150 nm away. M8
 # pairs lie over the pins' VSS and VDD pairs, and M9 repeats the column above, so each
 # pin's current climbs a via stack. M7 is the widest its width table allows.
 set m7_width 0.544
 set m7_spacing 0.15
-set m7_pitch [expr {$lane_pitch / round($lane_pitch / 10.8)}]
+# Six pairs a lane pitch put one pair in the middle of each channel and none within 5 um
+# of a lane's edge, where an M6 strap below the lane would reach up to its via.
+set m7_pitch [expr {$lane_pitch / 6}]
 set m7_offset [grid_offset $lane_center $core_left $m7_pitch]
 set m7_flank_offset [grid_offset [expr {$lane_center - $m7_width - $m7_spacing}] \
   $core_left $lane_pitch]
-
-# The channels between lanes get a pair of their own in the middle, since the pattern puts
-# its straps on the lanes' edges there.
-set m7_channel_offset [grid_offset [expr {$lane_center + $lane_pitch / 2}] $core_left $lane_pitch]
 
 # M8 stays under half a micron, where its spacing is 40 nm.
 set m8_width 0.48
@@ -102,8 +100,6 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
   -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M7 -nets VSS -width $m7_width -pitch $lane_pitch \
   -offset $m7_flank_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $lane_pitch \
-  -offset $m7_channel_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
