@@ -51,7 +51,7 @@ early-top: lane-views top-place
 # The placed lane fails CI on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal or loose macro, or an unconnected supply.
 .PHONY: lane-gate
-test: lane-gate
+test: lane-gate top-check-floorplan
 
 lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 	GATE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" GATE_ODB=$(LANE_RESULTS)/3_place.odb \
@@ -63,7 +63,13 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # and the project's own checks. Runs outside CI; one whole sign-off run at a
 # time, since a run takes most of the machine's memory at the top.
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing
+signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
+  lane-check-floorplan lane-check-memory top-check-floorplan
+
+# BAD INPUTS
+# Each own check against the inputs that it must reject.
+.PHONY: cases
+cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case
 
 signoff-lane: lane-final lane-handoff lane-check-scan
 	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 --out $(SIGNOFF_OUT)/tpf_lane_full

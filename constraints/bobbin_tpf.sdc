@@ -73,16 +73,16 @@ set_output_delay {*}$reg_clock -max 5000 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # SCAN CHAIN PORTS
-# Chain 2n of lane n and chain 16 shift on clk_core, chain 2n+1 and chain 17 on clk_phy,
-# and chain 18 on clk_reg. They take the trace port's budgets.
-set core_chains {16}
-set phy_chains {17}
+# Chain 2n of lane n and chains 16 to 20 shift on clk_core, chain 2n+1 and chain 21 on
+# clk_phy, and chain 22 on clk_reg. They take the trace port's budgets.
+set core_chains {16 17 18 19 20}
+set phy_chains {21}
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend core_chains [expr {2 * $lane}]
   lappend phy_chains [expr {2 * $lane + 1}]
 }
 
-foreach {clock chains} [list $core_clock $core_chains $phy_clock $phy_chains $reg_clock {18}] {
+foreach {clock chains} [list $core_clock $core_chains $phy_clock $phy_chains $reg_clock {22}] {
   set chain_inputs [get_ports [lmap chain $chains { string cat "scan_in\[" $chain "\]" }]]
   set chain_outputs [get_ports [lmap chain $chains { string cat "scan_out\[" $chain "\]" }]]
   set_input_delay {*}$clock -max 400 $chain_inputs

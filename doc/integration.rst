@@ -61,9 +61,11 @@ Pins and floorplan
 
 - The outline is an L with the notch at the upper right for the debug access
   controller. Sizes are in ``plan.rst``.
-- Trace input, ``clk_core``, ``rst_core_n`` and the scan pins are on the left
-  edge. Each PHY lane's pins are on the bottom edge beneath its lane, in SerDes
-  lane order, with ``clk_phy`` and ``rst_phy_n`` between lanes 3 and 4.
+- Trace input, ``clk_core``, ``rst_core_n`` and the scan pins of chains 0 to
+  7, 16 to 19, 21 and 22 are on the left edge. The scan pins of chains 8 to 15
+  (lanes 4 to 7) and 20 are on the right edge, level with the band above the
+  lanes. Each PHY lane's pins are on the bottom edge beneath its lane, in
+  SerDes lane order, with ``clk_phy`` and ``rst_phy_n`` between lanes 3 and 4.
 - The register port with ``clk_reg`` and ``rst_reg_n`` is on the notch's two
   edges near its inner corner, facing the debug access controller.
 - Signals use M1 to M7. M8 and M9 carry the block's power mesh only.
@@ -107,8 +109,49 @@ the abstract model. The chip's bumps feed the block's M9 mesh.
 Test
 ----
 
-- Full scan with 19 chains, one clock domain each (``interface.rst``).
+- Full scan with 23 chains, one clock domain each (see the table).
   ``scan_en`` must be low in functional mode.
 - Shift runs at 100 MHz on all three clocks with the resets held inactive.
+  The longest chain holds 923 flip-flops, so a full load takes 923 shifts.
 - The chains invert at every flip-flop, since the kit's scan flip-flop has
   only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Pins
+   * - 0, 2, 4, 6 (lanes 0 to 3)
+     - ``clk_core``
+     - 699
+     - left edge
+   * - 1, 3, 5, 7 (lanes 0 to 3)
+     - ``clk_phy``
+     - 923
+     - left edge
+   * - 8, 10, 12, 14 (lanes 4 to 7)
+     - ``clk_core``
+     - 699
+     - right edge
+   * - 9, 11, 13, 15 (lanes 4 to 7)
+     - ``clk_phy``
+     - 923
+     - right edge
+   * - 16 to 19
+     - ``clk_core``
+     - 841 each
+     - left edge
+   * - 20
+     - ``clk_core``
+     - 841
+     - right edge
+   * - 21
+     - ``clk_phy``
+     - 159
+     - left edge
+   * - 22
+     - ``clk_reg``
+     - 163
+     - left edge

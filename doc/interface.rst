@@ -121,12 +121,12 @@ Top-level ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 19
+     - 23
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 19
+     - 23
      -
      - scan chain outputs
 
@@ -447,13 +447,42 @@ Scan
 
 In scan shift all three clocks run at 100 MHz, ``scan_en`` is high and the
 resets are inactive. Each chain holds flip-flops of one clock domain only, and
-no chain ends on a synchroniser's first stage. Chains 0 to 15 are the lanes'
-(lane ``n``: chain ``2n`` for ``clk_core``, ``2n+1`` for ``clk_phy``), and
-chains 16, 17 and 18 are the top level's ``clk_core``, ``clk_phy`` and
-``clk_reg`` flip-flops. The chains invert, since the scan flip-flop has only
-an inverted output. In functional mode ``scan_en`` is low and ``scan_in`` is
-ignored. The RTL ties ``scan_out`` low, and the chains are stitched in the
-layout.
+no chain ends on a synchroniser's first stage. Shift time is set by the longest
+chain, so the top level's ``clk_core`` flip-flops are split into five chains
+and no chain is longer than the lane's ``clk_phy`` chain. The chains invert,
+since the scan flip-flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Contents
+   * - ``2n`` (lane ``n``)
+     - ``clk_core``
+     - 699
+     - lane ``n``
+   * - ``2n+1`` (lane ``n``)
+     - ``clk_phy``
+     - 923
+     - lane ``n``
+   * - 16 to 20
+     - ``clk_core``
+     - 841 each
+     - top level, in slices from west to east
+   * - 21
+     - ``clk_phy``
+     - 159
+     - top level
+   * - 22
+     - ``clk_reg``
+     - 163
+     - top level
+
+In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL ties
+``scan_out`` low, and the chains are stitched in the layout. The top level's
+figures are those of ``INPUT_DEPTH`` 1.
 
 Lane partition ports
 --------------------

@@ -107,6 +107,41 @@ top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(IMAGE_RUN) flow/bobbin_tpf/images.tcl
 	cat $(TOP_REPORTS)/bobbin_tpf_3_place.rpt $(TOP_REPORTS)/bobbin_tpf_3_place_timing.rpt
 
+# FLOORPLAN AND SCAN TARGETS
+# Pin sides as planned, lanes upright, and every chain no longer than the longest lane
+# chain. The lanes' own chains are read from the lane's final layout, which is only made
+# when missing, so that this check never rebuilds the lane.
+TOP_LANE_DEF ?= build/tpf_lane/final/tpf_lane.def
+TOP_CHECK_LEFS = $(TOP_IMAGE_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
+# The first side that matches a pin counts, so the right edge's scan ports stand before the
+# left edge's. An opening bracket is written [[] in these patterns.
+TOP_CHECK_SIDES = --notch-pins clk_reg rst_reg_n 'reg_*' \
+  --right-pins 'scan_*[[][89]]' 'scan_*[[]1[0-5]]' 'scan_*[[]20]' \
+  --left-pins 'trace_*' clk_core rst_core_n 'scan_*' --bottom-pins 'phy_*' clk_phy rst_phy_n
+
+top-check-floorplan: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def | $(TOP_LANE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --config flow/bobbin_tpf/config.mk \
+	  --floorplan $(TOP_RESULTS)/2_floorplan.def --placed $(TOP_RESULTS)/3_place.def --lef $(TOP_CHECK_LEFS) \
+	  --macro-rule upright $(TOP_CHECK_SIDES) --top-layer M7 --supply-layer M9 \
+	  --block-def $(TOP_LANE_DEF) --block-limit
+
+# An L with a pin on the wrong edge, a chain longer than its block's, a chain on two
+# clocks, a cut chain and a flop on no chain
+TOP_CHECK_CASE = $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan/top_bad.mk \
+  --floorplan tests/cases/floorplan/top_bad.def --placed tests/cases/floorplan/top_bad.def \
+  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  tests/cases/floorplan/top_bad_block.lef --macro-rule upright --notch-pins 'reg_*' --left-pins 'clk_*' 'scan_*' \
+  --top-layer M7 --supply-layer M9 --block-def tests/cases/floorplan/top_bad_block.def --block-limit
+
+top-check-floorplan-case:
+	$(call expect_miss,floorplan_side,$(TOP_CHECK_CASE),MISS: pin reg_x is on the right edge)
+	$(call expect_miss,floorplan_long_chain,$(TOP_CHECK_CASE),MISS: chain 1 holds 3 flops)
+	$(call expect_miss,floorplan_two_clocks,$(TOP_CHECK_CASE),MISS: chain 2 holds flops of clk_a and clk_b)
+	$(call expect_miss,floorplan_cut_chain,$(TOP_CHECK_CASE),MISS: chain 3 after f6 reaches 0 scan inputs)
+	$(call expect_miss,floorplan_no_chain,$(TOP_CHECK_CASE),MISS: 1 scan flops are on no chain)
+
+.PHONY: top-check-floorplan top-check-floorplan-case
+
 # CLOCK TREE
 # Slow and fast corner from here on. The tree's own options are the tool layer's.
 TOP_LATE_CORNERS = CORNERS='slow fast'

@@ -26,7 +26,8 @@ define expect_fail
 	fi
 endef
 
-.PHONY: scan-flush-lane scan-flush-top scan-flush-case flat-timing flat-timing-placed flat-timing-case
+.PHONY: scan-flush-lane scan-flush-top scan-flush-top-placed scan-flush-case scan-flush-top-case flat-timing \
+  flat-timing-placed flat-timing-case
 
 # SCAN FLUSH
 # Shift mode at 100 MHz: a walking 1 and a random sequence of twice the length through every
@@ -57,6 +58,23 @@ scan-flush-case:
 	  $(SCAN_CASE)/cut.v,FLUSH FAIL: chain 1 returned no walking 1)
 	$(call expect_fail,flush_inverted,SEEDS=1 $(SCAN_FLUSH_RUN) tpf_lane $(SCAN_CASE)/inverted \
 	  $(SCAN_CASE)/inverted.v,FLUSH FAIL: chain 0 settled to)
+
+# The top's clk_core chains with two links swapped, one link cut and an inverter added.
+# Swapped and cut links fail the trace before the simulation.
+scan-flush-top-case:
+	mkdir -p $(SCAN_CASE)
+	$(PYTHON) tests/cases/scan/break_chain.py --top bobbin_tpf --clock clk_core --mode swap \
+	  $(SCAN_FLAT_TOP_NETLIST) $(SCAN_CASE)/top_swapped.v
+	$(PYTHON) tests/cases/scan/break_chain.py --top bobbin_tpf --clock clk_core --mode cut \
+	  $(SCAN_FLAT_TOP_NETLIST) $(SCAN_CASE)/top_cut.v
+	$(PYTHON) tests/cases/scan/break_chain.py --top bobbin_tpf --clock clk_core --mode invert \
+	  $(SCAN_FLAT_TOP_NETLIST) $(SCAN_CASE)/top_inverted.v
+	$(call expect_fail,flush_top_swapped,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_swapped \
+	  $(SCAN_CASE)/top_swapped.v $(SCAN_FLAT_LANE_NETLIST),FLOPS FAIL: chain [0-9]* (clk_core): ends on scan_out)
+	$(call expect_fail,flush_top_cut,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_cut \
+	  $(SCAN_CASE)/top_cut.v $(SCAN_FLAT_LANE_NETLIST),FLOPS FAIL: the chains on clk_core hold)
+	$(call expect_fail,flush_top_inverted,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_inverted \
+	  $(SCAN_CASE)/top_inverted.v $(SCAN_FLAT_LANE_NETLIST),FLUSH FAIL: chain [0-9]* settled to)
 
 # FLAT TIMING
 # Both corners in both modes, one session each. Every session runs, and the target fails
@@ -118,6 +136,10 @@ $(FLAT_PLACED)/bobbin_tpf.v: $(SCAN_FLAT_PLACED_DEF) flow/common/flat_placed_top
 	FLAT_PLACED_SPEF=$(FLAT_PLACED)/bobbin_tpf.spef FLAT_PLACED_NETLIST=$@ \
 	$(OPENROAD) -threads $(THREADS) -no_splash -exit flow/common/flat_placed_top.tcl > $(FLAT_PLACED)/prepare.log 2>&1 \
 	  || { tail -n 20 $(FLAT_PLACED)/prepare.log; exit 1; }
+
+# The scan flush on the same placed top, whose chains are stitched before its clock tree
+scan-flush-top-placed: $(FLAT_PLACED)/bobbin_tpf.v
+	$(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_FLAT_BUILD)/flush_top_placed $< $(SCAN_FLAT_LANE_NETLIST)
 
 FLAT_PLACED_OUT ?= $(FLAT_PLACED)/flat
 

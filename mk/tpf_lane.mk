@@ -164,7 +164,7 @@ lane-check-floorplan: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/place/tpf_lan
 	$(PYTHON) scripts/check_floorplan.py --config flow/tpf_lane/config.mk \
 	  --floorplan $(LANE_BUILD)/place/tpf_lane_floorplan.def --placed $(LANE_BUILD)/place/tpf_lane_placed.def \
 	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) --utilisation 52 --tolerance 1 \
-	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6
+	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit 923
 
 lane-check-memory: $(LANE_BUILD)/memory_views.mk
 	$(PYTHON) scripts/check_memory_release.py rtl models constraints designs flow mk scripts signoff tools \

@@ -22,8 +22,8 @@ module bobbin_tpf #(
   output         reg_ack,
   output [31:0]  reg_rdata,
   input          scan_en,
-  input  [18:0]  scan_in,
-  output [18:0]  scan_out
+  input  [22:0]  scan_in,
+  output [22:0]  scan_out
 );
 
   // RESET SYNCHRONISERS
@@ -389,6 +389,6 @@ module bobbin_tpf #(
   );
 
   // Top-level chains are stitched in the layout
-  assign scan_out[18:16] = 3'b000;
+  assign scan_out[22:16] = 7'b0000000;
 
 endmodule

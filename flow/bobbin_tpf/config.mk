@@ -74,9 +74,16 @@ export BAND_STRIP_ROWS = 8
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/band_regions.tcl
 
 # SCAN CHAINS
-# The top's own flops after global placement, one chain a clock. Lane chains pass through.
+# The top's own flops after global placement. Lane chains pass through. clk_core has five
+# chains of about 841 flops, because no chain may be longer than the lane's clk_phy chain of
+# 923, which sets the shift time.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
-export TOP_SCAN_CHAINS = 16 clk_core 17 clk_phy 18 clk_reg
+export TOP_SCAN_CHAINS = 16 clk_core 17 clk_core 18 clk_core 19 clk_core 20 clk_core 21 clk_phy 22 clk_reg
+export TOP_SCAN_CHAIN_LIMIT = 923
+# Ports on the right edge: the chains of lanes 4 to 7 and chain 20, which takes the band east
+# of the packer. With the lane ports on the left edge, the feed-throughs to lanes 5 to 7 were
+# the worst setup paths after placement.
+export TOP_SCAN_EAST_CHAINS = 8 9 10 11 12 13 14 15 20
 export TOP_SCAN_FIRST_STAGES = *.capture*
 export TOP_SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 

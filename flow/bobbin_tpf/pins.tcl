@@ -57,14 +57,33 @@ foreach name $trace_pins {
 }
 
 # LEFT EDGE: CORE CLOCK, RESET AND SCAN
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    lappend chains $chain
+  }
+}
 set y [expr {$y - 1.0}]
 set scan_pins {clk_core rst_core_n scan_en}
-for {set chain 0} {$chain < 19} {incr chain} {
-  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach chain [lsort -integer $chains] {
+  if {$chain ni $::env(TOP_SCAN_EAST_CHAINS)} {
+    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
 foreach name $scan_pins {
   edge_pin $name M4 [expr {$die_left + $::pin_depth / 2}] $y
   set y [expr {$y - 0.4}]
+}
+
+# RIGHT EDGE: SCAN OF THE EAST LANES AND BAND
+# Level with the band-stage strips, which start past the lanes' 2 um halo.
+set die_right [ord::dbu_to_microns [$die xMax]]
+set y [expr {[ord::dbu_to_microns $band_bottom] + 3.0}]
+foreach chain $::env(TOP_SCAN_EAST_CHAINS) {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    edge_pin $name M4 [expr {$die_right - $::pin_depth / 2}] $y
+    set y [expr {$y + 0.4}]
+  }
 }
 
 # BOTTOM EDGE: PHY PORT

@@ -1,7 +1,6 @@
 # TIMING REPAIR
-# The scan feed-throughs to lanes 5 to 7 cross about 500 um of the band, and the placement's
-# own repair leaves them on weak repeaters, 40 to 140 ps short from one run to the next.
-# One setup repair here brings them within a few picoseconds.
+# One setup repair here closes what the placement's own repair leaves on the top's longest
+# paths.
 set timing $::env(REPORTS_DIR)/bobbin_tpf_3_place_timing.rpt
 set before [open $timing w]
 puts $before "before repair"

@@ -1,9 +1,8 @@
 # SCAN CHAINS OF THE TOP'S OWN FLOPS
-# TOP_SCAN_CHAINS pairs each chain number with its clock port (16 clk_core, 17 clk_phy,
-# 18 clk_reg). The lanes' chains 0 to 15 pass straight to their ports and are not touched.
-# Flops are ordered by placement, nearest first, from the scan input. A synchroniser's
-# first stage (TOP_SCAN_FIRST_STAGES) is always followed by the flop that it feeds, so no
-# chain link leaves it for another flop and no chain ends on it.
+# TOP_SCAN_CHAINS pairs each chain number with its clock port, and a clock may own several
+# chains. The lanes' chains 0 to 15 pass straight to their ports and are not touched.
+# A synchroniser's first stage (TOP_SCAN_FIRST_STAGES) is always followed by the flop that
+# it feeds, so no chain link leaves it for another flop and no chain ends on it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -63,27 +62,32 @@ proc chain_clock_port {net} {
   return ""
 }
 
-# Flops whose D the flop's output reaches directly or through one gate
+# Flops whose D the flop's output reaches directly or through one gate. Timing-driven
+# placement can leave buffers or inverters on that path, so those are passed over.
 proc chain_next_stage {inst} {
   set found {}
-  foreach load [[[$inst findITerm QN] getNet] getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set other [$load getInst]
-    if {[chain_is_flop $other]} {
-      if {[[$load getMTerm] getName] eq "D"} {
-        lappend found $other
-      }
-      continue
-    }
-    foreach out [$other getITerms] {
-      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+  set pending [list [list [[$inst findITerm QN] getNet] 0 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net gates depth
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
         continue
       }
-      foreach second [[$out getNet] getITerms] {
-        if {[chain_is_flop [$second getInst]] && [[$second getMTerm] getName] eq "D"} {
-          lappend found [$second getInst]
+      set other [$load getInst]
+      if {[chain_is_flop $other]} {
+        if {[[$load getMTerm] getName] eq "D"} {
+          lappend found $other
+        }
+        continue
+      }
+      set through [expr {$gates + ([chain_only_input $other] eq "NULL")}]
+      if {$through > 1 || $depth >= 8} {
+        continue
+      }
+      foreach out [$other getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] $through [expr {$depth + 1}]]
         }
       }
     }
@@ -104,9 +108,9 @@ proc chain_port_buffer {block name from to point} {
 }
 
 # FLOPS BY CLOCK
-set chain_of [dict create]
+set chains_of [dict create]
 foreach {chain clock} $::env(TOP_SCAN_CHAINS) {
-  dict set chain_of $clock $chain
+  dict lappend chains_of $clock $chain
   set members($clock) {}
 }
 
@@ -115,7 +119,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set port [chain_clock_port [[$inst findITerm CLK] getNet]]
-  if {![dict exists $chain_of $port]} {
+  if {![dict exists $chains_of $port]} {
     error "top scan chains: [$inst getName] is clocked from '$port', which has no chain"
   }
   lappend members($port) $inst
@@ -123,7 +127,7 @@ foreach inst [$block getInsts] {
 
 # UNITS
 set first_patterns $::env(TOP_SCAN_FIRST_STAGES)
-dict for {clock chain} $chain_of {
+dict for {clock chains} $chains_of {
   set units($clock) {}
   set taken {}
   foreach inst $members($clock) {
@@ -154,17 +158,60 @@ dict for {clock chain} $chain_of {
   }
 }
 
+# SLICES
+# A clock's units are cut along x into as many slices as it has chains, each with about the
+# same number of flops. The slices go to the chains in the order of their ports from west
+# to east, so that each chain covers the region beside its own ports.
+set limit $::env(TOP_SCAN_CHAIN_LIMIT)
+dict for {clock chains} $chains_of {
+  set flops 0
+  set by_x {}
+  foreach unit $units($clock) {
+    incr flops [llength $unit]
+    lappend by_x [list [lindex [chain_center [lindex $unit 0]] 0] $unit]
+  }
+  set by_x [lsort -integer -index 0 $by_x]
+
+  set ports {}
+  foreach chain $chains {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "top scan chains: no scan_in\[$chain\] or scan_out\[$chain\]"
+    }
+    set port_x [expr {[lindex [chain_center_of_port $in_port] 0] + [lindex [chain_center_of_port $out_port] 0]}]
+    lappend ports [list $chain $port_x]
+  }
+
+  set count [llength $chains]
+  set taken 0
+  set next 0
+  set index 0
+  foreach pair [lsort -integer -index 1 $ports] {
+    set chain [lindex $pair 0]
+    incr index
+    set goal [expr {($flops * $index + $count / 2) / $count}]
+    set slice($chain) {}
+    while {$next < [llength $by_x] && ($taken < $goal || $index == $count)} {
+      lappend slice($chain) [lindex $by_x $next 1]
+      incr taken [llength [lindex $by_x $next 1]]
+      incr next
+    }
+    if {[llength $slice($chain)] == 0} {
+      error "top scan chains: no flop on $clock for chain $chain"
+    }
+    set size [llength [concat {*}$slice($chain)]]
+    if {$size > $limit} {
+      error "top scan chains: chain $chain on $clock would hold $size flops, over the limit of $limit"
+    }
+  }
+}
+
 # ORDER AND STITCH
 set report [open $::env(REPORTS_DIR)/bobbin_tpf_scan_chains.txt w]
-dict for {clock chain} $chain_of {
+foreach {chain clock} $::env(TOP_SCAN_CHAINS) {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$in_port eq "NULL" || $out_port eq "NULL"} {
-    error "top scan chains: no scan_in\[$chain\] or scan_out\[$chain\]"
-  }
-  if {[llength $units($clock)] == 0} {
-    error "top scan chains: no flop on $clock for chain $chain"
-  }
 
   # The port drives nothing yet, so the chain starts on a new buffer beside it.
   set here [chain_center_of_port $in_port]
@@ -176,7 +223,7 @@ dict for {clock chain} $chain_of {
   chain_port_buffer $block "scan_in_${chain}_buffer" $shift_net $buffered $here
   set shift_net $buffered
 
-  set left $units($clock)
+  set left $slice($chain)
   set path {}
   set wire 0
   while {[llength $left] > 0} {
@@ -198,9 +245,9 @@ dict for {clock chain} $chain_of {
     set here [chain_center [lindex $path end end]]
   }
 
-  # Both ports stand on the left edge, and the nearest-first path ends far from it. The
-  # path after unit k is turned round, so that one long link joins two flops and the chain
-  # ends beside the scan output. k is the one that adds the least wire.
+  # The scan output stands beside the scan input, and the nearest-first path ends far from
+  # both. The path after unit k is turned round, so that one long link joins two flops and
+  # the chain ends beside the scan output. k is the one that adds the least wire.
   lassign [chain_center_of_port $out_port] out_x out_y
   set last [chain_center [lindex $path end end]]
   set best_k -1
@@ -262,8 +309,10 @@ dict for {clock chain} $chain_of {
     error "top scan chains: scan_out\[$chain\] is not tied low, so it was not joined"
   }
 
-  puts [format "Scan chain %d on %s: %d flops, %d units, about %.0f um of links" \
-    $chain $clock [llength $order] [llength $units($clock)] [expr {double($wire) / $dbu}]]
+  set xs [lmap unit $slice($chain) {lindex [chain_center [lindex $unit 0]] 0}]
+  puts [format "Scan chain %d on %s: %d flops, %d units, x %.1f to %.1f um, about %.0f um of links" \
+    $chain $clock [llength $order] [llength $slice($chain)] [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu}] [expr {double($wire) / $dbu}]]
 }
 close $report
 

@@ -26,8 +26,8 @@ module bobbin_tpf_depth (
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   input  logic         scan_en,
-  input  logic [18:0]  scan_in,
-  output logic [18:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   bobbin_tpf #(

@@ -5,8 +5,8 @@
 module bobbin_tpf_flush_tb;
 
   logic clk = 1'b0;
-  logic [18:0] scan_in;
-  logic [18:0] scan_out;
+  logic [22:0] scan_in;
+  logic [22:0] scan_out;
   logic done;
   logic passed;
 
@@ -40,7 +40,7 @@ module bobbin_tpf_flush_tb;
   );
 
   scan_flush_driver #(
-    .CHAINS (19)
+    .CHAINS (23)
   ) u_driver (
     .clk      (clk),
     .scan_in  (scan_in),
@@ -54,7 +54,7 @@ module bobbin_tpf_flush_tb;
   initial begin
     @(posedge done);
     if (passed) begin
-      $display("FLUSH PASS: bobbin_tpf, 19 chains");
+      $display("FLUSH PASS: bobbin_tpf, 23 chains");
       $finish;
     end
     $fatal(1, "FLUSH FAIL: bobbin_tpf");

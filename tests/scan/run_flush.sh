@@ -11,6 +11,8 @@ threads="${THREADS:-4}"
 seeds="${SEEDS:-1 2}"
 lib_dir="${CELL_LIB_DIR:-/opt/orfs/flow/platforms/asap7/lib/NLDM}"
 
+# The top's own chains may be no longer than the longest lane chain, which sets the shift time.
+limit=()
 case "$design" in
   tpf_lane)
     chains="clk_core clk_phy"
@@ -20,7 +22,8 @@ case "$design" in
     for lane in 0 1 2 3 4 5 6 7; do
       chains="$chains u_lane$lane:clk_core u_lane$lane:clk_phy"
     done
-    chains="$chains clk_core clk_phy clk_reg"
+    chains="$chains clk_core clk_core clk_core clk_core clk_core clk_phy clk_reg"
+    limit=(--block-limit)
     ;;
   *)
     echo "FLUSH FAIL: no chain list for $design"
@@ -57,7 +60,8 @@ if ! yosys -q -p "$read_libs write_verilog -noattr $build/cells.v" > "$build/cel
 fi
 
 # FLOPS BY DOMAIN
-if ! python3 "$here/chain_flops.py" --top "$design" --chains "$chains" "${netlists[@]}" > "$build/flops.log"; then
+if ! python3 "$here/chain_flops.py" --top "$design" --chains "$chains" "${limit[@]}" "${netlists[@]}" \
+    > "$build/flops.log"; then
   cat "$build/flops.log"
   echo "FLUSH FAIL: the netlist's scan flops do not match the chains"
   exit 1
@@ -85,13 +89,14 @@ fi
 
 # RUNS
 # Every run starts from a different random state of the flops and sends its own sequence.
-# A run passes only with a result line for every chain.
+# A run passes only with a result line for every chain. Shifted flops drive the register
+# files' read enables, so their read check is turned off.
 passed=0
 failed=0
 for seed in $seeds; do
   log="$build/run_seed$seed.log"
   "$build/obj/V${design}_flush_tb" "${plusargs[@]}" +seed="$seed" +verilator+seed+"$seed" \
-    +verilator+rand+reset+2 > "$log" 2>&1
+    +verilator+rand+reset+2 +regfile_unchecked > "$log" 2>&1
   code=$?
   results=$(grep -c "^FLUSH chain [0-9]*: [0-9]* scan flops" "$log")
   if [ "$code" -eq 0 ] && grep -q "^FLUSH PASS" "$log" && [ "$results" -eq "$index" ]; then

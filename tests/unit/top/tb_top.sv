@@ -37,8 +37,8 @@ module tb_top;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en = 1'b0;
-  logic [18:0]  scan_in = '0;
-  logic [18:0]  scan_out;
+  logic [22:0]  scan_in = '0;
+  logic [22:0]  scan_out;
 
   bobbin_tpf dut (
     .clk_core     (clk_core),
@@ -85,7 +85,7 @@ module tb_top;
     core_reset_cycles = (rst_core_n && rst_phy_n) ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > 6 && trace_tready)
       fail("trace_tready high in a data-path reset");
-    if (scan_out !== 19'd0)
+    if (scan_out !== 23'd0)
       fail("scan_out not tied low");
   end
 
