@@ -115,6 +115,9 @@ Test
   The longest chain holds 923 flip-flops, so a full load takes 923 shifts.
 - The chains invert at every flip-flop, since the kit's scan flip-flop has
   only an inverted output.
+- A shift simulation with ``models/fakeregfile_64x64.v`` needs
+  ``+regfile_unchecked``, because the model's read check holds in functional
+  mode only.
 
 .. list-table::
    :header-rows: 1

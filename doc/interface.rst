@@ -151,7 +151,7 @@ for any ``trace_tlast`` pattern, and a 1,024-beat burst at one beat a cycle
 after an idle period of at least 1,000 cycles is accepted with
 ``trace_tready`` high throughout.
 
-``INPUT_DEPTH`` (1 to 3, default 2) sets the entries of the input buffer.
+``INPUT_DEPTH`` (1 to 3, default 1) sets the entries of the input buffer.
 At depths 2 and 3 ``trace_tready`` is a flip-flop output. At depth 1 it is one
 gate from flip-flops.
 
@@ -330,10 +330,33 @@ cycle. The link has three states.
   cycle.
 
 A stripe is complete in a lane once its frame's descriptor and all its lane
-words are readable on the ``clk_phy`` side. From the cycle in which the last
-of these becomes readable in the last lane, the stripe's header leaves within
-a bounded time: the bonding loop, from a lane's status flag to its next
-registered read data, is at most 5 ``clk_phy`` cycles.
+words are readable on the ``clk_phy`` side. The packer writes a frame's last
+lane words and its descriptor to all lanes in one transfer, and the lanes'
+write pointers change 7 ``clk_core`` cycles after the edge at which the frame
+closes. That is the edge at which its last byte transfers, or the
+``IDLE_CLOSE``-th consecutive edge with ``trace_tvalid`` low. With the first
+``clk_phy`` edge after the pointers change counted as edge 1, a running link
+behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_phy`` edge
+     - Event
+   * - 1
+     - the write-pointer synchroniser takes the new pointer
+   * - 5
+     - every lane raises its stripe flag
+   * - 7
+     - the controller sends HEADER
+   * - 15
+     - the ``phy_tx_data`` word that completes the HEADER block is registered
+
+The HEADER is never sent earlier. A PAUSE or AM slot, a stripe in progress or
+a link that is not running moves it to the next free slot. In silicon the
+synchroniser may take the pointer one edge late, which adds one cycle. The
+bonding loop, from the last lane's flag to its next registered read data, is
+5 ``clk_phy`` cycles.
 
 Registers
 ---------
@@ -648,15 +671,22 @@ not been sent. A controller must send HEADER only when ``bond_stripe_ready``
 was high, then 32 DATA and one TRAILER before the next HEADER, and must not
 send HEADER again within 33 cycles of a HEADER. In every 33 cycles it sends
 exactly one PAUSE, and after a reset its first non-PAUSE command must follow
-a PAUSE-aligned count (32 block slots, then a PAUSE). The PHY word leaves a
-fixed number of cycles after the command.
+a PAUSE-aligned count (32 block slots, then a PAUSE). The ``phy_tx_data``
+word that completes a block is registered 7 ``clk_phy`` edges after the edge
+at which the lane registers the block's command. The lane changes its write
+pointer 2 ``clk_core`` edges after a transfer, and ``bond_stripe_ready`` rises
+at the fourth ``clk_phy`` edge after the first edge that samples the pointer
+covering a stripe's last transfer.
 
 Where requests meet
 -------------------
 
 - A lane buffer's write and read sides never address the same word at once.
   A word is read only after its write has been seen through the synchronised
-  write pointer and the read of that address has completed.
+  write pointer and the read of that address has completed. Each read of a
+  register file address fetches a word written there since the previous read
+  of that address, so a bank's read enable is high once for every word stored
+  in it and never when it has no such word to fetch.
 - An early close and a new beat cannot meet. The close needs ``IDLE_CLOSE``
   cycles with ``trace_tvalid`` low, and a beat that transfers after them
   starts the next frame.

@@ -18,7 +18,10 @@ Benches
      - ``workload``, ``depth`` (2), ``banks`` (2), ``short`` (2),
        ``partial``, ``descriptors``, ``resets`` (2), ``retrain``
      - a ``d`` = 8 writer, its own controller model and a receiver that
-       decodes every PHY word, block, stripe, CRC and BIP-8; prints
+       decodes every PHY word, block, stripe, CRC and BIP-8; write attempts
+       while ``rst_core_n`` is low and at the first edge after each reset,
+       which must be lost, and in the ``resets`` runs writes against
+       ``wr_space`` up to 256 words, which must be stored; prints
        ``FIGURE buffer_words``
    * - ``tb/bobbin_tpf_tb.sv``
      - ``workload``, ``tlast_every``, ``burst``, ``bursty``, ``link_hold``,
@@ -28,8 +31,28 @@ Benches
        descrambler across all resets, frame reassembly against a byte
        scoreboard; prints the throughput and burst figures
 
+The register file model ``models/fakeregfile_64x64.v`` takes part in every
+bench. It stops a run when an address is read again with no write since its
+last read, which catches a read enable that rises with nothing to fetch. The
+first read of an address after time zero is not judged, and scan shift runs
+turn the check off with ``+regfile_unchecked``.
+
+The top bench times each HEADER from its frame's close, 7 ``clk_core`` edges
+to the lanes' write pointers and 15 ``clk_phy`` edges from the first edge after
+them. An IDLE in a slot where a certain close's HEADER is due fails the run,
+and so does a HEADER that comes before any possible close can have reached
+it. A ``clk_phy`` edge at the same time as the ``clk_core`` edge counts as
+either. The check skips the ``skew`` run and any time after a link
+disturbance, and is exact only without cell delays.
+
 ``tests/depth`` runs the top bench's main runs at ``INPUT_DEPTH`` 2 and 3.
-Unit tests under ``tests/unit`` belong to the RTL's authors. The Murphi
+Unit tests under ``tests/unit`` belong to the RTL's authors. The framer test
+sends 65,541 stripes from reset through the wrap of the stripe sequence
+number, and starts again from numbers deposited below bit 15 and below the
+top. The register test deposits ``FRAME_COUNT`` and ``STRIPE_COUNT`` values
+below bit 16, bit 31 and the top and reads them through the register port.
+Each run script also builds the broken copies in ``tests/cases/wrap``
+(saturating and short counters) and fails unless every one is rejected. The Murphi
 models of the bonding protocol are in ``bonding_model.rst``.
 
 Figures
@@ -63,24 +86,100 @@ Figures
 Coverage is 100% of lines and branches in the lane and passes the 90% bars
 at the top. The mutant checks pass at both levels.
 
+Four-state check
+----------------
+
+The four-state check simulates both levels from a start in which every
+register, memory and input is unknown. It fails if ``trace_tready``,
+``reg_ack``, ``reg_rdata`` or any lane's ``phy_tx_data`` at the top, or
+``wr_space``, ``bond_stripe_ready``, ``bond_phy_ready`` or ``phy_tx_data`` in
+the lane, is unknown at any sample after the power-up reset. It runs on the
+RTL and on the synthesized netlists with the kit's cell models, and the top's
+netlist runs with the lane's netlist in every lane. ``make check-xcheck`` runs
+it and ``make check-xcheck-case`` shows that it rejects bad inputs.
+
+Every top run keeps the power-up order of ``interface.rst``. All three resets
+fall together, the data-path resets rise 30 ns later (three ``clk_reg``
+cycles) and ``rst_reg_n`` rises after 80 ns. The run's own reset then comes in
+traffic at ``clk_core`` cycle 1,500 at exactly its minimum length. A run
+passes only if no output was unknown and beats, stripes and register accesses
+were seen both before the reset and after it. The lane's reset in traffic is
+the partition's minimum of 9 cycles of each clock with both resets together,
+because the top never resets one lane domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harness, seed
+     - Reset in traffic
+     - RTL
+     - Netlist
+   * - lane, 1 and 2
+     - both, 9 cycles
+     - pass
+     - pass
+   * - top, 1
+     - ``rst_core_n`` and ``rst_phy_n``, 16 ns
+     - pass
+     - pass
+   * - top, 2
+     - ``rst_core_n``, 16 ns
+     - pass
+     - pass
+   * - top, 3
+     - ``rst_phy_n``, 16 ns
+     - pass
+     - pass
+   * - top, 4
+     - ``rst_reg_n``, 80 ns
+     - pass
+     - pass
+   * - top, 5
+     - all three, 16 ns and 80 ns
+     - pass
+     - pass
+   * - top, 6 and 7, ``INPUT_DEPTH`` 2 and 3
+     - ``rst_core_n`` and ``rst_phy_n``, 16 ns
+     - pass
+     - not run
+
+The cases take the reset off the lane's word counter, in the RTL by a patch
+and in the lane's netlist by ``tests/cases/xcheck/drop_netlist_reset.py``,
+and release the data path 16 ns after power-up in the top's netlist. Every
+one is rejected: ``wr_space`` or ``trace_tready`` turns unknown. The last
+case shows why the power-up order is needed. The register reset acts only on
+the third ``clk_reg`` edge, so with a 16 ns data-path reset the request
+synchronisers of the idle-close and link-enable crossings sample an unknown
+request, and the unknowns in the bonding controller and the packer clear only
+at the next data-path reset. The same run passes on RTL, because ``if`` on an
+unknown takes the else branch. The netlist fails with the data path held up
+to 19.5 ns and passes from 20 ns.
+
 Open points
 -----------
 
-- Three mutants survive. Lane mutant 105 (the descriptor FIFO's reset lost on
-  its write enable) shows only for a write at the first edge after reset,
-  which ``wr_space`` never allows. Top mutant 20 (one bank's read enable stuck
-  high) and top mutant 105 (a completion check that moves every cycle) change
-  no port behaviour that the specification fixes: the second only delays a
-  header by a slot now and then.
-- The four-state X check runs on RTL, where ``if`` on an unknown takes the
-  else branch, so it can miss X faults that a netlist would show.
+- No mutant survives. Lane mutant 105 is caught by the writes at the first
+  edge after each reset, top mutant 20 by the register file model's read
+  check and top mutant 105 by the HEADER timing check. The read check does
+  not judge the first read of each address.
+- The four-state check runs the top netlist at ``INPUT_DEPTH`` 1 only, with
+  zero-delay cells and the reset in traffic at one point of each run. The
+  power-up order is checked at one phase of ``clk_reg``. The register file
+  model ignores a write whose enable or address is unknown; no macro pin was
+  unknown after 50 ns in one dump that was read, but the harness does not
+  check it. The top RTL case is rejected only because no beat is accepted.
 - ``reg_rdata`` is not checked while ``reg_ack`` is low, and the BIP-8 of the
   first-flagged AM is not checked, because the specification leaves both
   free.
-- The stripe sequence number and the 32-bit counters only reach small values,
-  so their high bits are not seen to change.
+- ``FRAME_COUNT`` and ``STRIPE_COUNT`` pass through their wrap only from
+  deposited values, because a wrap from reset takes 2^32 events. The benches
+  of both levels still see small values of both counters, and the whole-lane
+  bench checks the sequence number only at small values.
 - One lane run uses a 100 ns ``clk_core`` to release many words per core edge.
   The clocks are asynchronous, so the ratio is within the specification, but
   it lies far from the operating point.
-- The bonding loop check measured exactly 5 edges because all lanes complete
-  together. The case of one lane completing late was not exercised.
+- The bonding loop measured 5 edges on every idle-link stripe, in three runs
+  where all lanes complete together and three where one lane takes every
+  transfer 1, 3 or 6 ``clk_core`` edges late and so completes last (864, 799
+  and 879 stripes). The late runs were seen to fail by hand only (no delay,
+  a 9-edge delay); the case target covers the loop's extra ready stage.

@@ -32,8 +32,8 @@ module bobbin_tpf_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic scan_en = 0;
-  logic [18:0] scan_in = '0;
-  logic [18:0] scan_out;
+  logic [22:0] scan_in = '0;
+  logic [22:0] scan_out;
 
   `TPF_TB_DUT dut (
     .clk_core(clk_core),
@@ -358,6 +358,7 @@ module bobbin_tpf_tb;
     core_count++;
     taken = trace_tvalid === 1'b1 && trace_tready === 1'b1;
     current = model.current;
+    current.core_edge(t);
     if (!dp_reset_port) begin
       if (taken)
         current.beat(t, trace_tdata, trace_tkeep, trace_tlast);
@@ -426,6 +427,7 @@ module bobbin_tpf_tb;
     t = $realtime;
     phy_edge_t = t;
     env.ready_sample(phy_ready, t);
+    model.current.phy_edge(t);
     if (!hunt)
       link.sample(phy_tx_data, t);
     else begin

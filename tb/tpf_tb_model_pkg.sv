@@ -50,6 +50,18 @@ package tpf_tb_model_pkg;
     longint bytes_out = 0;
     longint beats_in = 0;
 
+    // grant timing of every possible close, and of the certain ones
+    int publish_wait[$];        // clk_core edges left until publishing
+    bit publish_certain[$];
+    realtime published[$];      // publishing edges not yet followed by clk_phy
+    bit published_certain[$];
+    longint phy_edges = 0;
+    realtime phy_last_t = -1.0;
+    longint earliest_edges[$];
+    longint due_edges[$];
+    int earliest_count = 0;     // possible closes whose HEADER may have been sent
+    realtime due_times[$];      // certain closes whose HEADER is due
+
     function new(link_env env, int number);
       this.env = env;
       this.number = number;
@@ -115,6 +127,56 @@ package tpf_tb_model_pkg;
       if (certain)
         certain_closes.push_back(t);
       live_length = 0;
+      publish_wait.push_back(PUBLISH_CORE_EDGES);
+      publish_certain.push_back(certain);
+    endfunction
+
+    // GRANT TIMING
+    // called at every clk_core edge, before the input of that edge
+    function void core_edge(realtime t);
+      foreach (publish_wait[i])
+        publish_wait[i]--;
+      while (publish_wait.size() > 0 && publish_wait[0] <= 0) begin
+        void'(publish_wait.pop_front());
+        published.push_back(t);
+        published_certain.push_back(publish_certain.pop_front());
+      end
+    endfunction
+
+    // called at every clk_phy edge, before the output of that edge
+    // A publishing edge at the same time as a clk_phy edge is handled one edge
+    // later, whichever process ran first, and counts as taken at either edge.
+    function void phy_edge(realtime t);
+      longint taken_first;
+      longint taken_last;
+      phy_edges++;
+      while (published.size() > 0 && published[0] < t - SAME_EDGE_NS) begin
+        taken_first = phy_edges;
+        taken_last = phy_edges;
+        if (published[0] < phy_last_t + SAME_EDGE_NS)
+          taken_first = phy_edges - 1;
+        earliest_edges.push_back(taken_first + HEADER_PHY_EDGES);
+        if (published_certain[0])
+          due_edges.push_back(taken_last + HEADER_PHY_EDGES);
+        void'(published.pop_front());
+        void'(published_certain.pop_front());
+      end
+      phy_last_t = t;
+      while (earliest_edges.size() > 0 && earliest_edges[0] <= phy_edges) begin
+        void'(earliest_edges.pop_front());
+        earliest_count++;
+      end
+      while (due_edges.size() > 0 && due_edges[0] <= phy_edges) begin
+        void'(due_edges.pop_front());
+        due_times.push_back(t);
+      end
+    endfunction
+
+    function int due_before(realtime t);
+      for (int i = due_times.size() - 1; i >= 0; i--)
+        if (due_times[i] <= t)
+          return i + 1;
+      return 0;
     endfunction
 
     // tvalid low at an edge

@@ -21,8 +21,14 @@ package tpf_tb_pkg;
   localparam realtime RESET_ACT_NS = 12.0;
   // Time from phy_ready or a setting to the lane words that react to it.
   localparam realtime LINK_LAG_NS = 48.0;
-  // Time from a certain frame close to its header on a running, idle link.
-  localparam realtime GRANT_BOUND_NS = 100.0;
+
+  // GRANT TIMING
+  // Edges from a frame's close to the first slot that can bring its HEADER
+  localparam int PUBLISH_CORE_EDGES = 7;   // clk_core, up to the lanes' write pointers
+  localparam int HEADER_PHY_EDGES = 15;    // clk_phy, from the first edge after them
+  // Edges this close are coincident, and the synchroniser may then take the new
+  // pointer at either clk_phy edge, in a netlist as in RTL.
+  localparam realtime SAME_EDGE_NS = 0.0005;
 
   // CLOCK PERIODS
   realtime core_period_ns = 1.0;

@@ -241,6 +241,7 @@ package tpf_tb_rx_pkg;
     int markers = 0;
     int stripes = 0;
     int idle_after_first = 0;
+    int late_frame = 0;
     realtime status_times[$];
     int status_values[$];
 
@@ -316,6 +317,7 @@ package tpf_tb_rx_pkg;
       anchor_valid = 0;
       expected_sequence = 0;
       data_count = 0;
+      late_frame = 0;
       set_status(0, t);
     endfunction
 
@@ -588,7 +590,7 @@ package tpf_tb_rx_pkg;
       set_status(1, t);
     endfunction
 
-    // IDLE on a running link while a frame certainly waits
+    // IDLE on a running link in a slot where a frame's HEADER is due
     function void waiting_stripe(realtime t, longint index);
       epoch receiver;
       receiver = model.receiving();
@@ -596,13 +598,15 @@ package tpf_tb_rx_pkg;
         return;
       if (env.disturbed_since(am_first_t - LINK_LAG_NS, t))
         return;
-      if (receiver.certain_before(t - GRANT_BOUND_NS) > receiver.headers)
-        fail($sformatf("block %0d: IDLE while frame %0d was closed over %0.0f ns ago",
-                       index, receiver.headers + 1, GRANT_BOUND_NS));
+      if (receiver.due_before(t) > receiver.headers && receiver.headers + 1 != late_frame) begin
+        late_frame = receiver.headers + 1;
+        fail($sformatf("block %0d: IDLE where the HEADER of frame %0d is due", index, late_frame));
+      end
     endfunction
 
     function void start_stripe(block_t entries[LANES], realtime t, longint index);
       int number;
+      epoch receiver;
       if (env.held_down_since(t) <= t - LINK_LAG_NS)
         fail($sformatf("block %0d: stripe starts while the link is held down", index));
       number = entries[0].payload[31:16];
@@ -612,7 +616,10 @@ package tpf_tb_rx_pkg;
       if (number != expected_sequence)
         fail($sformatf("block %0d: stripe sequence %0d, expected %0d", index, number, expected_sequence));
       expected_sequence = (number + 1) % 65536;
-      model.receiving().header_seen(t);
+      receiver = model.receiving();
+      if (receiver == model.current && !hunt && receiver.earliest_count <= receiver.headers)
+        fail($sformatf("block %0d: HEADER of frame %0d before any close can have reached it", index, receiver.headers + 1));
+      receiver.header_seen(t);
       stripes++;
       data_count = 0;
       state = LS_STRIPE;

@@ -28,14 +28,17 @@ if ! verilator --binary --timing -j "$threads" -O2 -Wno-fatal -Wno-lint -Wno-sty
 fi
 
 # RUNS
-# A run passes only when it exits 0 and prints its pass line.
+# Seed, share of frames written straight after the one before, and a lane that takes
+# every transfer some clk_core edges after the others (-1 for none). A run passes only
+# when it exits 0 and prints its pass line.
 passed=0
 failed=0
-runs=("1 20" "2 0" "3 50")
+runs=("1 20 -1 0" "2 0 -1 0" "3 50 -1 0" "4 20 5 1" "5 0 0 6" "6 50 7 3")
 for run in "${runs[@]}"; do
   set -- $run
   log="$build/run_seed$1.log"
-  "$build/obj/Vtpf_loop_tb" +cycles="$cycles" +busy_share="$2" +verilator+seed+"$1" +verilator+rand+reset+2 > "$log" 2>&1
+  "$build/obj/Vtpf_loop_tb" +cycles="$cycles" +busy_share="$2" +late_lane="$3" +late_edges="$4" \
+    +verilator+seed+"$1" +verilator+rand+reset+2 > "$log" 2>&1
   code=$?
   grep -h "^LOOP distribution" "$log" | sed "s/^/seed $1: /"
   if [ "$code" -eq 0 ] && grep -q "^LOOP PASS" "$log"; then

@@ -14,6 +14,8 @@ module tpf_loop_tb;
   // SETTINGS
   int cycles = 200000;     // clk_phy cycles
   int busy_share = 20;     // percent of frames written straight after the one before
+  int late_lane = -1;      // lane that takes every transfer late, or none
+  int late_edges = 0;      // clk_core edges by which it is late
 
   // CLOCKS
   logic clk_core = 1'b0;
@@ -41,11 +43,15 @@ module tpf_loop_tb;
   end
 
   // LANES AND CONTROLLER
-  logic [7:0]  wr_en;
+  logic        wr_en;
   logic [63:0] wr_data [8];
   logic        wr_frame_end;
   logic [23:0] wr_desc;
   logic [7:0]  wr_space;
+  logic [7:0]  lane_wr_en;
+  logic [63:0] lane_wr_data [8];
+  logic [7:0]  lane_frame_end;
+  logic [23:0] lane_desc [8];
   logic [2:0]  bond_cmd;
   logic [7:0]  stripe_ready;
   logic [7:0]  lane_phy_ready;
@@ -66,10 +72,10 @@ module tpf_loop_tb;
       .clk_phy           (clk_phy),
       .rst_core_n        (rst_core_n),
       .rst_phy_n         (rst_phy_n),
-      .wr_en             (wr_en[n]),
-      .wr_data           (wr_data[n]),
-      .wr_frame_end      (wr_frame_end),
-      .wr_desc           (wr_desc),
+      .wr_en             (lane_wr_en[n]),
+      .wr_data           (lane_wr_data[n]),
+      .wr_frame_end      (lane_frame_end[n]),
+      .wr_desc           (lane_desc[n]),
       .wr_space          (wr_space[n]),
       .bond_lane_id      (3'(n)),
       .bond_cmd          (bond_cmd),
@@ -116,7 +122,7 @@ module tpf_loop_tb;
   int   gap_left = 200;
 
   always @(posedge clk_core) begin
-    wr_en <= '0;
+    wr_en <= 1'b0;
     wr_frame_end <= 1'b0;
     space_seen <= &wr_space;
     if (!rst_core_n) begin
@@ -128,7 +134,7 @@ module tpf_loop_tb;
         word <= 0;
       end
     end else if (frame_words > 0 && space_seen) begin
-      wr_en <= '1;
+      wr_en <= 1'b1;
       for (int n = 0; n < 8; n++) begin
         wr_data[n] <= word_value(n, frame, word);
       end
@@ -139,6 +145,44 @@ module tpf_loop_tb;
         frame <= frame + 1;
         frame_words <= 0;
         gap_left <= ($urandom_range(99) < busy_share) ? 1 : 60 + $urandom_range(300);
+      end
+    end
+  end
+
+  // LATE LANE
+  // The late lane takes each transfer late_edges clk_core edges after the others, so its
+  // stripes complete last. It then sees its space flag late_edges + 2 edges before a
+  // transfer, within the 8 that the lane allows.
+  logic        late_en [8];
+  logic [63:0] late_data [8];
+  logic        late_end [8];
+  logic [23:0] late_desc [8];
+
+  always @(posedge clk_core) begin
+    for (int k = 7; k > 0; k--) begin
+      late_en[k] <= late_en[k - 1];
+      late_data[k] <= late_data[k - 1];
+      late_end[k] <= late_end[k - 1];
+      late_desc[k] <= late_desc[k - 1];
+    end
+    late_en[0] <= rst_core_n && wr_en;
+    late_data[0] <= wr_data[late_lane < 0 ? 0 : late_lane];
+    late_end[0] <= rst_core_n && wr_frame_end;
+    late_desc[0] <= wr_desc;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      if (n == late_lane && late_edges > 0) begin
+        lane_wr_en[n] = late_en[late_edges - 1];
+        lane_wr_data[n] = late_data[late_edges - 1];
+        lane_frame_end[n] = late_end[late_edges - 1];
+        lane_desc[n] = late_desc[late_edges - 1];
+      end else begin
+        lane_wr_en[n] = wr_en;
+        lane_wr_data[n] = wr_data[n];
+        lane_frame_end[n] = wr_frame_end;
+        lane_desc[n] = wr_desc;
       end
     end
   end
@@ -192,6 +236,9 @@ module tpf_loop_tb;
             if (!ready_prev[n]) begin
               loop_lane = n;
             end
+          end
+          if (late_lane >= 0 && (loop_lane != late_lane || ready_prev != ~(8'd1 << late_lane))) begin
+            miss($sformatf("lanes %b completed a stripe last, where only the late lane %0d should", ~ready_prev, late_lane));
           end
         end else begin
           busy++;
@@ -258,12 +305,19 @@ module tpf_loop_tb;
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("busy_share=%d", busy_share));
+    void'($value$plusargs("late_lane=%d", late_lane));
+    void'($value$plusargs("late_edges=%d", late_edges));
+    if (late_lane > 7 || late_edges < 0 || late_edges > 6 || (late_lane >= 0) != (late_edges > 0)) begin
+      $error("LOOP FAIL: late lane %0d by %0d edges; a late lane needs 1 to 6 edges", late_lane, late_edges);
+      $finish;
+    end
     repeat (cycles) @(posedge clk_phy);
     $display("LOOP distribution, loop edges (edges:stripes):%s", histogram(loop_count));
     $display("LOOP distribution, raw edges with PAUSE and AM slots:%s", histogram(raw_count));
     if (failures == 0 && measured > 0) begin
-      $display("LOOP PASS: %0d stripes measured on an idle link, worst %0d of %0d loop edges, %0d flags rose on a busy link, %0d stripes sent, %0d frames written",
-               measured, worst, LOOP_LIMIT, busy, headers, frame);
+      $display("LOOP PASS: %0d stripes measured on an idle link, worst %0d of %0d loop edges, %0d flags rose on a busy link, %0d stripes sent, %0d frames written%s",
+               measured, worst, LOOP_LIMIT, busy, headers, frame,
+               late_lane < 0 ? "" : $sformatf(", lane %0d %0d clk_core edges late", late_lane, late_edges));
     end else begin
       $error("LOOP FAIL: %0d failures, %0d stripes measured on an idle link, worst %0d of %0d loop edges, %0d flags rose on a busy link, %0d stripes sent",
              failures, measured, worst, LOOP_LIMIT, busy, headers);
