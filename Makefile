@@ -71,8 +71,11 @@ signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-tim
 .PHONY: cases
 cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: lane-final lane-handoff lane-check-scan
-	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 --out $(SIGNOFF_OUT)/tpf_lane_full
+	$(SIGNOFF) run signoff/tpf_lane.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tpf_lane_full
 
 signoff-top: signoff-lane top-final top-handoff
-	$(SIGNOFF) run signoff/bobbin_tpf.toml -j 8 --out $(SIGNOFF_OUT)/bobbin_tpf_full
+	$(SIGNOFF) run signoff/bobbin_tpf.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_full

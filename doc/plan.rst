@@ -224,6 +224,79 @@ fed by M6 at about 2.7 um.
 - Top: the same in its own area, M7 straps joining the lanes' M6 pins, and
   an M8 and M9 mesh for power only. Signals stop at M7.
 
+Top grid
+~~~~~~~~
+
+Each lane draws 46.6 mW in its own sign-off run, 66.6 mA a rail at 0.7 V,
+and the eight lanes draw 533 mA a rail against 28 mA for the top's own
+cells. The sign-off solver takes a hardened block's current at the middle
+of each of its supply pin shapes, so each of a lane's 22 VDD and 22 VSS M6
+pins sinks 3.0 mA at the lane's centre line. The M9 straps are the supply
+pins of the top and are fed along their whole length.
+
+With M7 straps every 10.37 um, the nearest strap stood 2.9 um from a pin's
+middle. The M6 pin (1.32 ohm/um at 0.288 um) then carried 2.7 mA over
+2.9 um, 10.3 mV on its own, and M7 (0.74 ohm/um) and M8 between crossings
+21.6 um apart added most of the rest of the 23.3 mV (3.34%) that the first
+whole run showed. So the grid above M6 is laid out as one column over each
+lane's centre line, and each pin's current climbs a via stack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (um)
+     - Placed
+     - Drop at 3.0 mA a pin
+   * - M6 (lane pins)
+     - 0.288 at 2.7
+     - the lane's own
+     - VDD none, VSS 0.46 ohm to the two VSS straps, 1.4 mV
+   * - V6
+     - 28 cuts a crossing
+     - every M6-M7 crossing
+     - 0.29 ohm, 0.9 mV on VDD, half that on each VSS strap
+   * - M7
+     - 0.544, pairs at 12.10 (lane pitch over 6) with 0.15 spacing
+     - VDD on the lane's centre line, VSS 0.69 either side, one pair in the
+       middle of each channel, none within 5 um of a lane's edge
+     - under 0.3 mV with a crossing at every pin pair
+   * - V7
+     - 42 cuts a crossing
+     - every M7-M8 crossing
+     - 0.20 ohm, 0.6 mV
+   * - M8
+     - 0.48 pairs at 2.7, 48 nm spacing
+     - one pair over each VSS and VDD pin pair of the lanes
+     - VDD none, VSS about 1 mV over 0.8 to 1.4 um
+   * - V8
+     - 36 cuts a crossing
+     - every M8-M9 crossing
+     - 0.18 ohm, 0.5 mV
+   * - M9
+     - 0.96 at 18.14 (lane pitch over 4), 0.5 spacing
+     - VDD on the lane's centre line, VSS 1.46 and 2.06 um off it
+     - none (fed along its length)
+
+The estimate gives about 2 mV on VDD and 3 mV on VSS inside a lane, 0.3%
+and 0.4%. M7 is held at the widest entry of its width table (0.544 um), and
+M8 under 0.5 um, where its spacing stays at 40 nm. A strap that pdngen
+draws on its own is dropped at the pattern's spacing, so the second VSS
+strap on M9 keeps 1.1 um. An M7 strap just inside a lane's edge drew the
+top's M6 strap below the lane up to its via, 39 nm from the lane, so no M7
+strap stands within 5 um of a lane's edge. The same M7 pattern covers the
+band and the arm. Over the band it takes 1.24 um of each 12.10 um pair pitch
+and 0.69 um at each lane's centre, 11% of the M7 tracks, against 15% for the
+earlier grid (7 pairs of 1.54 um a lane pitch). M5 and M6 keep their 5.4 um pitch in the top's own area, so the
+stripe bus, the lane pins and the PHY outputs keep their tracks on M2 to M6.
+
+With only the grid replaced on the routed layout of commit c657a33 (M7 at a
+seventh of the lane pitch with a pair added in each channel), the drop fell
+to 3.9 mV (0.56%) on VDD and 4.9 mV (0.71%) on VSS. The worst cells are then
+the PHY output and hold buffers in the channels, fed through their rails and
+the 5.4 um M5 and M6 straps. The lanes themselves read 1.9 mV and 2.9 mV.
+The figures of the layout built with this grid are in ``runs/``.
+
 Size
 ----
 
@@ -300,7 +373,9 @@ Floorplan
 The lane is sized at 52% utilisation from the netlist with scan flip-flops.
 Lane pins for the write port, bonding, clocks, resets and scan are on its top
 edge and the PHY port on its bottom edge. At the top, trace pins,
-``clk_core``, ``rst_core_n`` and scan are on the left edge, each lane's PHY
+``clk_core``, ``rst_core_n`` and the scan pins of chains 0 to 7, 16 to 19,
+21 and 22 are on the left edge, the scan pins of lanes 4 to 7 and of chain 20
+on the right edge beside the band, each lane's PHY
 pins on the bottom edge beneath it in lane order, ``clk_phy`` and
 ``rst_phy_n`` in the channel between lanes 3 and 4, and the register pins
 with ``clk_reg`` and ``rst_reg_n`` on the notch's two edges near its inner
