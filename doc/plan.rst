@@ -295,7 +295,9 @@ seventh of the lane pitch with a pair added in each channel), the drop fell
 to 3.9 mV (0.56%) on VDD and 4.9 mV (0.71%) on VSS. The worst cells are then
 the PHY output and hold buffers in the channels, fed through their rails and
 the 5.4 um M5 and M6 straps. The lanes themselves read 1.9 mV and 2.9 mV.
-The figures of the layout built with this grid are in ``runs/``.
+On the layout built with this grid (M7 at a sixth of the lane pitch), the
+drop is 4.5 mV (0.64%) on VDD and 4.3 mV (0.62%) on VSS, again at buffers in
+the channels, and the lanes read 2.3 mV and 2.9 mV (``runs/``).
 
 Size
 ----
