@@ -87,7 +87,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+TOP_FLOORPLAN_HOOKS := flow/bobbin_tpf/config.mk flow/bobbin_tpf/floorplan.tcl flow/bobbin_tpf/pins.tcl \
+  flow/bobbin_tpf/post_floorplan.tcl flow/common/scan_swap.tcl flow/bobbin_tpf/pdn.tcl \
+  flow/bobbin_tpf/post_pdn.tcl flow/bobbin_tpf/area_report.tcl
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_FLOORPLAN_HOOKS)
 	$(TOP_FLOW) clean_floorplan floorplan
 	TOP_IMAGE_LEFS='$(TOP_IMAGE_LEFS)' \
 	TOP_IMAGE_DEF=$(TOP_RESULTS)/2_floorplan.def \
@@ -96,9 +100,17 @@ top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(IMAGE_RUN) flow/bobbin_tpf/images.tcl
 	cat $(TOP_REPORTS)/bobbin_tpf_2_floorplan.rpt
 
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
+	test -f $@
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
 # PLACEMENT
 # Global and detailed placement with the flow's repair, saved as 3_place.odb and .def.
-top-place: $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACE_HOOKS := flow/bobbin_tpf/band_regions.tcl flow/bobbin_tpf/scan_chains.tcl \
+  flow/bobbin_tpf/post_detail_place.tcl flow/bobbin_tpf/layer_rc.tcl
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) clean_place place
 	TOP_IMAGE_LEFS='$(TOP_IMAGE_LEFS)' \
 	TOP_IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
@@ -106,6 +118,11 @@ top-place: $(TOP_RESULTS)/1_2_yosys.v
 	TOP_IMAGE_CONGESTION=1 \
 	$(IMAGE_RUN) flow/bobbin_tpf/images.tcl
 	cat $(TOP_REPORTS)/bobbin_tpf_3_place.rpt $(TOP_REPORTS)/bobbin_tpf_3_place_timing.rpt
+
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
+	test -f $@
+
+top-place: $(TOP_RESULTS)/3_place.odb
 
 # FLOORPLAN AND SCAN TARGETS
 # Pin sides as planned, lanes upright, and every chain no longer than the longest lane
@@ -146,19 +163,23 @@ top-check-floorplan-case:
 # Slow and fast corner from here on. The tree's own options are the tool layer's.
 TOP_LATE_CORNERS = CORNERS='slow fast'
 
-top-cts: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_LIB_FAST)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_LIB_FAST) flow/bobbin_tpf/post_cts.tcl $(TOP_SDC)
 	$(TOP_FLOW) $(TOP_LATE_CORNERS) CTS_ARGS='$(TOP_CTS_ARGS)' do-cts
 	cat $(TOP_REPORTS)/bobbin_tpf_4_cts.rpt
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
 # The router takes its own thread count.
 TOP_ROUTE_THREADS ?= 8
 
-top-route: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) $(TOP_LATE_CORNERS) do-5_1_grt
 	$(TOP_FLOW) $(TOP_LATE_CORNERS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
 	$(TOP_FLOW) $(TOP_LATE_CORNERS) do-5_3_fillcell do-5_route.sdc
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+
+top-route: $(TOP_RESULTS)/5_route.odb
 
 # FINAL LAYOUT AND GDS
 # The lanes' GDS is merged into the top's, with the register files inside them left empty.
@@ -170,11 +191,17 @@ $(TOP_LANE_GDS): $(TOP_LANE_GDS_SOURCE)
 	mkdir -p $(dir $@)
 	cp $< $@
 
-top-final: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_GDS)
+$(TOP_FINAL)/bobbin_tpf.gds: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_GDS)
 	$(TOP_FLOW) $(TOP_LATE_CORNERS) ADDITIONAL_GDS=$(abspath $(TOP_LANE_GDS)) GDS_ALLOW_EMPTY='fake.*' do-finish do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/bobbin_tpf.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bobbin_tpf.gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Files of the final stage
+$(TOP_FINAL)/bobbin_tpf.def $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef gds): $(TOP_FINAL)/bobbin_tpf.gds
+	test -f $@
+
+top-final: $(TOP_FINAL)/bobbin_tpf.gds
 
 # Routed picture, small enough for the run records
 $(TOP_FINAL)/bobbin_tpf_routed.png: $(TOP_FINAL)/bobbin_tpf.def flow/common/layout_image.tcl
