@@ -66,9 +66,10 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
   lane-check-floorplan lane-check-memory top-check-floorplan
 
-# The own checks read the placed lane and the final top, which the sign-off
-# runs do not need.
-checks: lane-report top-final
+# Layouts that the own checks read
+check-vt: lane-report top-place
+check-channels: top-place
+check-layers: lane-final top-final
 
 # BAD INPUTS
 # Each own check against the inputs that it must reject.
