@@ -92,8 +92,9 @@ bench runs are ``tb/bobbin_tpf_tb.sv`` with ``+test=NAME``.
      - medium
      - One flow SDC with ``scan_en`` free. Sign-off mode SDCs set it by case
        analysis. No chain ends on a synchroniser's first stage.
-     - ``signoff run`` in ``shift``, the crossings check and the scan flush
-       simulation (after stitching; not run yet).
+     - ``signoff run`` in ``shift``, the crossings check, and the scan flush
+       simulation through both lane chains and all 23 top chains of the
+       routed top (``make scan-flush-lane scan-flush-top``).
    * - 11
      - With one entry and a registered ready, ready is high every other
        cycle.

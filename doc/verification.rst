@@ -83,8 +83,10 @@ Figures
      - 256
      - 256
 
-Coverage is 100% of lines and branches in the lane and passes the 90% bars
-at the top. The mutant checks pass at both levels.
+Coverage is 100% of lines and branches in the lane, and 99.5% of lines and
+99.2% of branches at the top, where the bonding controller's lines 101 and
+102 and one packer branch are not reached. Every drawn mutant is caught at
+both levels (30 of 30 and 20 of 20 in control logic).
 
 Four-state check
 ----------------

@@ -25,3 +25,14 @@ bobbin_tpf_signoff_2,2026-12-25,bobbin_tpf,signoff,0.0554,0.0,0.0127,,,,c657a33,
 tpf_lane_signoff_4,2026-12-25,tpf_lane,signoff,0.0,0.0,0.014,5,0,1107.5,c657a33,SIGNOFF PASS on the lane GDS that the top merges; record check 16 of 16
 bobbin_tpf_signoff_3,2026-12-25,bobbin_tpf,signoff,0.0,0.0,0.0127,2,0,4249.5,c657a33,"whole run: 26 passed; structure and crossings unlisted, levels (lane GDS rebuilt after its run), record (no row); IR 0.78% without the lanes own power"
 bobbin_tpf_signoff_4,2026-12-25,bobbin_tpf,signoff,0.0,0.0,0.0127,2,0,4249.5,c657a33,whole run with --record after the crossing and allow entries: 28 passed; ir failed 3.34% VDD 3.08% VSS with the lanes 46.6 mW each
+bobbin_tpf_ir_regrid_0,2026-12-25,bobbin_tpf,signoff,,,,,,,3bbcbeb,"--only ir on bobbin_tpf_route_4 with its grid written again unchanged: 3.335% VDD at u_lane6, 3.082% VSS at u_lane0, as bobbin_tpf_signoff_4"
+bobbin_tpf_ir_regrid_1,2026-12-25,bobbin_tpf,signoff,,,,,,,102085f,"--only ir on bobbin_tpf_route_4 with the via-stack grid (M7 at lane pitch over 7): 0.61% VDD, 0.78% VSS; worst at channel buffers; lanes 0.27% and 0.42%"
+bobbin_tpf_ir_regrid_2,2026-12-25,bobbin_tpf,signoff,,,,,,,102085f,"as bobbin_tpf_ir_regrid_1 with an M7 pair in each channel: 0.56% VDD, 0.71% VSS"
+bobbin_tpf_route_5,2026-12-25,bobbin_tpf,detail route,,,,4,16,,102085f,"23 scan chains and the via-stack grid; 16 M6 spacing violations where an M6 strap below each lane reached an M7 strap 81 nm inside the lane's edge"
+bobbin_tpf_route_6,2026-12-25,bobbin_tpf,detail route,0.0923,0.0,0.0150,2,0,,bfd4c12,M7 pairs at lane pitch over 6; route clean; flow slack after the global-route repair
+bobbin_tpf_signoff_5,2026-12-25,bobbin_tpf,signoff,0.1028,0.0,0.0125,,,,ee3df8f,"--only grid,routing,power,ir,slack,clocks,electrical on bobbin_tpf_route_6: all pass but ir, whose pending rows no longer fail; lanes drew Liberty power only (lane rebuilt, no run yet)"
+tpf_lane_signoff_5,2026-12-25,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,ace1404,SIGNOFF PASS on the lane rebuilt with the top's new ports; figures equal tpf_lane_signoff_4
+bobbin_tpf_ir_1,2026-12-25,bobbin_tpf,signoff,,,,,,,ace1404,"--only power,ir on bobbin_tpf_route_6 with each lane at 46.6 mW (393.0 mW): 0.641% VDD at load_slew16489 (218.5, 1.35), 0.618% VSS at load_slew16513 (364.0, 1.62); lanes 2.3 and 2.9 mV"
+clean_signoff_0a,2026-12-25,both,signoff,,,,,,,7b2bb5d,"make signoff from a fresh clone: lane SIGNOFF PASS, then no rule to make the top's 5_route.odb; fixed in d008bbb"
+clean_signoff_0b,2026-12-26,both,signoff,0.1028,0.0,0.0125,2,0,4408.1,d008bbb,"make signoff from a fresh clone: SIGNOFF PASS at both levels, then check-vt found no placed lane DEF and make exited 2; fixed in 0f27af1"
+clean_signoff_1,2026-12-26,both,signoff,0.1028,0.0,0.0125,2,0,4408.1,0f27af1,"make signoff SIGNOFF_FLAGS=--record from a fresh clone, 33 min 52 s, exit 0: SIGNOFF PASS tpf_lane and bobbin_tpf; IR 0.64%/0.62%; flat hold +4.2 ps at FF; all own checks pass"
