@@ -110,5 +110,7 @@ both modes, against 12.5 ps in the top's own run with the lanes' views and
 14.0 ps in the lane's own run. Where the flat worst hold path lies was not
 read.
 
-Not run in this clone: ``make cases`` (the bad inputs of the own checks),
-``make model`` and ``make test``, which CI runs.
+``make cases`` ran afterwards in the same clone and rejected all 21 bad
+inputs of the own checks (four-state, bonding loop, Vt mix, channels, layers,
+scan flush of both levels, flat timing, floorplan and scan targets), exit 0.
+Not run in this clone: ``make model`` and ``make test``, which CI runs.
