@@ -185,3 +185,9 @@ Open points
   transfer 1, 3 or 6 ``clk_core`` edges late and so completes last (864, 799
   and 879 stripes). The late runs were seen to fail by hand only (no delay,
   a 9-edge delay); the case target covers the loop's extra ready stage.
+- Flat timing across the hierarchy holds at FF with 4.2 ps of margin in both
+  modes, against 12.5 ps in the top's own run with the lanes' views. Where
+  the flat worst hold path lies was not read.
+- The top's static IR solver takes each lane's current at the middle of its
+  M6 supply pins, so the drop along those pins is judged only by the lane's
+  own run (0.43%).
