@@ -25,6 +25,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$
 # The router draws no picture, so OpenROAD reads the DEF for it.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
+# Parasitics for the views and the hand-off are extracted in OpenROAD from the final DEF.
+# laypnr's extract_parasitics ignores the cut resistances set on the database and read 9%
+# more wire capacitance on the lane than the sign-off's extraction with the same rules.
+EXTRACT_RUN = $(OPENROAD) -threads $(THREADS) -no_splash -exit
+
 # LANE PARTITION (TPF_LANE)
 LANE_SYNTH_RUN = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 
