@@ -322,8 +322,9 @@ cycle. The link has three states.
   has not been sent. Its 34 blocks go out in consecutive block slots, except
   that PAUSE and AM slots may come between them. Otherwise the lanes send IDLE.
 - A stripe once started is always finished, whatever ``phy_ready`` and
-  ``LINK_ENABLE`` do. The link then goes down and trains again. No stored
-  stripe is lost or sent twice.
+  ``LINK_ENABLE`` do. If a ``phy_ready`` is still low or ``LINK_ENABLE``
+  still 0 in the first free slot after the stripe, the link then goes down
+  and trains again. No stored stripe is lost or sent twice.
 - AM blocks go out on all lanes 4,096 blocks apart, counted from the first AM
   after training, in training and running.
 - ``phy_ready`` is status, not a handshake. The PHY takes a word in every
@@ -362,13 +363,13 @@ Registers
 ---------
 
 The register port is synchronous to ``clk_reg``. A request is presented with
-``reg_req`` high and ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. It
-completes at the first rising edge at which ``reg_req`` and ``reg_ack`` are
-both high. ``reg_ack`` is a flip-flop output that is high for exactly one
-cycle per request and never in two consecutive cycles. ``reg_rdata`` is valid
-in that cycle, and is 0 after a write. The requester may hold ``reg_req`` high
-after the completing edge to present the next request. ``reg_ack`` stays low
-while the register domain is in reset.
+``reg_req`` high and ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
+until it completes. It completes at the first rising edge at which
+``reg_req`` and ``reg_ack`` are both high. ``reg_ack`` is a flip-flop output
+that is high for exactly one cycle per request and never in two consecutive
+cycles. ``reg_rdata`` is valid in that cycle, and is 0 after a write. The
+requester may hold ``reg_req`` high after the completing edge to present the
+next request. ``reg_ack`` stays low while the register domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -405,10 +406,12 @@ while the register domain is in reset.
      - 0x0
      - stripes started since the data-path reset, modulo 2^32
 
-- Other addresses read as 0, and writes to them are acknowledged and ignored.
-- A write of ``IDLE_CLOSE`` below 128 stores 128. The minimum keeps the lanes
-  ahead of bursty input that averages 7 beats in 8 cycles, since each early
-  close costs a whole stripe on every lane.
+- Other addresses read as 0. Writes to them and to the read-only registers
+  are acknowledged and ignored.
+- A write to ``IDLE_CLOSE`` stores bits 15:0 of ``reg_wdata``, or 128 if
+  they are below 128. The minimum keeps the lanes ahead of bursty input that
+  averages 7 beats in 8 cycles, since each early close costs a whole stripe
+  on every lane.
 - A setting takes effect in its destination domain within 12 ``clk_reg``
   cycles after the write completes. Until then the old value applies, and
   the order of a setting change against traffic in that window is free.
@@ -453,7 +456,8 @@ synchronously, so the clocks must run during a reset.
 - ``rst_reg_n`` alone returns the registers to their reset values and does
   not stop traffic. The settings are then sent again, so the data path takes
   the reset values within 12 ``clk_reg`` cycles after the reset ends. While
-  ``rst_reg_n`` is low, the data path keeps the settings it had.
+  ``rst_reg_n`` is low, the data path keeps the last settings that reached
+  it.
 - After power-up the registers hold no defined value until ``rst_reg_n`` has
   acted, which takes three ``clk_reg`` cycles. The data-path resets must
   therefore stay low until at least three ``clk_reg`` cycles after
@@ -461,9 +465,9 @@ synchronously, so the clocks must run during a reset.
   minimum lengths of the table.
 - After a data-path reset the settings are sent again from the registers, so
   their values in the data path never depend on how many writes came before.
+  The data path takes them within 12 ``clk_reg`` cycles after the reset ends.
 - ``trace_tready`` is low and ``reg_ack`` is low while the logic behind them is
-  in reset. An access in the first cycle after a reset ends is served
-  normally, or waits for ``trace_tready`` or ``reg_ack`` like any other.
+  in reset.
 
 Scan
 ----
@@ -681,18 +685,155 @@ covering a stripe's last transfer.
 Where requests meet
 -------------------
 
-- A lane buffer's write and read sides never address the same word at once.
-  A word is read only after its write has been seen through the synchronised
-  write pointer and the read of that address has completed. Each read of a
-  register file address fetches a word written there since the previous read
-  of that address, so a bank's read enable is high once for every word stored
-  in it and never when it has no such word to fetch.
-- An early close and a new beat cannot meet. The close needs ``IDLE_CLOSE``
-  cycles with ``trace_tvalid`` low, and a beat that transfers after them
-  starts the next frame.
-- A register write and a setting's transfer to its domain in the same cycle:
-  the transfer carries the old or the new value, and the new one follows
-  within the bound above.
-- A reset and a transfer in the same cycle: the reset wins, and the transfer
-  is lost. At the lane ports this also holds for a transfer at the first
-  ``clk_core`` edge after ``rst_core_n`` rises (see Lane partition ports).
+This section gives the outcome wherever two requests can meet on one
+register, buffer or link slot. Where the order is free, either outcome can be
+seen, depending on the phases of the clocks, and the tables say what holds in
+both cases.
+
+Registers and settings
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - When
+     - Outcome
+   * - A write completes while the setting's previous value is crossing to
+       its domain
+     - The crossing delivers the old value and then the new one, within the
+       bound given under Registers. Every bit of a setting arrives together,
+       and the values arrive in the order they were written.
+   * - A second write to a setting completes before the first has reached
+       its domain
+     - The order is free. The first value can be skipped, and the last value
+       written always takes effect. For example, ``LINK_ENABLE`` written to
+       0 and straight back to 1 can leave the link running or take it down
+       once.
+   * - A status register is read while its snapshot is refreshed
+     - The read returns the older or the newer snapshot. Every bit of a read
+       comes from one edge of the source clock, so a count never mixes two
+       values, also where it wraps from 0xFFFF_FFFF to 0. Reads of two
+       registers can return snapshots from different moments.
+   * - A write or read completes while a data-path reset is asserted
+     - It is served normally and is not delayed by the reset. A written
+       setting reaches the data path with the others when the settings are
+       sent again after the reset (see Resets).
+   * - A status register is read during a data-path reset
+     - The snapshots go on during the reset. ``FRAME_COUNT`` and
+       ``STRIPE_COUNT`` read 0 and ``LINK_STATUS`` reads 0 (link down,
+       ``phy_ready`` field 0), subject to the snapshot age given under
+       Registers.
+   * - A request is waiting or being acknowledged when ``rst_reg_n`` falls
+     - ``rst_reg_n`` acts at the third ``clk_reg`` edge after it falls. A
+       request can still complete at the first three edges, and a write that
+       completes there is overwritten by the reset values. A request that
+       has not completed when the reset acts completes after the reset ends.
+   * - A write completes in the 12 ``clk_reg`` cycles before ``rst_reg_n``
+       acts
+     - The order is free. The written value can reach the data path during
+       the reset, or the data path keeps its previous value. In both cases
+       the data path takes the reset values after the reset (see Resets).
+
+Link and bonding
+^^^^^^^^^^^^^^^^
+
+The controller takes one decision in each block slot, from its registered
+copies of ``bond_stripe_ready``, ``phy_ready`` and the settings. A PAUSE slot
+comes first, then an AM that is due, and only then the link state and the
+stripes, so a decision that meets a PAUSE or an AM waits for the next free
+slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - When
+     - Outcome
+   * - Every lane's stripe is ready in the slot where the controller sees a
+       ``phy_ready`` low or ``LINK_ENABLE`` 0
+     - The link goes down. The stripe stays stored and is sent after the
+       next training.
+   * - ``phy_ready`` falls or ``LINK_ENABLE`` is cleared during a stripe
+     - The stripe is finished. The link goes down only if the condition
+       still holds in the first free slot after the TRAILER.
+   * - ``phy_ready`` is low for a single cycle on a running link
+     - ``phy_ready`` is sampled, not latched. A low that the controller sees
+       only in a PAUSE or AM slot or inside a stripe has no effect. In any
+       other slot the link goes down and trains again.
+   * - ``LINK_ENABLE`` changes
+     - The controller acts on the new value in the first free slot after it
+       has reached ``clk_phy``, and for a stripe in progress as above.
+   * - One lane completes a stripe later than the others
+     - Every lane sends IDLE until the controller has seen the last lane's
+       flag. The HEADER then goes to all eight lanes in the same slot, timed
+       from the last lane's flag as in the table under Link bonding.
+   * - A stripe becomes complete in a lane at the edge at which a HEADER
+       reaches it
+     - Both count. The HEADER takes the oldest stripe, and
+       ``bond_stripe_ready`` stays high for the new one.
+
+Frames and lane buffers
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - When
+     - Outcome
+   * - A frame closes, full or early, while the lane buffers or descriptor
+       entries have no room
+     - The close waits in its place in the stream, and the input stalls
+       (``trace_tready`` low) once the input buffer is full. The frame holds
+       the same bytes as without the wait, and beats that transfer after the
+       idle period go into the next frame.
+   * - An early close and a new beat
+     - They cannot meet. The close needs ``IDLE_CLOSE`` cycles with
+       ``trace_tvalid`` low, and a beat that transfers after them starts the
+       next frame.
+   * - ``IDLE_CLOSE`` changes during an idle period
+     - The idle count runs whatever the setting. From the cycle in which the
+       new value arrives it is compared with the cycles already idle, so a
+       frame whose idle period has already reached the new value closes
+       as soon as the new value arrives. A close that has been made is not
+       undone by a higher value. The first value after a data-path reset
+       behaves in the same way.
+   * - A lane buffer's write and read sides
+     - They never address the same word at once. A word is read only after
+       its write has been seen through the synchronised write pointer and
+       the read of that address has completed. Each read of a register file
+       address fetches a word written there since the previous read of that
+       address, so a bank's read enable is high once for every word stored in
+       it and never when it has no such word to fetch.
+
+Resets against transfers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A data-path reset acts on the input at the fifth ``clk_core`` edge after
+``rst_core_n`` or ``rst_phy_n`` falls, and on the lanes' PHY outputs at the
+sixth ``clk_phy`` edge. Each can come one edge later where a synchroniser
+takes the change late. Until the reset acts, the ports carry on as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - When
+     - Outcome
+   * - A beat transfers at the edge at which a data-path reset acts, or
+       between the reset port falling and that edge
+     - The reset wins. ``trace_tready`` can stay high up to that edge, and
+       every beat that transfers there is lost with the buffered trace.
+   * - A frame is being written to the lanes or sent as a stripe when a
+       data-path reset asserts
+     - The frame is lost. A stripe whose last word has not left the lanes
+       when their reset acts is cut off, and the word registered at that
+       edge is zero on every lane. A receiver must therefore drop a stripe
+       that has no TRAILER.
+   * - A transfer at the lane ports while ``rst_core_n`` is low, or at the
+       first ``clk_core`` edge after it rises
+     - The transfer is lost (see Lane partition ports).
+   * - An access in the first cycle after a reset ends
+     - It is served normally, or waits for ``trace_tready`` or ``reg_ack``
+       like any other.
