@@ -7,6 +7,7 @@ include mk/bobbin_tpf_handoff.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/scan_flat.mk
+include mk/views_check.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -64,17 +65,18 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # time, since a run takes most of the machine's memory at the top.
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
-  lane-check-floorplan lane-check-memory top-check-floorplan
+  lane-check-floorplan lane-check-memory top-check-floorplan check-views
 
 # Layouts that the own checks read
 check-vt: lane-report top-place
 check-channels: top-place
 check-layers: lane-final top-final
+flat-timing: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 
 # BAD INPUTS
 # Each own check against the inputs that it must reject.
 .PHONY: cases
-cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case
+cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case check-views-case
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

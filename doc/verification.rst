@@ -157,6 +157,23 @@ at the next data-path reset. The same run passes on RTL, because ``if`` on an
 unknown takes the else branch. The netlist fails with the data path held up
 to 19.5 ns and passes from 20 ns.
 
+Liberty views
+-------------
+
+``make check-views`` reads the three views of each level with
+``scripts/check_views.py``. It fails if ``rst_core_n``, ``rst_phy_n`` or
+``rst_reg_n`` carries a setup, hold, recovery or removal arc in a top view,
+or if a faster corner's clock-to-output or minimum period is not below the
+slower one's. The lane's resets come synchronised from the top, so their
+checks in their own clocks stay.
+
+``make check-views-case`` writes the top's views from the mode constraints
+alone, as they were first written, a fast view from a session that read the
+slow Liberty last and one from a session with both corners defined. Each is
+rejected, as are a missing view and one cut short. The session with both
+corners gave the right clock to output but the slow minimum period
+(904.6 ps), so the check also compares minimum periods.
+
 Open points
 -----------
 
@@ -191,3 +208,22 @@ Open points
 - The top's static IR solver takes each lane's current at the middle of its
   M6 supply pins, so the drop along those pins is judged only by the lane's
   own run (0.43%).
+- Some outcomes in the section on meeting requests of ``interface.rst`` were
+  seen only in a short measurement run on the RTL, not in a bench. These are
+  status reads of 0 during a data-path reset, an ``IDLE_CLOSE`` lowered
+  during an idle period that closes the frame when it arrives, and
+  ``LINK_ENABLE`` written to 0 and straight back to 1 (the link went down in
+  2 of 6 trials). The top bench accepts either outcome of an ``IDLE_CLOSE``
+  change inside an idle period.
+- The top bench allows a data-path reset 12 ns to act on ``trace_tready`` and
+  ``phy_tx_data``. The edges that the specification gives (the fifth
+  ``clk_core`` edge, the sixth ``clk_phy`` edge) were measured in that short
+  run only.
+- Register requests while ``rst_reg_n`` falls, and writes during a data-path
+  reset, are run by the register unit test but not by the top bench.
+- The counter wrap tests read each count only after it has settled, so no
+  read falls on the wrap itself. The register unit test checks that
+  snapshots are never torn, at small values only.
+- The view check compares the smallest entry of each table, not every point.
+  With no arc on the reset pins, the chip's own timing lists them as
+  unconstrained endpoints.

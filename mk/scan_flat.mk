@@ -10,9 +10,9 @@ SCAN_FLAT_MACRO_LIB ?= $(SCAN_FLAT_KIT)/lib/NLDM/fakeregfile_64x64.lib
 
 # Final layouts under test, each replaceable on the command line
 SCAN_FLAT_LANE_NETLIST ?= build/tpf_lane/flow/results/asap7/tpf_lane/base/6_final.v
-SCAN_FLAT_LANE_SPEF ?= build/tpf_lane/flow/results/asap7/tpf_lane/base/6_final.spef
+SCAN_FLAT_LANE_SPEF ?= build/tpf_lane/final/tpf_lane.spef
 SCAN_FLAT_TOP_NETLIST ?= build/bobbin_tpf/flow/results/asap7/bobbin_tpf/base/6_final.v
-SCAN_FLAT_TOP_SPEF ?= build/bobbin_tpf/flow/results/asap7/bobbin_tpf/base/6_final.spef
+SCAN_FLAT_TOP_SPEF ?= build/bobbin_tpf/final/bobbin_tpf.spef
 
 # expect_fail NAME,COMMAND,PATTERN: the command must fail and print PATTERN.
 define expect_fail

@@ -200,13 +200,19 @@ lane-equivalence: $(LANE_RESULTS)/$(LANE_EQUIV_STAGE).odb flow/common/write_netl
 # cell, which would otherwise be counted into every arc. All views come from the final
 # layout and its extracted parasitics.
 LANE_FINAL_ODB := $(LANE_RESULTS)/6_final.odb
-LANE_FINAL_SPEF := $(LANE_RESULTS)/6_final.spef
+LANE_FINAL_SPEF := $(LANE_FINAL)/tpf_lane.spef
+
+# Extracted from the final DEF as the sign-off extracts it, with the kit's cut resistances.
+$(LANE_FINAL_SPEF): $(LANE_FINAL)/tpf_lane.def flow/common/extract.tcl
+	LAYOUT_LEFS="$(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF)" LAYOUT_DEF=$< \
+	LAYOUT_RCX_RULES=$(LANE_KIT)/rcx_patterns.rules LAYOUT_SPEF=$@ \
+	$(EXTRACT_RUN) flow/common/extract.tcl > $(LANE_FINAL)/extract.log 2>&1 || { tail -n 20 $(LANE_FINAL)/extract.log; exit 1; }
 
 $(LANE_VIEWS)/tpf_lane_views.sdc: constraints/tpf_lane_flow.sdc
 	mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_VIEWS)/tpf_lane_%.lib: $(LANE_FINAL)/tpf_lane.def $(LANE_VIEWS)/tpf_lane_views.sdc flow/tpf_lane/views.tcl
+$(LANE_VIEWS)/tpf_lane_%.lib: $(LANE_FINAL)/tpf_lane.def $(LANE_FINAL_SPEF) $(LANE_VIEWS)/tpf_lane_views.sdc flow/tpf_lane/views.tcl
 	LANE_LIBERTY="$(call lane_liberty,$*) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_FINAL_ODB) LANE_SPEF=$(LANE_FINAL_SPEF) \
 	LANE_SDC=$(LANE_VIEWS)/tpf_lane_views.sdc LANE_CORNER=$* LANE_LIB_OUT=$@ \
 	$(PNR_RUN) flow/tpf_lane/views.tcl > $(LANE_VIEWS)/tpf_lane_$*.log 2>&1 || { tail -n 30 $(LANE_VIEWS)/tpf_lane_$*.log; exit 1; }
@@ -218,12 +224,12 @@ $(LANE_VIEWS)/tpf_lane.lef: $(LANE_FINAL)/tpf_lane.def flow/common/abstract.tcl
 lane-views: $(LANE_VIEWS)/tpf_lane.lef $(LANE_VIEWS)/tpf_lane_SS.lib $(LANE_VIEWS)/tpf_lane_TT.lib $(LANE_VIEWS)/tpf_lane_FF.lib
 
 # HAND-OFF
-# Netlist, parasitics and constraints as the final stage wrote them, and the GDS.
+# Netlist and constraints as the final stage wrote them, the extracted parasitics and the GDS.
 $(LANE_VIEWS)/tpf_lane.v: $(LANE_FINAL)/tpf_lane.def
 	cp $(LANE_RESULTS)/6_final.v $@
 
-$(LANE_VIEWS)/tpf_lane.spef: $(LANE_FINAL)/tpf_lane.def
-	cp $(LANE_FINAL_SPEF) $@
+$(LANE_VIEWS)/tpf_lane.spef: $(LANE_FINAL_SPEF)
+	cp $< $@
 
 $(LANE_VIEWS)/tpf_lane.sdc: $(LANE_FINAL)/tpf_lane.def
 	cp $(LANE_RESULTS)/6_final.sdc $@

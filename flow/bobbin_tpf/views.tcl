@@ -5,7 +5,9 @@ read_db $::env(TOP_VIEWS_ODB)
 
 # Port budgets are taken from the mean arrival of the routed tree.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_VIEWS_SDC)
+foreach file $::env(TOP_VIEWS_SDC) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_VIEWS_SPEF)
 report_parasitic_annotation
