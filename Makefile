@@ -8,6 +8,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/scan_flat.mk
 include mk/views_check.mk
+include mk/handoff.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
