@@ -9,6 +9,7 @@ include mk/checks.mk
 include mk/scan_flat.mk
 include mk/views_check.mk
 include mk/handoff.mk
+include mk/integration.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
@@ -77,7 +78,8 @@ flat-timing: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 # BAD INPUTS
 # Each own check against the inputs that it must reject.
 .PHONY: cases
-cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case check-views-case
+cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case check-views-case \
+  integration-cases
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

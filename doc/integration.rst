@@ -5,6 +5,13 @@ Integration notes
 carries one instance. These notes give what chip integration needs beyond
 the ports and formats of ``interface.rst``.
 
+The pin and clock tables are generated from the final layouts and stand in
+``pins.rst`` and ``clocks.rst``. The committed ones come from the layouts of
+run ``clean_signoff_1`` (commit 0f27af1), and ``make integration-tables
+DOC_UPDATE=1`` writes them again from the current build. Without
+``DOC_UPDATE`` the target writes them under ``build/integration``, so a
+layout can be compared with the committed tables first.
+
 Views
 -----
 
@@ -42,33 +49,82 @@ debug access controller. The timing models leave out exceptions that end on
 the reset synchronisers, so the reset ports carry hold and setup arcs that
 the SDC does not time, which is pessimistic.
 
-Clocks and resets
------------------
-
-- ``clk_core`` and ``clk_phy`` are 1.0 GHz and ``clk_reg`` 100 MHz, all
-  mutually asynchronous. No clock is generated inside the block.
-- All three must run during a reset. The minimum reset lengths are in
-  ``interface.rst``. ``rst_core_n`` and ``rst_phy_n`` act alike, so either can
-  be driven from the chip's trace reset.
-- At power-up ``rst_core_n`` and ``rst_phy_n`` must stay low until at least
-  three ``clk_reg`` cycles after ``rst_reg_n`` falls (``interface.rst``).
-  Later resets need only the minimum lengths.
-- The block holds its own reset synchronisers, so the resets may be driven
-  asynchronously.
-
 Pins and floorplan
 ------------------
 
-- The outline is an L with the notch at the upper right for the debug access
-  controller. Sizes are in ``plan.rst``.
-- Trace input, ``clk_core``, ``rst_core_n`` and the scan pins of chains 0 to
-  7, 16 to 19, 21 and 22 are on the left edge. The scan pins of chains 8 to 15
-  (lanes 4 to 7) and 20 are on the right edge, level with the band above the
-  lanes. Each PHY lane's pins are on the bottom edge beneath its lane, in
-  SerDes lane order, with ``clk_phy`` and ``rst_phy_n`` between lanes 3 and 4.
-- The register port with ``clk_reg`` and ``rst_reg_n`` is on the notch's two
-  edges near its inner corner, facing the debug access controller.
-- Signals use M1 to M7. M8 and M9 carry the block's power mesh only.
+The outline is an L with the notch at the upper right for the debug access
+controller. Its corners are (0, 0), (586.24, 0), (586.24, 92.61),
+(100.00, 92.61), (100.00, 169.83) and (0, 169.83) in um, and the sizes are
+derived in ``plan.rst``. Every signal pin is on one of five edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+   * - left, x = 0
+     - M4, M6
+     - trace port, ``clk_core``, ``rst_core_n``, ``scan_en``, scan chains
+       0 to 7, 16 to 19, 21 and 22
+   * - right, x = 586.24
+     - M4
+     - scan chains 8 to 15 (lanes 4 to 7) and 20, level with the band above
+       the lanes
+   * - bottom, y = 0
+     - M5
+     - each lane's ``phy_tx_data`` word and ``phy_ready`` bit beneath its
+       lane in SerDes lane order, ``clk_phy`` and ``rst_phy_n`` between lanes
+       3 and 4
+   * - notch, x = 100.00
+     - M4
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``
+   * - notch, y = 92.61
+     - M5
+     - ``reg_ack``, ``reg_rdata``
+
+The register port sits at the notch's inner corner, facing the debug access
+controller. Note that its pins stop 0.1 um short of the notch edges, where
+every other signal pin reaches its edge, so the controller's wires must reach
+0.1 um into the L. ``pins.rst`` gives every pin shape with its layer, centre
+and size, the buses in summary, and the same for the lane.
+
+Signals use M1 to M7. M8 and M9 carry the block's power mesh only, and the
+supply pins are the M9 straps (see Power). The lane's signal pins are on M5
+at its top and bottom edges, and its supply pins are M6 straps over the whole
+lane.
+
+Clocks
+------
+
+- ``clk_core`` and ``clk_phy`` are 1.0 GHz and ``clk_reg`` 100 MHz, all
+  mutually asynchronous. No clock is generated inside the block.
+- Each clock port drives one tree that reaches the top's flip-flops and,
+  for ``clk_core`` and ``clk_phy``, those inside all eight lanes.
+- ``clocks.rst`` gives the insertion delay at each clock port per corner,
+  to every flip-flop of the clock and to the port registers of its
+  interface, and the skew among those port registers. The chip's tree is
+  balanced against the mean at the port registers (see Timing budgets).
+
+We measure the insertion with ``flow/common/clock_report.tcl`` on the same
+flat setup as the flat timing check. Both netlists are read, each lane copy
+takes the lane's SPEF under its instance, and the top's functional SDC is
+applied with the trees propagated. The run fails if a clock has no flip-flop
+or no port register, or if a driver with a load has no parasitics. Derates
+are removed, so the figures are nominal.
+
+Resets
+------
+
+The minimum length of each reset, what each one does on its own and the
+power-up order are specified in ``interface.rst`` (Resets). For integration:
+
+- All three clocks must run during a reset, because every reset passes a
+  synchroniser inside the block and then acts synchronously. The resets may
+  be driven asynchronously.
+- ``rst_core_n`` and ``rst_phy_n`` act alike, so either can be driven from
+  the chip's trace reset.
 
 Timing budgets
 --------------
@@ -102,17 +158,59 @@ Budgets count from the mean clock arrival at the block's port registers. At
 Power
 -----
 
-The static IR-drop limit of 2% per rail is shared as 0.8% inside each lane
-and 1.2% at the top. The macros are assumed to draw 5 mW each, an estimate of
-the abstract model. The chip's bumps feed the block's M9 mesh.
+The supply is 0.7 V. Sign-off takes power and static IR drop at the kit's
+typical corner (TT, 0.7 V), since neither ``signoff/bobbin_tpf.toml`` nor
+its limits set another corner or voltage. At the workload of the top bench
+the block draws 393.0 mW, of which the eight lanes take 372.8 mW (46.6 mW
+each, from the lane's own run) and the top's own cells 20.2 mW. That is
+561 mA on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 straps
+     - Current
+     - Static drop, top
+     - Static drop, lane
+   * - VDD
+     - 33
+     - 561 mA
+     - 0.64% (4.49 mV) of 1.2%
+     - 0.43% (3.04 mV) of 0.8%
+   * - VSS
+     - 40
+     - 561 mA
+     - 0.62% (4.33 mV) of 1.2%
+     - 0.36% (2.52 mV) of 0.8%
+
+The limit of 2% per rail (14 mV) is shared as 1.2% at the top and 0.8%
+inside each lane, since the two drops add. The lane's figures come from its
+own run. The grid is derived in ``plan.rst`` (Power) and its runs are in
+``runs/bobbin_tpf_power_grid.rst``.
+
+The straps are 0.96 um wide and vertical, at a pitch of 18.144 um. Eight
+VSS straps stand off that pitch, 2.06 um beside the VDD strap on each lane's
+centre line, and ``pins.rst`` lists them all. The straps left of x = 100 run
+up through the arm, and those to its right end below the notch.
+
+Sign-off fed each rail at all of its M9 straps over their whole length, as
+ideal sources, because ``signoff/bobbin_tpf.toml`` names no other source.
+The chip's grid above M9 must therefore contact every strap at short
+intervals along its length. M9 is thin (0.4 ohm a square, 0.42 ohm/um on a
+strap), and the drop from the bumps to the straps, or along a strap between
+two contacts, comes on top of the block's 2% and was not measured.
 
 Test
 ----
 
-- Full scan with 23 chains, one clock domain each (see the table).
-  ``scan_en`` must be low in functional mode.
-- Shift runs at 100 MHz on all three clocks with the resets held inactive.
-  The longest chain holds 923 flip-flops, so a full load takes 923 shifts.
+- Full scan with 23 chains, one clock domain each, listed below. Chain
+  ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` must be low
+  in functional mode.
+- Shift runs at 100 MHz on all three clocks with ``scan_en`` high and the
+  three resets held inactive (high), as the shift mode's constraints set.
+  The longest chain holds 923 flip-flops, so a full load takes 923 shifts
+  (9.23 us).
 - The chains invert at every flip-flop, since the kit's scan flip-flop has
   only an inverted output.
 - A shift simulation with ``models/fakeregfile_64x64.v`` needs
@@ -129,32 +227,66 @@ Test
    * - 0, 2, 4, 6 (lanes 0 to 3)
      - ``clk_core``
      - 699
-     - left edge
+     - ``scan_in`` and ``scan_out`` 0, 2, 4, 6, left edge
    * - 1, 3, 5, 7 (lanes 0 to 3)
      - ``clk_phy``
      - 923
-     - left edge
+     - ``scan_in`` and ``scan_out`` 1, 3, 5, 7, left edge
    * - 8, 10, 12, 14 (lanes 4 to 7)
      - ``clk_core``
      - 699
-     - right edge
+     - ``scan_in`` and ``scan_out`` 8, 10, 12, 14, right edge
    * - 9, 11, 13, 15 (lanes 4 to 7)
      - ``clk_phy``
      - 923
-     - right edge
+     - ``scan_in`` and ``scan_out`` 9, 11, 13, 15, right edge
    * - 16 to 19
      - ``clk_core``
      - 841 each
-     - left edge
+     - ``scan_in`` and ``scan_out`` 16 to 19, left edge
    * - 20
      - ``clk_core``
      - 841
-     - right edge
+     - ``scan_in[20]``, ``scan_out[20]``, right edge
    * - 21
      - ``clk_phy``
      - 159
-     - left edge
+     - ``scan_in[21]``, ``scan_out[21]``, left edge
    * - 22
      - ``clk_reg``
      - 163
-     - left edge
+     - ``scan_in[22]``, ``scan_out[22]``, left edge
+
+The table was traced on the final layouts of ``clean_signoff_1``. The lane's
+scan check (``flow/common/scan_check.tcl``) found its two chains at 699 and
+923 flip-flops, and the top's floorplan check, run on the top's final DEF
+with the lane's final DEF, followed every chain from its ``scan_in`` to its
+``scan_out`` with the lengths above. The clock report counts the same
+flip-flops per clock (9,797 on ``clk_core``, 7,543 on ``clk_phy`` and 163 on
+``clk_reg``).
+
+Estimates and what was left out
+-------------------------------
+
+- Each register file counts its Liberty power (5.5 mW at the workload) and
+  an assumed 5 mW more, which ``signoff/tpf_lane.limits.toml`` sets under
+  ``[power]`` (``macro_mw``). The register files thus take 42.0 mW of each
+  lane's 46.6 mW and 336 mW of the block's 393.0 mW, and the current and IR
+  figures above rest on that estimate.
+- The register files have a typical view only. Their timing at the slow and
+  fast corners is that view with a 10% cell derate
+  (``constraints/tpf_lane_flow.sdc``).
+- Power comes from a simulation without cell delays, so glitch power is left
+  out.
+- The top's static IR solver takes each lane's current at the middle of its
+  M6 supply pins, so the drop along those pins is judged only by the lane's
+  own run.
+- Current density on the supply grid was not judged, and no dynamic drop
+  was run.
+- Each level is extracted on its own, and the flat runs read those SPEFs,
+  so coupling between a top wire and a wire inside a lane is not modelled.
+- Flat timing holds at FF with 4.2 ps of hold margin in both modes. Where
+  that path lies was not read.
+- The DRC deck ran on 201 of the top's 1,003 windows. The kit has no LVS
+  deck, so the GDS's metal and vias were traced to the cells' pins and no
+  device was extracted.
