@@ -140,3 +140,15 @@ foreach name $answer_pins {
   edge_pin $name M5 $x [expr {$notch_y_um - $notch_inset - $::pin_depth / 2}]
   set x [expr {$x + 0.4}]
 }
+
+# NOTCH STRIPS
+# The block's own wires stay out of the strip between the register pins' ends and the notch
+# edges, on both pin layers. A wire there lies in the opening that the abstract leaves for
+# the chip's wire to each pin. The strip starts one spacing beyond the pin ends, because a
+# pin that touches a blockage is short to it.
+foreach layer_name {M4 M5} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set strip_start [expr {[ord::microns_to_dbu $notch_inset] - [$layer getSpacing]}]
+  odb::dbObstruction_create $block $layer [expr {$notch_x - $strip_start}] $notch_y $notch_x [$die yMax]
+  odb::dbObstruction_create $block $layer $notch_x [expr {$notch_y - $strip_start}] [$die xMax] $notch_y
+}
