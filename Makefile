@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/tpf_lane.mk
 include mk/bobbin_tpf.mk
+include mk/abstract.mk
 include mk/bobbin_tpf_handoff.mk
 include mk/model.mk
 include mk/checks.mk
@@ -67,7 +68,8 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # time, since a run takes most of the machine's memory at the top.
 .PHONY: signoff signoff-lane signoff-top
 signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
-  lane-check-floorplan lane-check-memory top-check-floorplan check-views
+  lane-check-floorplan lane-check-memory top-check-floorplan check-views top-check-abstract \
+  top-abstract-readback
 
 # Layouts that the own checks read
 check-vt: lane-report top-place
@@ -79,7 +81,7 @@ flat-timing: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 # Each own check against the inputs that it must reject.
 .PHONY: cases
 cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case check-views-case \
-  integration-cases
+  integration-cases top-check-abstract-case
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

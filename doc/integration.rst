@@ -15,7 +15,9 @@ layout can be compared with the committed tables first.
 Views
 -----
 
-``make`` builds the hand-off views under ``build/``:
+``make handoff`` builds every view of both levels from the final layouts
+into ``build/handoff`` and lists each file with its size and hash, and the
+commit it was built from, in ``build/handoff/handoff.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -24,30 +26,47 @@ Views
      - Lane partition
      - Top level
    * - GDS
-     - ``build/tpf_lane/views/tpf_lane.gds``
-     - ``build/bobbin_tpf/views/bobbin_tpf.gds``
-   * - LEF
-     - ``build/tpf_lane/views/tpf_lane.lef``
-     - ``build/bobbin_tpf/views/bobbin_tpf.lef``
-   * - Liberty, SS, TT and FF
-     - ``build/tpf_lane/views/tpf_lane_{SS,TT,FF}.lib``
-     - ``build/bobbin_tpf/views/bobbin_tpf_{SS,TT,FF}.lib``
-   * - netlist, SPEF, SDC
-     - ``build/tpf_lane/views/tpf_lane.{v,spef,sdc}``
-     - ``build/bobbin_tpf/views/bobbin_tpf.{v,spef,sdc}``
+     - ``tpf_lane/tpf_lane.gds``
+     - ``bobbin_tpf/bobbin_tpf.gds``, with the lanes merged
+   * - LEF abstract
+     - ``tpf_lane/tpf_lane.lef``
+     - ``bobbin_tpf/bobbin_tpf.lef``
+   * - Liberty at SS, TT and FF
+     - ``tpf_lane/tpf_lane_{SS,TT,FF}.lib``
+     - ``bobbin_tpf/bobbin_tpf_{SS,TT,FF}.lib``
+   * - netlist
+     - ``tpf_lane/tpf_lane.v``
+     - ``bobbin_tpf/bobbin_tpf.v``, each lane an instance of ``tpf_lane``
+   * - SPEF
+     - ``tpf_lane/tpf_lane.spef``
+     - ``bobbin_tpf/bobbin_tpf.spef``
+   * - SDC of each mode
+     - ``tpf_lane/tpf_lane_{func,shift}.sdc``
+     - ``bobbin_tpf/bobbin_tpf_{func,shift}.sdc``
 
-``make lane-handoff top-handoff`` writes them.
+The kit's extraction rules hold one process corner, so one SPEF of each
+level serves SS, TT and FF. It is extracted from the final DEF with the
+kit's cut resistances and equals the sign-off command's own extraction. The
+SDC of each mode is read on the final layout with its parasitics and written
+back, so the port budgets, which count from the mean clock arrival at the
+port registers, stand resolved against the built tree and the file needs no
+helper procedures. The kit gives the register file ``fakeregfile_64x64`` no
+layout, so its cells stay empty in the GDS of both levels, and the chip
+takes its LEF and Liberty from the kit.
 
 Each Liberty view is written in a session with one corner loaded, from an SDC
 without ``set_driving_cell``, so the fast view carries the fast clock to
-output. Timing through the register files rests on their typical-only view
-and is an estimate.
+output. ``scan_en`` is left free, so one view holds the functional arcs and
+the scan checks that shift needs. Timing through the register files rests on
+their typical-only view and is an estimate.
 
-Two limits of the top's views are open. The abstract LEF is the L's bounding
-rectangle, blocked on every layer, so it also blocks the notch meant for the
-debug access controller. The timing models leave out exceptions that end on
-the reset synchronisers, so the reset ports carry hold and setup arcs that
-the SDC does not time, which is pessimistic.
+The timing model drops exceptions that name an endpoint, so the bounds into
+the reset synchronisers would come out as setup and hold arcs. When the top's
+views are written, ``constraints/bobbin_tpf_model.sdc`` is read after the
+mode's constraints and takes the three reset ports out of the model. They
+carry only their capacitance and transition limit. The lane's resets come
+from the top's synchronisers in their own clocks, so their checks stay.
+``make check-views`` checks both rules.
 
 Pins and floorplan
 ------------------
@@ -95,6 +114,56 @@ supply pins are the M9 straps (see Power). The lane's signal pins are on M5
 at its top and bottom edges, and its supply pins are M6 straps over the whole
 lane.
 
+Abstract
+--------
+
+The top's LEF is written by ``make top-abstract`` from the final database.
+SIZE is the L's bounding box, 586.24 by 169.83 um, and every pin keeps the
+shape and layer it has in the layout, VDD and VSS on M9 included. The
+obstructions are the L itself, as two rectangles, on M1 to M9, so the notch
+is free on every layer.
+
+Each of the 73 register pins stands 0.1 um inside a notch edge, so its
+layer is left open along the pin's track from the pin's inner end to the
+edge, 0.072 um wider than the pin on either side. That is the widest
+spacing of M4 and M5, and the router takes an obstruction for a wide shape.
+With a narrower opening, or none, global routing found no access to the
+pins. The script proves every opening against the layout and stops on a
+block wire between a pin and the edge. Routing blockages on M4 and M5 keep
+the block's own wires out of that strip, since one re-routed top ran a wire
+end 0.023 um past the ``rst_reg_n`` pin.
+
+The kit's technology LEF has no OVERLAP layer, so placement checks take the
+SIZE rectangle for the outline and report a block in the notch as an
+overlap. With an OVERLAP layer in the chip's technology LEF, the abstract
+also carries the L on it, and the placement check then passed.
+
+The block's M8 and M9 straps end 0.5 um short of the notch edges, but the
+abstract blocks both layers to the edge. Wide M8 and M9 shapes need 1.0 um,
+so a block in the notch 0.5 um from ours must keep its own M8 and M9 0.5 um
+back from its edge.
+
+``make top-abstract-readback`` reads the abstract back into a chip-level
+floorplan with a stand-in for the debug access controller
+(``tests/cases/abstract``), 485.74 by 76.72 um, placed 0.5 um from both
+notch edges, and routes the 73 register port nets between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Overlapping shapes
+     - Nets routed
+     - Violations
+   * - outline with pin openings
+     - 0
+     - 73 of 73, straight M4 and M5 wires, 46 um
+     - 0
+   * - bounding box on every layer
+     - 82
+     - 0, global routing fails
+     - not reached
+
 Clocks
 ------
 
@@ -125,6 +194,32 @@ power-up order are specified in ``interface.rst`` (Resets). For integration:
   be driven asynchronously.
 - ``rst_core_n`` and ``rst_phy_n`` act alike, so either can be driven from
   the chip's trace reset.
+- A data-path reset acts only after its synchronisers. Beats that the trace
+  source sees accepted in the five ``clk_core`` cycles after ``rst_core_n``
+  or ``rst_phy_n`` falls are lost, and a stripe cut by the reset has no
+  TRAILER, so the receiver must drop it.
+
+The reset ports carry no clocked check, and the chip times no path to them.
+Each reset passes a two-flop synchroniser in every domain, so its arrival
+against the clocks is free. The block bounds the path from each pin to the
+first synchroniser stage to 1000 ps itself, and used the share below on the
+layouts of run ``clean_signoff_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kept by the chip
+     - Used of the block's 1000 ps at SS
+   * - ``rst_core_n``
+     - low for 16 ns with both fast clocks running, and the power-up order
+     - 115 ps
+   * - ``rst_phy_n``
+     - low for 16 ns with both fast clocks running, and the power-up order
+     - 532 ps
+   * - ``rst_reg_n``
+     - low for 80 ns with ``clk_reg`` running
+     - 25 ps
 
 Timing budgets
 --------------

@@ -174,6 +174,30 @@ rejected, as are a missing view and one cut short. The session with both
 corners gave the right clock to output but the slow minimum period
 (904.6 ps), so the check also compares minimum periods.
 
+Abstract
+--------
+
+``make top-check-abstract`` reads the top's LEF with
+``scripts/check_abstract.py`` against the final DEF. No obstruction or pin
+may cover any area of the notch, though a shape may share its edge. SIZE
+must be the outline's bounding box. Every pin of the DEF must be in the LEF
+with the same layer and rectangle. Each of M1 to M9 must block the whole L
+except openings that touch a signal pin, and a signal pin standing back from
+a notch edge by 0.5 um or less must have no obstruction on its layer between
+it and the edge. ``make top-abstract-readback`` routes the register port to
+a stand-in block in the notch and fails on an overlapping shape, an unrouted
+net or a router violation.
+
+``make top-check-abstract-case`` builds the bounding-box abstract of
+``flow/common/abstract.tcl``. The check rejects it because the obstructions
+cover the notch's 37,547.5 um2 on every layer and wall off the register
+pins, and the readback rejects it with 82 overlapping shapes and no net
+routed. A small hand-written L in ``tests/cases/abstract`` is rejected for a
+wrong SIZE, an obstruction in the notch, a missing pin, an unblocked layer
+and a walled-off pin. The outline step refuses an opening once a wire is
+drawn between ``clk_reg`` and the notch edge, and it refused a real one on
+the first re-routed top (see ``integration.rst``, Abstract).
+
 Open points
 -----------
 
@@ -227,3 +251,7 @@ Open points
 - The view check compares the smallest entry of each table, not every point.
   With no arc on the reset pins, the chip's own timing lists them as
   unconstrained endpoints.
+- The abstract's pin openings and the walled-off rule handle pins to the left
+  of or below a notch edge, which fits this L alone. The stand-in block's
+  pins were placed from one layout's register pins, so a moved pin can make
+  the readback jog or fail. The abstract carries no antenna data.

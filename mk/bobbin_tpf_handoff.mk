@@ -37,10 +37,10 @@ $(TOP_VIEWS)/bobbin_tpf_%.lib: $(TOP_FINAL_ODB) $(TOP_FINAL_SPEF) $(TOP_LANE_VIE
 	  || { tail -n 30 $(TOP_VIEWS)/bobbin_tpf_$*.log; exit 1; }
 	mv $@.part $@
 
-$(TOP_VIEWS)/bobbin_tpf.lef: $(TOP_FINAL_ODB) flow/common/abstract.tcl
+# The abstract blocks the L alone and leaves the notch free (mk/abstract.mk).
+$(TOP_VIEWS)/bobbin_tpf.lef: $(ABSTRACT_LEF)
 	mkdir -p $(TOP_VIEWS)
-	LAYOUT_ODB=$(TOP_FINAL_ODB) LAYOUT_LEF=$@ $(PNR_RUN) flow/common/abstract.tcl > $(TOP_VIEWS)/bobbin_tpf_lef.log 2>&1 \
-	  || { tail -n 30 $(TOP_VIEWS)/bobbin_tpf_lef.log; exit 1; }
+	cp $< $@
 
 top-views: $(TOP_VIEWS)/bobbin_tpf.lef $(TOP_VIEWS)/bobbin_tpf_SS.lib $(TOP_VIEWS)/bobbin_tpf_TT.lib \
   $(TOP_VIEWS)/bobbin_tpf_FF.lib
