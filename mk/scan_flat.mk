@@ -60,7 +60,8 @@ scan-flush-case:
 	  $(SCAN_CASE)/inverted.v,FLUSH FAIL: chain 0 settled to)
 
 # The top's clk_core chains with two links swapped, one link cut and an inverter added.
-# Swapped and cut links fail the trace before the simulation.
+# Swapped and cut links fail the trace before the simulation. Where the swapped flops lie in
+# one chain, the swap closes a loop and the trace finds flops missing instead of a wrong end.
 scan-flush-top-case:
 	mkdir -p $(SCAN_CASE)
 	$(PYTHON) tests/cases/scan/break_chain.py --top bobbin_tpf --clock clk_core --mode swap \
@@ -70,7 +71,7 @@ scan-flush-top-case:
 	$(PYTHON) tests/cases/scan/break_chain.py --top bobbin_tpf --clock clk_core --mode invert \
 	  $(SCAN_FLAT_TOP_NETLIST) $(SCAN_CASE)/top_inverted.v
 	$(call expect_fail,flush_top_swapped,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_swapped \
-	  $(SCAN_CASE)/top_swapped.v $(SCAN_FLAT_LANE_NETLIST),FLOPS FAIL: chain [0-9]* (clk_core): ends on scan_out)
+	  $(SCAN_CASE)/top_swapped.v $(SCAN_FLAT_LANE_NETLIST),FLOPS FAIL: chain [0-9]* (clk_core): ends on scan_out\|FLOPS FAIL: the chains on clk_core hold)
 	$(call expect_fail,flush_top_cut,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_cut \
 	  $(SCAN_CASE)/top_cut.v $(SCAN_FLAT_LANE_NETLIST),FLOPS FAIL: the chains on clk_core hold)
 	$(call expect_fail,flush_top_inverted,SEEDS=1 $(SCAN_FLUSH_RUN) bobbin_tpf $(SCAN_CASE)/top_inverted \

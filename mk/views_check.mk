@@ -43,7 +43,8 @@ check-views: $(VIEWS_CHECK_TOP) $(VIEWS_CHECK_LANE) scripts/check_views.py
 # BAD VIEWS
 # Top views written from the mode constraints alone, a fast view from a session that read
 # the slow Liberty last, one from a session with both corners defined, a view that is
-# missing and one cut short. Each is checked against the slow view that make writes.
+# missing and one cut short. Each is checked against the slow view that make writes. Where
+# the cut falls decides whether the parser finds an open group or a statement cut short.
 VIEWS_CASE = $(VIEWS_CHECK_BUILD)/case
 VIEWS_CASE_SLOW = $(TOP_VIEWS)/bobbin_tpf_SS.lib
 VIEWS_CASE_MODEL_SDC = $(VIEWS_CASE)/bobbin_tpf_views.sdc $(TOP_VIEWS_MODEL_SDC)
@@ -75,4 +76,4 @@ check-views-case: $(TOP_FINAL_ODB) $(TOP_FINAL_SPEF) $(foreach corner,SS TT FF,$
 	$(call views_expect_miss,views_two_corners,$(VIEWS_CHECK_RUN) $(VIEWS_CASE_SLOW) \
 	  $(VIEWS_CASE)/two_corners_FF.lib,minimum_period from clk_.* not faster than)
 	$(call views_expect_miss,views_missing,$(VIEWS_CHECK_RUN) $(VIEWS_CASE_SLOW) $(VIEWS_CASE)/absent_FF.lib,no such file)
-	$(call views_expect_miss,views_cut,$(VIEWS_CHECK_RUN) $(VIEWS_CASE)/cut_SS.lib $(VIEWS_CASE_SLOW),is not closed)
+	$(call views_expect_miss,views_cut,$(VIEWS_CHECK_RUN) $(VIEWS_CASE)/cut_SS.lib $(VIEWS_CASE_SLOW),VIEWS FAIL: .*cut_SS.lib: \(group .* is not closed\|expected\))

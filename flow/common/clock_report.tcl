@@ -59,13 +59,18 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $text -> listed]} {
   exit 1
 }
 
-# A driver whose net has no load, such as an unused carry output, has nothing extracted.
+# A driver whose net has no load, such as an unused carry output or an unused input port,
+# has nothing extracted.
 set unannotated 0
 foreach line [split $text "\n"] {
   if {![string match " *" $line]} {
     continue
   }
-  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [string trim $line]]]
+  set name [string map {\[ \\\[ \] \\\]} [string trim $line]]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
   if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
     incr unannotated
