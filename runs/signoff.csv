@@ -7,19 +7,19 @@ bobbin_tpf,bench_input_beats_per_1000_cycles,911
 bobbin_tpf,bench_tlast_beats_per_1000_cycles,910
 bobbin_tpf,bench_window_end_ns,11098
 bobbin_tpf,bench_window_start_ns,3098
-bobbin_tpf,cell_area_um2,4408.12
+bobbin_tpf,cell_area_um2,4327.87
 bobbin_tpf,core_area_um2,97930
 bobbin_tpf,die_area_um2,99561.1
 bobbin_tpf,excepted_endpoints,410
 bobbin_tpf,exceptions,15
-bobbin_tpf,hold_slack_ns,0.012525
+bobbin_tpf,hold_slack_ns,0.00925
 bobbin_tpf,max_delays_ns,1
 bobbin_tpf,period_ns,1
-bobbin_tpf,power_mw,393.005
-bobbin_tpf,setup_slack_ns,0.10281
-bobbin_tpf,synth_cells,17545
+bobbin_tpf,power_mw,392.824
+bobbin_tpf,setup_slack_ns,0.120417
+bobbin_tpf,synth_cells,17536
 bobbin_tpf,timed_endpoints,20855
-bobbin_tpf,wire_length_um,332170
+bobbin_tpf,wire_length_um,325783
 tpf_lane,bench_buffer_words,256
 tpf_lane,cell_area_um2,1107.53
 tpf_lane,core_area_um2,3625.24
