@@ -7,7 +7,7 @@ the ports and formats of ``interface.rst``.
 
 The pin and clock tables are generated from the final layouts and stand in
 ``pins.rst`` and ``clocks.rst``. The committed ones come from the layouts of
-run ``clean_signoff_1`` (commit 0f27af1), and ``make integration-tables
+run ``release_1_0`` (commit 22bfe10), and ``make integration-tables
 DOC_UPDATE=1`` writes them again from the current build. Without
 ``DOC_UPDATE`` the target writes them under ``build/integration``, so a
 layout can be compared with the committed tables first.
@@ -256,8 +256,8 @@ Power
 The supply is 0.7 V. Sign-off takes power and static IR drop at the kit's
 typical corner (TT, 0.7 V), since neither ``signoff/bobbin_tpf.toml`` nor
 its limits set another corner or voltage. At the workload of the top bench
-the block draws 393.0 mW, of which the eight lanes take 372.8 mW (46.6 mW
-each, from the lane's own run) and the top's own cells 20.2 mW. That is
+the block draws 392.8 mW, of which the eight lanes take 372.8 mW (46.6 mW
+each, from the lane's own run) and the top's own cells 20.0 mW. That is
 561 mA on each rail.
 
 .. list-table::
@@ -271,12 +271,12 @@ each, from the lane's own run) and the top's own cells 20.2 mW. That is
    * - VDD
      - 33
      - 561 mA
-     - 0.64% (4.49 mV) of 1.2%
+     - 0.67% (4.72 mV) of 1.2%
      - 0.43% (3.04 mV) of 0.8%
    * - VSS
      - 40
      - 561 mA
-     - 0.62% (4.33 mV) of 1.2%
+     - 0.60% (4.18 mV) of 1.2%
      - 0.36% (2.52 mV) of 0.8%
 
 The limit of 2% per rail (14 mV) is shared as 1.2% at the top and 0.8%
@@ -352,7 +352,7 @@ Test
      - 163
      - ``scan_in[22]``, ``scan_out[22]``, left edge
 
-The table was traced on the final layouts of ``clean_signoff_1``. The lane's
+The table was traced on the final layouts of ``release_1_0``. The lane's
 scan check (``flow/common/scan_check.tcl``) found its two chains at 699 and
 923 flip-flops, and the top's floorplan check, run on the top's final DEF
 with the lane's final DEF, followed every chain from its ``scan_in`` to its
@@ -366,7 +366,7 @@ Estimates and what was left out
 - Each register file counts its Liberty power (5.5 mW at the workload) and
   an assumed 5 mW more, which ``signoff/tpf_lane.limits.toml`` sets under
   ``[power]`` (``macro_mw``). The register files thus take 42.0 mW of each
-  lane's 46.6 mW and 336 mW of the block's 393.0 mW, and the current and IR
+  lane's 46.6 mW and 336 mW of the block's 392.8 mW, and the current and IR
   figures above rest on that estimate.
 - The register files have a typical view only. Their timing at the slow and
   fast corners is that view with a 10% cell derate
@@ -380,8 +380,12 @@ Estimates and what was left out
   was run.
 - Each level is extracted on its own, and the flat runs read those SPEFs,
   so coupling between a top wire and a wire inside a lane is not modelled.
-- Flat timing holds at FF with 4.2 ps of hold margin in both modes. Where
-  that path lies was not read.
+- Flat timing holds at FF with 2.0 ps of hold margin in both modes, on the
+  path from ``phy_ready[3]`` into lane 3's ``bond_phy_ready`` flip-flop
+  (2.2 ps for lane 4). The budget takes a minimum input delay of 0 from the
+  mean clock arrival at the port registers, so the chip must not bring
+  ``phy_ready`` earlier than that. The top's own run, which times the lanes
+  by their views, reads 9.3 ps as its worst hold.
 - The DRC deck ran on 201 of the top's 1,003 windows. The kit has no LVS
   deck, so the GDS's metal and vias were traced to the cells' pins and no
   device was extracted.

@@ -198,6 +198,18 @@ and a walled-off pin. The outline step refuses an opening once a wire is
 drawn between ``clk_reg`` and the notch edge, and it refused a real one on
 the first re-routed top (see ``integration.rst``, Abstract).
 
+Integration tables
+------------------
+
+``make integration-tables`` writes the pin tables and the clock insertion
+tables of ``integration.rst`` from the final layouts. The pin report fails
+on a signal pin further than 0.5 um from every edge and on a layout without
+VDD or VSS pins. The clock report times the top and every lane copy flat,
+one corner a session, and fails on a missing SPEF, a loaded driver without
+parasitics, or a clock with no flip-flop or no port register. ``make
+integration-cases`` shows nine bad inputs derived from the final layouts
+rejected.
+
 Open points
 -----------
 
@@ -226,9 +238,14 @@ Open points
   transfer 1, 3 or 6 ``clk_core`` edges late and so completes last (864, 799
   and 879 stripes). The late runs were seen to fail by hand only (no delay,
   a 9-edge delay); the case target covers the loop's extra ready stage.
-- Flat timing across the hierarchy holds at FF with 4.2 ps of margin in both
-  modes, against 12.5 ps in the top's own run with the lanes' views. Where
-  the flat worst hold path lies was not read.
+- Flat timing across the hierarchy holds at FF with 2.0 ps of margin in both
+  modes, against 9.3 ps in the top's own run with the lanes' views (run
+  ``release_1_0``). The worst flat hold paths run from the ``phy_ready``
+  ports of lanes 3 and 4 into each lane's ``bond_phy_ready`` flip-flop
+  (2.0 and 2.2 ps), and the next from ``scan_in[15]`` into lane 7's first
+  chain flip-flop (5.8 ps). On the layouts of 0f27af1 the flat hold read
+  4.2 ps with the router's extraction and 2.7 ps with the sign-off
+  extraction that flat timing now reads.
 - The top's static IR solver takes each lane's current at the middle of its
   M6 supply pins, so the drop along those pins is judged only by the lane's
   own run (0.43%).

@@ -36,3 +36,6 @@ bobbin_tpf_ir_1,2026-12-25,bobbin_tpf,signoff,,,,,,,ace1404,"--only power,ir on 
 clean_signoff_0a,2026-12-25,both,signoff,,,,,,,7b2bb5d,"make signoff from a fresh clone: lane SIGNOFF PASS, then no rule to make the top's 5_route.odb; fixed in d008bbb"
 clean_signoff_0b,2026-12-26,both,signoff,0.1028,0.0,0.0125,2,0,4408.1,d008bbb,"make signoff from a fresh clone: SIGNOFF PASS at both levels, then check-vt found no placed lane DEF and make exited 2; fixed in 0f27af1"
 clean_signoff_1,2026-12-26,both,signoff,0.1028,0.0,0.0125,2,0,4408.1,0f27af1,"make signoff SIGNOFF_FLAGS=--record from a fresh clone, 33 min 52 s, exit 0: SIGNOFF PASS tpf_lane and bobbin_tpf; IR 0.64%/0.62%; flat hold +4.2 ps at FF; all own checks pass"
+release_1_0a,2026-12-26,both,signoff,,,,,,,689329d,"fresh clone: make test passed; make signoff with --record --release refused at the lane (record and release are separate runs); make cases: the top swap and cut-view cases were rejected with other messages than named; clock report counted unused input ports; fixed in 22bfe10"
+release_1_0,2026-12-26,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,22bfe10,"fresh clone: make signoff --record SIGNOFF PASS, then signoff --release SIGNOFF PASS (202 s); IR 0.43%/0.36%"
+release_1_0,2026-12-26,bobbin_tpf,signoff,0.1204,0.0,0.0093,,0,4327.9,22bfe10,"fresh clone: make signoff --record SIGNOFF PASS with every own check (2,083 s), then signoff --release SIGNOFF PASS (1,570 s); IR 0.67%/0.60%; flat hold +2.0 ps at FF; make cases 44 of 44; make handoff"

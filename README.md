@@ -9,37 +9,70 @@ holding its 256-word lane buffer on four `fakeregfile_64x64` macros.
 
 ![routed top level](runs/bobbin_tpf_routed.png)
 
-## Status
+## Release 1.0
 
-Both levels are **signed off**. One `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit 0f27af1 with an empty `build/` rebuilt both
-levels to GDS and gave SIGNOFF PASS at `tpf_lane` and at `bobbin_tpf`, and
-every own check of the project passed (run `clean_signoff_1`,
-`runs/closure.rst`). In that clone the `lock` check had no `../shared/lock` to
-compare and stands N/A; it passes in the project's own tree. Figures below
-come from that run unless the row names another.
+Release 1.0 hands over `bobbin_tpf` as one hard block, with `tpf_lane` as
+its partition abstract and timing model. Its design and figures come from
+commit 22bfe10; later commits add only records, generated tables and
+documents. Both levels are **signed off**. In a fresh clone of 22bfe10 with
+an empty `build/`, `make test` passed, `make signoff SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS at `tpf_lane` and at `bobbin_tpf` with every own check
+passing, `make handoff` wrote every view, `make cases` rejected all 44 bad
+inputs, and `signoff run --release` gave SIGNOFF PASS at both levels (run
+`release_1_0`, [runs/release_1_0.rst](runs/release_1_0.rst)). The release
+notes are in [doc/release.rst](doc/release.rst) and the integration notes in
+[doc/integration.rst](doc/integration.rst).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Input throughput | at least 875 beats in 1,000 cycles | 911 (random `tlast`), 910 (`tlast` on every beat), 875 (483/69 bursts) | top bench `workload`, `tlast_every`, `bursty`; `clean_signoff_1`, 0f27af1 |
-| Burst after idle | 1,024 beats with ready high | 1,024 | top bench `burst`; `clean_signoff_1` |
-| Lane buffer depth | 256 words | 256 | lane bench `depth`; `clean_signoff_1` |
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.159 ns at SS, hold +0.014 ns, IR drop 0.43% of 0.8% | `clean_signoff_1` |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.103 ns at SS, hold +0.013 ns, port skew under 8 ps, clock slew 26 ps at TT, DRC and LVS pass | `clean_signoff_1` |
-| Top static IR drop | 1.2% per rail (2% shared with the lane) | 0.64% VDD, 0.62% VSS with every lane at 46.6 mW | `clean_signoff_1`; `runs/bobbin_tpf_power_grid.rst` |
-| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561 | `clean_signoff_1` |
-| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +95.4 ps at SS (func), hold +4.2 ps at FF (func and shift) | `make flat-timing`, `clean_signoff_1` |
-| Scan shift through every chain | every chain flushes; none longer than the longest lane chain | 2 lane chains and all 23 top chains flush; longest 923, top `clk_core` chains 841 each | `make scan-flush-lane scan-flush-top`, `clean_signoff_1` |
-| Four-state check | no control output unknown after a reset | 16 runs pass, RTL and synthesized netlists | `make check-xcheck`, `clean_signoff_1` |
-| SLVT share | at most 28% | lane 0.34%, top 2.15% after placement | `make check-vt`, `clean_signoff_1` |
-| Channels between lanes | at most 12 um | 10.21 um | `make check-channels`, `clean_signoff_1` |
-| Coverage | 90% lines and branches | lane 100% / 100%, top 99.5% / 99.2% | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | `signoff --only mutants` |
-| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs, three with one lane completing late | `make check-loop`, `clean_signoff_1` |
-| Memory release | no reference to the withdrawn macro | passes on 108 files | `make lane-check-memory`, `clean_signoff_1` |
+| Input throughput | at least 875 beats in 1,000 cycles | 911 (random `tlast`), 910 (`tlast` on every beat), 875 (483/69 bursts) | top bench `workload`, `tlast_every`, `bursty`; `release_1_0`, 22bfe10 |
+| Burst after idle | 1,024 beats with ready high | 1,024 | top bench `burst`; `release_1_0`, 22bfe10 |
+| Lane buffer depth | 256 words | 256 | lane bench `depth`; `release_1_0`, 22bfe10 |
+| Lane sign-off | SIGNOFF PASS, also with the release bars | PASS: setup +0.159 ns at SS, hold +0.014 ns, IR drop 0.43% of 0.8%, clock slew 23.4 ps | `release_1_0`, 22bfe10 |
+| Top sign-off | SIGNOFF PASS, also with the release bars | PASS: setup +0.120 ns at SS, hold +0.009 ns, port skew under 9 ps, clock slew 23.8 ps at TT, DRC and LVS pass | `release_1_0`, 22bfe10 |
+| Top static IR drop | 1.2% per rail (2% shared with the lane) | 0.67% VDD, 0.60% VSS with every lane at 46.6 mW (392.8 mW in all) | `release_1_0`, 22bfe10 |
+| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561 | `release_1_0`, 22bfe10 |
+| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +119.7 ps at SS (func), hold +2.0 ps at FF (func and shift) | `make flat-timing`, `release_1_0`, 22bfe10 |
+| Scan shift through every chain | every chain flushes; none longer than the longest lane chain | 2 lane chains and all 23 top chains flush; longest 923, top `clk_core` chains 841 each | `make scan-flush-lane scan-flush-top`, `release_1_0`, 22bfe10 |
+| Four-state check | no control output unknown after a reset | 16 runs pass, RTL and synthesized netlists | `make check-xcheck`, `release_1_0`, 22bfe10 |
+| SLVT share | at most 28% | lane 0.34%, top 2.29% after placement | `make check-vt`, `release_1_0`, 22bfe10 |
+| Channels between lanes | at most 12 um | 10.21 um | `make check-channels`, `release_1_0`, 22bfe10 |
+| Coverage | 90% lines and branches | lane 100% / 100%, top 99.5% / 99.2% | sign-off `coverage`, `release_1_0`, 22bfe10 |
+| Mutants | 26 of 30 and 14 of 20 | lane 30 of 30 and 20 of 20; top 30 of 30 and 20 of 20 | sign-off `mutants`, `release_1_0`, 22bfe10 |
+| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs, three with one lane completing late | `make check-loop`, `release_1_0`, 22bfe10 |
+| Memory release | no reference to the withdrawn macro | passes on 124 files | `make lane-check-memory`, `release_1_0`, 22bfe10 |
+| Top abstract | notch free for the debug access controller | L blocked on M1 to M9, notch free; 73 register nets routed to a stand-in block in the notch with 0 violations | `make top-check-abstract top-abstract-readback`, `release_1_0`, 22bfe10 |
+| Timing views | no clocked check on the asynchronous resets; fast view faster than slow | passes for both levels' SS, TT and FF views | `make check-views`, `release_1_0`, 22bfe10 |
 
-What stays open is listed in `doc/verification.rst` (Open points) and
-`doc/integration.rst`. `signoff/pending` is empty and was removed.
+## What is open
+
+`signoff/pending` has no rows, and no target is open. The release's known
+limits are in [doc/release.rst](doc/release.rst). These weaknesses of
+verification are listed in `doc/verification.rst` (Open points):
+
+- The register file model's read check does not judge the first read of
+  each address.
+- The four-state check runs the top's netlist at `INPUT_DEPTH` 1 only, with
+  one reset point a run and the power-up order at one `clk_reg` phase.
+- `reg_rdata` while `reg_ack` is low and the BIP-8 of the first-flagged AM
+  are not checked, since the specification leaves both free.
+- `FRAME_COUNT` and `STRIPE_COUNT` pass through their wrap only from
+  deposited values, and no read falls on the wrap itself.
+- One lane run uses a 100 ns `clk_core`, far from the operating point.
+- The late-lane bonding loop runs were seen to fail by hand only.
+- Flat hold at FF holds by 2.0 ps, on the `phy_ready` inputs of lanes 3
+  and 4.
+- The top's IR solver takes each lane's current at the middle of its M6
+  supply pins, so the drop along those pins is judged by the lane's run.
+- Some outcomes where requests meet in `doc/interface.rst` were measured in
+  a short run on the RTL only, and the exact edges at which a data-path reset
+  acts are not pinned by a bench.
+- Register requests while `rst_reg_n` falls, and writes during a data-path
+  reset, are run by the register unit test but not by the top bench.
+- The view check compares the smallest entry of each table, and the reset
+  ports carry no arc, so the chip's timing lists them as unconstrained.
+- The abstract's pin openings fit this L alone, and the stand-in block was
+  placed from one layout's register pins.
 
 ## RTL freeze
 
@@ -74,9 +107,15 @@ sign-off of both levels and the top's floorplan and scan check.
 rebuilds both levels to GDS, runs the sign-off command whole at each level
 and then the project's own checks: the four-state check, the bonding loop,
 Vt mix, channels, layers, scan flush through every chain, flat timing, the
-floorplan and scan targets and the memory release. It stops with a non-zero
-exit at the first level or check that fails. `make cases` runs every own
-check against the bad inputs it must reject. `make model` runs the Murphi
+floorplan and scan targets, the memory release, the timing views and the
+top's abstract with its read-back. It stops with a non-zero exit at the
+first level or check that fails. `signoff run signoff/NAME.toml --release`
+then applies the release bars to the same build, against the recorded
+figures. `make handoff` gathers every view of both levels into
+`build/handoff` with a list (see `doc/integration.rst`), and
+`make integration-tables` writes the pin and clock tables from the final
+layouts. `make cases` runs every own check against the bad inputs it must
+reject. `make model` runs the Murphi
 models of the bonding protocol (outside CI). Stage targets are `lane-synth`,
 `lane-place`, `lane-views`, `top-synth`, `top-floorplan`, `top-place`,
 `top-cts`, `top-route` and `top-final`.
@@ -94,7 +133,7 @@ models of the bonding protocol (outside CI). Stage targets are `lane-synth`,
 
 | Folder | Contents |
 |---|---|
-| `doc/` | plan, interface specification, design review, lane budgets, bonding models |
+| `doc/` | plan, interface specification, design review, lane budgets, bonding models, verification, integration notes with pin and clock tables, release notes |
 | `rtl/`, `models/` | RTL, one module per file; models of the macro and the clock-gate cell |
 | `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, check inputs |
 | `model/` | Python reference model and the Murphi models |
