@@ -272,3 +272,10 @@ Open points
   of or below a notch edge, which fits this L alone. The stand-in block's
   pins were placed from one layout's register pins, so a moved pin can make
   the readback jog or fail. The abstract carries no antenna data.
+- In the packer, the registered copy of the idle-close limit lags the
+  setting by one cycle, so in the first cycle after the settings arrive
+  after a data-path reset it can hold the stale value taken before them.
+  At the specified clocks this cannot close a frame early, since at most
+  about 90 idle cycles pass before the settings arrive, against a minimum
+  ``IDLE_CLOSE`` of 128. It was found by reading the RTL, and no test
+  exercises it.

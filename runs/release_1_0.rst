@@ -102,7 +102,7 @@ beside the locked limits.
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
 
-The lane's layout is that of ``clean_signoff_1``. The top's changed because
+The lane's figures equal those of ``clean_signoff_1``. The top's changed because
 its flow now reads lane views written from the sign-off extraction
 (commit 2072f9c), whose clock-to-output at FF was 0.5 to 1.1 ps shorter
 than with the router's extraction in the three arcs compared, and because routing blockages now keep the

@@ -73,6 +73,9 @@ verification are listed in `doc/verification.rst` (Open points):
   ports carry no arc, so the chip's timing lists them as unconstrained.
 - The abstract's pin openings fit this L alone, and the stand-in block was
   placed from one layout's register pins.
+- The packer's registered copy of the idle-close limit lags the setting by
+  one cycle after a data-path reset. It cannot close a frame early at the
+  specified clocks, and no test exercises it.
 
 ## RTL freeze
 
