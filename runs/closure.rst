@@ -41,7 +41,7 @@ Sign-off
    SIGNOFF PASS tpf_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bobbin_tpf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-``lock`` is N/A in the clone, which has no ``../shared/lock`` beside it; in
+``lock`` is N/A in the clone, which has no locked limits beside it; in
 the project's tree the copies match. ``record`` is N/A because the run wrote
 its figures to ``runs/signoff.csv``.
 
