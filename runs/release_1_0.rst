@@ -193,6 +193,6 @@ since the recording run had written ``runs/signoff.csv``)::
    bobbin_tpf/bobbin_tpf_func.sdc         555784  9cc18e38a6ee0860
    bobbin_tpf/bobbin_tpf_shift.sdc        555919  9110af80cef360d7
 
-Not run in this clone: ``make model`` (outside CI) and the CI script
-``.ci/run`` itself, whose only test step, ``make test JOBS=8``, is the first
-row above.
+``.ci/run`` ran on another clean clone, of 286beca (records and documents
+only after 22bfe10), as root with an empty ``HOME``, and passed in 11 min
+30 s. ``make model`` (outside CI) was not run for this release.
