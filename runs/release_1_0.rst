@@ -195,4 +195,5 @@ since the recording run had written ``runs/signoff.csv``)::
 
 ``.ci/run`` ran on another clean clone, of 286beca (records and documents
 only after 22bfe10), as root with an empty ``HOME``, and passed in 11 min
-30 s. ``make model`` (outside CI) was not run for this release.
+30 s. ``make model`` (outside CI) ran in the release clone afterwards and
+passed: bond_cycle 2,458,223 states, bond_message 845,312 states.
