@@ -11,6 +11,7 @@ include mk/scan_flat.mk
 include mk/views_check.mk
 include mk/handoff.mk
 include mk/integration.mk
+include mk/bobbin_tpf_eco1.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4

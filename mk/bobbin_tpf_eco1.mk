@@ -1,0 +1,102 @@
+# ECO 1 OF THE TOP LEVEL (BOBBIN_TPF_ECO1)
+# The frozen RTL, benches, unit tests and models are copied under build/ and the patches in
+# eco/ are applied there in name order. rtl/ and tb/ stay as released.
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+
+ECO_BUILD ?= build/bobbin_tpf_eco1
+ECO_SRC ?= $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/model tests/unit
+ECO_FROZEN_FILES := $(foreach dir,$(ECO_COPIED),$(shell find $(dir) -type f))
+
+$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_FROZEN_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/model tests/unit $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	  echo $$patch >> $@.part; \
+	done
+	mv $@.part $@
+
+eco-src: $(ECO_SRC)/applied.txt
+
+# SYNTHESIS OF THE PATCHED RTL
+# The top's own script and settings. Its netlist is the reference for equivalence.
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth_depth$(TOP_INPUT_DEPTH)
+ECO_NETLIST = $(ECO_SYNTH_DIR)/bobbin_tpf.v
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(notdir $(TOP_RTL)))
+
+$(ECO_NETLIST): $(ECO_SRC)/applied.txt $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth_top.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	TOP_STDCELL_LIB_DIR=$(TOP_PLATFORM)/lib/NLDM \
+	TOP_VT_LIST='$(TOP_VT_LIST)' \
+	TOP_INPUT_DEPTH=$(TOP_INPUT_DEPTH) \
+	TOP_SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	TOP_LANE_LIB=$(TOP_LANE_LIB) \
+	TOP_RTL='$(addprefix $(ECO_SRC)/rtl/,$(notdir $(TOP_RTL)))' \
+	TOP_SDC=$(TOP_SDC) \
+	TOP_THREADS=$(THREADS) \
+	$(TOP_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -A3 -i "^cells\|registers\|worst" $(ECO_SYNTH_DIR)/synth.log | head -20
+
+eco-synth: $(ECO_NETLIST)
+
+.PHONY: eco-src eco-synth
+
+# ECO STAGE
+# A netlist and placement edit on release 1.0's routed and filled top, its 5_route.odb. The
+# result is the ECO's own 5_route.odb, from which the flow's final stage writes the layout.
+ECO_WORK = $(abspath $(ECO_BUILD)/flow)
+ECO_RESULTS = $(ECO_WORK)/results/asap7/bobbin_tpf/base
+ECO_STAGE = $(ECO_BUILD)/eco
+ECO_ROUTE_THREADS ?= 8
+
+ECO_FLOW = $(FLOW_MAKE) \
+  DESIGN_CONFIG=$(CURDIR)/flow/bobbin_tpf/config.mk \
+  PROJECT_ROOT=$(CURDIR) \
+  WORK_HOME=$(ECO_WORK) \
+  TOP_NETLIST=$(abspath $(ECO_NETLIST)) \
+  TOP_LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+  TOP_LANE_LIB=$(abspath $(TOP_LANE_LIB)) \
+  TOP_LANE_LIB_FAST=$(abspath $(TOP_LANE_LIB_FAST)) \
+  DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)'
+
+$(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(ECO_NETLIST) \
+  flow/bobbin_tpf/eco1.tcl flow/bobbin_tpf/layer_rc.tcl
+	rm -rf $(ECO_WORK) $(ECO_STAGE)
+	mkdir -p $(ECO_RESULTS) $(ECO_STAGE)
+	ECO_SLOW_LIBERTY="$(call top_views_liberty,SS)" ECO_FAST_LIBERTY="$(call top_views_liberty,FF)" \
+	ECO_START=$(TOP_RESULTS)/5_route.odb ECO_OUT=$@ ECO_DIR=$(ECO_STAGE) \
+	ECO_FLOW_SDC=$(TOP_SDC) ECO_LAYER_RC=flow/bobbin_tpf/layer_rc.tcl PLATFORM_DIR=$(TOP_PLATFORM) \
+	ECO_RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules \
+	ECO_SCAN_CHAIN=21 ECO_SCAN_FIRST_STAGES='*.capture*' ECO_WINDOW_X=3.0 ECO_WINDOW_Y=0.7 \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	$(call pnr_run_threads,$(ECO_ROUTE_THREADS)) flow/bobbin_tpf/eco1.tcl > $(ECO_STAGE)/eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_STAGE)/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	grep "^ECO" $(ECO_STAGE)/eco.log
+
+$(ECO_RESULTS)/5_route.sdc: $(ECO_RESULTS)/5_route.odb
+	test -f $@
+
+eco-stage: $(ECO_RESULTS)/5_route.odb
+
+# FINAL LAYOUT AND GDS
+ECO_FINAL = $(ECO_BUILD)/final
+
+$(ECO_FINAL)/bobbin_tpf.gds: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(TOP_LANE_GDS)
+	$(ECO_FLOW) $(TOP_LATE_CORNERS) ADDITIONAL_GDS=$(abspath $(TOP_LANE_GDS)) GDS_ALLOW_EMPTY='fake.*' do-finish do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bobbin_tpf.def
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(ECO_FINAL)/bobbin_tpf.def $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc): $(ECO_FINAL)/bobbin_tpf.gds
+	test -f $@
+
+eco-final: $(ECO_FINAL)/bobbin_tpf.gds
+
+.PHONY: eco-stage eco-final
