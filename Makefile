@@ -9,9 +9,11 @@ include mk/model.mk
 include mk/checks.mk
 include mk/scan_flat.mk
 include mk/views_check.mk
+include mk/bobbin_tpf_eco1.mk
+include mk/eco1_unit.mk
+include mk/eco1_model.mk
 include mk/handoff.mk
 include mk/integration.mk
-include mk/bobbin_tpf_eco1.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4

@@ -100,3 +100,74 @@ $(ECO_FINAL)/bobbin_tpf.def $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc): 
 eco-final: $(ECO_FINAL)/bobbin_tpf.gds
 
 .PHONY: eco-stage eco-final
+
+# PARASITICS AND VIEWS
+# As for release 1.0: extraction from the final DEF with the kit's cut resistances, one
+# corner a session for the Liberty views, and the abstract with the notch free.
+ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_SPEF = $(ECO_FINAL)/bobbin_tpf.spef
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_ABSTRACT = $(ECO_BUILD)/abstract
+
+$(ECO_FINAL_SPEF): $(ECO_FINAL)/bobbin_tpf.def $(TOP_LANE_LEF) flow/common/extract.tcl
+	LAYOUT_LEFS="$(TOP_IMAGE_LEFS)" LAYOUT_DEF=$< LAYOUT_RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules LAYOUT_SPEF=$@ \
+	$(EXTRACT_RUN) flow/common/extract.tcl > $(ECO_FINAL)/extract.log 2>&1 || { tail -n 20 $(ECO_FINAL)/extract.log; exit 1; }
+
+$(ECO_VIEWS)/bobbin_tpf_views.sdc: $(TOP_SDC)
+	mkdir -p $(ECO_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEWS)/bobbin_tpf_%.lib: $(ECO_FINAL_ODB) $(ECO_FINAL_SPEF) $(TOP_LANE_VIEWS)/tpf_lane_%.lib \
+  $(ECO_VIEWS)/bobbin_tpf_views.sdc $(TOP_VIEWS_MODEL_SDC) flow/bobbin_tpf/views.tcl
+	TOP_VIEWS_LIBERTY="$(call top_views_liberty,$*)" TOP_VIEWS_ODB=$(ECO_FINAL_ODB) \
+	TOP_VIEWS_SPEF=$(ECO_FINAL_SPEF) TOP_VIEWS_SDC="$(ECO_VIEWS)/bobbin_tpf_views.sdc $(TOP_VIEWS_MODEL_SDC)" \
+	TOP_VIEWS_CORNER=$* TOP_VIEWS_LIB_OUT=$@.part \
+	$(PNR_RUN) flow/bobbin_tpf/views.tcl > $(ECO_VIEWS)/bobbin_tpf_$*.log 2>&1 \
+	  || { tail -n 30 $(ECO_VIEWS)/bobbin_tpf_$*.log; exit 1; }
+	mv $@.part $@
+
+# The abstract's rules are the top's, run on the ECO layout in a folder of its own.
+ECO_ABSTRACT_MAKE = $(MAKE) --no-print-directory ABSTRACT_BUILD=$(ECO_ABSTRACT) \
+  ABSTRACT_ODB=$(ECO_FINAL_ODB) ABSTRACT_DEF=$(ECO_RESULTS)/6_final.def
+
+ifneq ($(ABSTRACT_BUILD),$(ECO_ABSTRACT))
+$(ECO_ABSTRACT)/bobbin_tpf.lef: $(ECO_FINAL_ODB) flow/bobbin_tpf/abstract.tcl scripts/abstract_outline.py
+	$(ECO_ABSTRACT_MAKE) top-abstract
+endif
+
+$(ECO_VIEWS)/bobbin_tpf.lef: $(ECO_ABSTRACT)/bobbin_tpf.lef
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/bobbin_tpf.v: $(ECO_RESULTS)/6_final.v
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/bobbin_tpf.spef: $(ECO_FINAL_SPEF)
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/bobbin_tpf.sdc: $(ECO_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/bobbin_tpf.gds: $(ECO_FINAL)/bobbin_tpf.gds
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+eco-views: $(addprefix $(ECO_VIEWS)/bobbin_tpf,.lef _SS.lib _TT.lib _FF.lib)
+
+eco-handoff: eco-views $(addprefix $(ECO_VIEWS)/bobbin_tpf.,v spef sdc gds)
+
+# Abstract checks on the ECO layout
+eco-check-abstract: $(ECO_ABSTRACT)/bobbin_tpf.lef
+	$(ECO_ABSTRACT_MAKE) top-check-abstract top-abstract-readback
+
+# ROUTED PICTURE
+$(ECO_FINAL)/bobbin_tpf_routed.png: $(ECO_FINAL)/bobbin_tpf.def flow/common/layout_image.tcl
+	IMAGE_LEF='$(TOP_IMAGE_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1200 \
+	$(IMAGE_RUN) flow/common/layout_image.tcl > $(ECO_FINAL)/image.log 2>&1
+
+eco-image: $(ECO_FINAL)/bobbin_tpf_routed.png
+
+.PHONY: eco-views eco-handoff eco-check-abstract eco-image

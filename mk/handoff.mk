@@ -5,7 +5,18 @@ ifndef TOP_VIEWS
 include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/bobbin_tpf_handoff.mk
 endif
 
+# Release 1.1 takes the top from the ECO layout. Release 1.0's views stay buildable with
+# make handoff-1.0, which writes them to a folder of their own.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF := build/handoff_1_0
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+HANDOFF_TOP_ODB := $(TOP_FINAL_ODB)
+else
 HANDOFF := build/handoff
+HANDOFF_TOP_VIEWS := $(ECO_VIEWS)
+HANDOFF_TOP_ODB := $(ECO_FINAL_ODB)
+endif
 HANDOFF_LANE := $(HANDOFF)/tpf_lane
 HANDOFF_TOP := $(HANDOFF)/bobbin_tpf
 HANDOFF_CORNERS := SS TT FF
@@ -36,19 +47,19 @@ $(HANDOFF_LANE)/tpf_lane_%.sdc: $(LANE_VIEWS)/tpf_lane.spef constraints/tpf_lane
 	  || { tail -n 20 $(HANDOFF)/tpf_lane_$*_sdc.log; rm -f $@; exit 1; }
 
 # TOP VIEWS
-$(HANDOFF_TOP)/bobbin_tpf.%: $(TOP_VIEWS)/bobbin_tpf.%
+$(HANDOFF_TOP)/bobbin_tpf.%: $(HANDOFF_TOP_VIEWS)/bobbin_tpf.%
 	mkdir -p $(HANDOFF_TOP)
 	cp $< $@
 
-$(HANDOFF_TOP)/bobbin_tpf_%.lib: $(TOP_VIEWS)/bobbin_tpf_%.lib
+$(HANDOFF_TOP)/bobbin_tpf_%.lib: $(HANDOFF_TOP_VIEWS)/bobbin_tpf_%.lib
 	mkdir -p $(HANDOFF_TOP)
 	cp $< $@
 
-$(HANDOFF_TOP)/bobbin_tpf_%.sdc: $(TOP_VIEWS)/bobbin_tpf.spef constraints/bobbin_tpf_%.sdc $(TOP_SDC) \
+$(HANDOFF_TOP)/bobbin_tpf_%.sdc: $(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef constraints/bobbin_tpf_%.sdc $(TOP_SDC) \
   $(TOP_LANE_VIEWS)/tpf_lane_SS.lib flow/common/write_mode_sdc.tcl
 	mkdir -p $(HANDOFF_TOP)
-	MODE_LIBERTY="$(call top_views_liberty,SS)" LAYOUT_ODB=$(TOP_FINAL_ODB) \
-	LAYOUT_SPEF=$(TOP_VIEWS)/bobbin_tpf.spef MODE_SDC=constraints/bobbin_tpf_$*.sdc MODE_SDC_OUT=$@ \
+	MODE_LIBERTY="$(call top_views_liberty,SS)" LAYOUT_ODB=$(HANDOFF_TOP_ODB) \
+	LAYOUT_SPEF=$(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef MODE_SDC=constraints/bobbin_tpf_$*.sdc MODE_SDC_OUT=$@ \
 	$(PNR_RUN) flow/common/write_mode_sdc.tcl > $(HANDOFF)/bobbin_tpf_$*_sdc.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/bobbin_tpf_$*_sdc.log; rm -f $@; exit 1; }
 
@@ -56,7 +67,7 @@ $(HANDOFF_TOP)/bobbin_tpf_%.sdc: $(TOP_VIEWS)/bobbin_tpf.spef constraints/bobbin
 $(HANDOFF)/handoff.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
 	commit=$$(git describe --always --dirty --abbrev=7); \
 	cd $(HANDOFF) && { \
-	  echo "Hand-off views of bobbin_tpf, commit $$commit"; \
+	  echo "Hand-off views of bobbin_tpf release $(HANDOFF_RELEASE), commit $$commit"; \
 	  echo; \
 	  for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 	    printf '%-32s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16); \
@@ -66,4 +77,7 @@ $(HANDOFF)/handoff.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
 
 handoff: $(HANDOFF)/handoff.txt
 
-.PHONY: handoff
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0
+
+.PHONY: handoff handoff-1.0
