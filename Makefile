@@ -25,9 +25,10 @@ SIGNOFF_OUT := build/signoff
 # CI CHECKS
 # Everything that a landing must pass, in order: models, unit tests, the
 # sign-off bench groups of both levels, the lane flow through placement with
-# its checks and equivalence, and the early sign-off of both levels.
+# its checks and equivalence, the early sign-off of both levels, and release
+# 1.1's model tests, controller unit bench and bench group on the patched sources.
 test: check-model unit bench-lane bench-top lane-report lane-check-floorplan lane-check-memory \
-  lane-equivalence early-lane early-top
+  lane-equivalence early-lane early-top eco-model-test eco-unit bench-eco1
 
 check-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -94,3 +95,17 @@ signoff-lane: lane-final lane-handoff lane-check-scan
 
 signoff-top: signoff-lane top-final top-handoff
 	$(SIGNOFF) run signoff/bobbin_tpf.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_full
+
+# RELEASE 1.1
+# The ECO level starts from release 1.0's routed top, after that level has passed.
+.PHONY: signoff-eco1 bench-eco1
+signoff: signoff-eco1
+
+signoff-eco1: signoff-top eco-src eco-final eco-handoff
+	$(SIGNOFF) run signoff/bobbin_tpf_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_eco1_full
+
+bench-eco1: eco-src
+	$(SIGNOFF) run signoff/bobbin_tpf_eco1.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_eco1.bench
+
+model: eco-model

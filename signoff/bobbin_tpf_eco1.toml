@@ -133,3 +133,17 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# PLANTED FAULTS
+# The held drop acts only after a TRAILER, so an idle link never trains again. The
+# controller's unit bench and the top bench must both reject it.
+[[fault]]
+name = "drop_after_trailer_unit"
+patch = "tests/cases/faults/eco1_drop_after_trailer.patch"
+command = "make eco-unit-as-built THREADS=4"
+says = "FAIL seed"
+
+[[fault]]
+name = "drop_after_trailer_bench"
+patch = "tests/cases/faults/eco1_drop_after_trailer.patch"
+fails = "bench"
