@@ -115,10 +115,77 @@ stripes, a PAUSE period of 7, an AM period of 9 and 4 words read ahead it
 ran past five minutes (4.87 million states at 273 s), so the committed model
 uses the smaller sizes above.
 
+Held phy_ready drop
+-------------------
+
+From release 1.1 the controller holds a ``phy_ready`` drop until the next slot
+that tests the link (``interface.rst``, Held phy_ready drop). The cycle model
+has the flag ``ready_dropped`` as the RTL has it. The flag is set in every
+cycle in which a registered ``phy_ready`` is low, unless the link is down
+after that cycle's decision, and it clears when the link goes down. The link
+is not up while the flag is set.
+
+The model's one status input now stands for every lane's ``phy_ready``, and
+``LINK_ENABLE`` stays at 1. A cleared ``LINK_ENABLE`` is tested in the same
+slots as a ``phy_ready`` low but is not held. A ``phy_ready`` low in exactly
+those slots gives the same commands, because the link goes down there and the
+flag clears, so ``LINK_ENABLE`` adds no command sequence. The model does not
+check this argument. With both inputs free the model ran 7,626,495 states in
+721 s, past the limit.
+
+The model checks two more properties:
+
+- no HEADER goes out from a cycle in which a ``phy_ready`` low is seen in
+  training or running until the next TRAIN. With one TRAIN block in the
+  model, that TRAIN starts a whole training;
+- in down, every slot that is not a PAUSE and sees ``phy_ready`` high takes
+  the link to training.
+
+Cover properties require a one-cycle drop in a PAUSE slot, in an AM slot,
+where a TRAIN is due, inside a stripe and on an idle running link, and a
+held drop that takes the link down. A cover that is never hit is an error.
+
+Without the flag, a one-cycle drop seen in the PAUSE slot after AM_FIRST is
+ignored. The link goes to running at the next IDLE, and a HEADER follows two
+edges later with no TRAIN between.
+
+``make eco-model`` runs both models from the patched copy of the sources, and
+then five faulted copies of the cycle model that it makes with ``sed``. Each
+copy must stop on its own error, and a pass, a time-out or another error
+counts as a miss. ``make model`` runs it as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Error
+   * - ``no_flag``
+     - the flag is never set
+     - invariant "no HEADER from a phy_ready drop to the next TRAIN" failed
+   * - ``flag_running_only``
+     - the flag is set only with the link running
+     - invariant "no HEADER from a phy_ready drop to the next TRAIN" failed
+   * - ``flag_kept_in_down``
+     - the flag is never cleared
+     - assertion "down not left on a live link"
+   * - ``flag_cleared_late``
+     - the flag clears on the state before the decision
+     - assertion "down not left on a live link"
+   * - ``phy_always_ready``
+     - the registered ``phy_ready`` is always high
+     - cover "one-cycle drop in a PAUSE slot" not hit
+
+The message model is unchanged. Its phy status is a level, and a drop that
+rises again before its message is delivered cancels itself. The model
+therefore allows drops that the controller never sees, which the RTL's input
+register cannot miss, so we check the held drop only in the cycle model.
+
 Runs
 ----
 
-``make model`` on the committed models:
+``make model`` on the committed models, with the release 1.1 cycle model
+from ``make eco-model``:
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +205,14 @@ Runs
      - 2,458,223
      - 24,564,988
      - 116 s
+   * - ``bond_cycle`` with the flag (release 1.1)
+     - no error
+     - 3,582,961
+     - 34,971,632
+     - 173 s
+
+In the same ``make eco-model`` run the unchanged message model took 17 s,
+and the whole target with its five faulted copies 4 min 45 s.
 
 Each fault below was put into a copy of a model to check that the model finds
 it. Every copy but two failed with the error shown.
@@ -257,7 +332,9 @@ Where the cases run:
 - Cases 3, 4 and 6: ``tests/unit/bond`` drives each lane's
   ``stripe_ready`` and ``phy_ready`` at random with link flapping, and
   compares every command with the reference model. No directed run aims at
-  these three cases yet.
+  cases 3 and 4 yet. From release 1.1, case 6 is aimed at by the unit
+  bench's ``drops`` runs (seeds 10 to 12) as the place
+  ``training_am_first``.
 - Case 5: lane run ``retrain`` and top run ``lane_drop``.
 - Case 7: every top run checks an IDLE before the first header, with one
   far-end descrambler across all resets.

@@ -156,3 +156,81 @@ bench runs are ``tb/bobbin_tpf_tb.sv`` with ``+test=NAME``.
      - Every top run checks 64 TRAIN, a first-flagged AM and an IDLE
        before the first header. Top run ``skew`` (late-locking, skewed
        lanes align on markers).
+
+Release 1.1
+-----------
+
+The ECO that adds the held ``phy_ready`` drop was reviewed in the same way,
+and its findings are tabled below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - On an idle running link, a ``phy_ready`` drop that the controller
+       sees only in a PAUSE or AM slot has no effect in release 1.0. The
+       link stays running, and the next HEADER goes to a far end that has
+       not trained since the drop.
+     - high
+     - The controller holds the drop until the next slot that tests the
+       link (``eco/10_bond_ctrl.patch``).
+     - Controller unit bench, ``drops`` runs (seeds 10 to 12, places
+       ``idle_pause`` and ``idle_am``). Cycle model invariant "no HEADER
+       from a phy_ready drop to the next TRAIN" (``make eco-model``). The
+       top bench's ready-drop runs.
+   * - E2
+     - The specification did not say what the far end loses at a drop, and
+       the top bench's PHY decodes every word whatever ``phy_ready`` does,
+       so a lost or repeated stripe around a drop would pass.
+     - medium
+     - The loss window is specified in ``interface.rst`` (Held phy_ready
+       drop).
+     - The top bench's PHY model, which discards words while ``phy_ready``
+       is low and loses block lock until the next TRAIN. The loss-window
+       check of the top bench's ready-drop runs.
+   * - E3
+     - ``run_bond.sh`` built ``rtl/tpf_bond_ctrl.sv`` from its own place in
+       the tree and made its broken copies from that file, and the
+       reference comparison imported the model beside it. Which controller
+       was tested therefore depended on where the script sat, not on what
+       was asked for.
+     - high
+     - With ``eco/20_bond_unit.patch`` the script takes the controller from
+       ``BOND_RTL``, which ``make eco-unit`` sets to
+       ``$(ECO_SRC)/rtl/tpf_bond_ctrl.sv``, and makes the broken copies from
+       that file. It stops with an error when the variable is unset or names
+       no file. The comparison runs in the patched copy and so uses the
+       patched model.
+     - ``make eco-unit``. With ``BOND_RTL`` naming the frozen controller
+       the patched bench fails 25 checks. The ECO level's sign-off plants a
+       held drop that acts only after a TRAILER
+       (``tests/cases/faults/eco1_drop_after_trailer.patch``), which
+       ``make eco-unit-as-built`` (fault ``drop_after_trailer_unit``) and
+       the top bench (fault ``drop_after_trailer_bench``) must each reject.
+   * - E4
+     - The message model sends ``phy_ready`` as a level status, and a change
+       that returns to the value the controller holds before delivery
+       cancels itself. A short drop can vanish there, while the RTL
+       registers ``phy_ready`` in every cycle. In a trial copy with the
+       hold sampled at each command, a drop and its rise were both
+       delivered between two commands and a HEADER followed.
+     - medium
+     - The hold is not added to the message model, where it would see only
+       the drops that happen to be delivered across a command. The hold and
+       its invariant are checked in the cycle model, which registers
+       ``phy_ready`` at every edge.
+     - ``make eco-model`` (``bonding_model.rst``, Held phy_ready drop).
+   * - E5
+     - The flag joins scan chain 21, so chip scan patterns built from
+       release 1.0's chain tables shift one bit short on that chain.
+     - medium
+     - Release 1.1 chain tables with 160 flip-flops in chain 21, the flag
+       between ``stripe_left[1]`` and ``stripe_started``.
+     - The scan flush of all 23 chains on the ECO netlist against the
+       release 1.1 chain tables.

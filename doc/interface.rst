@@ -309,12 +309,12 @@ cycle. The link has three states.
      - ``LINK_ENABLE`` is 1 and all eight ``phy_ready`` are high: to training
    * - training
      - 64 TRAIN blocks, then AM with the first flag, then at least one IDLE
-     - the IDLE is sent: to running. A ``phy_ready`` low or ``LINK_ENABLE`` 0
-       first: to down
+     - the IDLE is sent: to running. A held ``phy_ready`` drop or
+       ``LINK_ENABLE`` 0 first: to down
    * - running
      - stripes, AM, IDLE
-     - a ``phy_ready`` low or ``LINK_ENABLE`` 0 with no stripe in progress:
-       to down
+     - a held ``phy_ready`` drop or ``LINK_ENABLE`` 0 with no stripe in
+       progress: to down
 
 - After a data-path reset the link is down, and it stays down until the
   register settings have reached the ``clk_phy`` domain.
@@ -322,9 +322,10 @@ cycle. The link has three states.
   has not been sent. Its 34 blocks go out in consecutive block slots, except
   that PAUSE and AM slots may come between them. Otherwise the lanes send IDLE.
 - A stripe once started is always finished, whatever ``phy_ready`` and
-  ``LINK_ENABLE`` do. If a ``phy_ready`` is still low or ``LINK_ENABLE``
-  still 0 in the first free slot after the stripe, the link then goes down
-  and trains again. No stored stripe is lost or sent twice.
+  ``LINK_ENABLE`` do. If a drop was held during the stripe or ``LINK_ENABLE``
+  is still 0 in the first free slot after it, the link then goes down and
+  trains again. No stripe is sent twice, and a stored stripe that was not
+  granted is sent after the training.
 - AM blocks go out on all lanes 4,096 blocks apart, counted from the first AM
   after training, in training and running.
 - ``phy_ready`` is status, not a handshake. The PHY takes a word in every
@@ -358,6 +359,39 @@ a link that is not running moves it to the next free slot. In silicon the
 synchroniser may take the pointer one edge late, which adds one cycle. The
 bonding loop, from the last lane's flag to its next registered read data, is
 5 ``clk_phy`` cycles.
+
+Held phy_ready drop
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 changes only how the controller treats a ``phy_ready`` drop. The
+register map, the ports, the lane and every frame and block format are
+unchanged.
+
+The controller keeps a flag in ``clk_phy``. It is set in any cycle of
+training or running in which its registered copy of any lane's ``phy_ready``
+is low, whatever the slot (PAUSE, AM, TRAIN or inside a stripe). The link
+condition is ``LINK_ENABLE`` set, all eight registered ``phy_ready`` high and
+the flag clear. Every decision that tests the link therefore sees a set flag
+as a link fault, in every block slot of training and in every free slot of
+running. The link goes down there and trains again. On an idle link that is
+the next free slot, and a stripe in progress is still finished first.
+
+The flag clears in the cycle in which the link goes down and stays clear in
+down. A data-path reset clears it too. Down is left for training on the live
+condition, ``LINK_ENABLE`` set and all eight ``phy_ready`` high, as before.
+
+The far end loses what the PHY dropped. That is the stripe on the wire when
+``phy_ready`` fell, and any stripe granted before the drop reached the
+controller. The window is about 10 block slots, from the lane's transmit
+pipeline and the two-stage ready path. The lanes release a stripe at its
+grant, so these stripes are not sent again, and the far end sees a gap in the
+stripe sequence number. Every other stripe goes out once and whole. No HEADER
+is granted after the controller has seen the drop until the link has trained
+again.
+
+Release 1.0 sampled each lane's registered ``phy_ready`` only in the slots
+where the controller decides, so a drop seen only in a PAUSE or AM slot, or
+inside a stripe, had no effect.
 
 Registers
 ---------
@@ -500,12 +534,15 @@ since the scan flip-flop has only an inverted output.
      - top level, in slices from west to east
    * - 21
      - ``clk_phy``
-     - 159
+     - 160
      - top level
    * - 22
      - ``clk_reg``
      - 163
      - top level
+
+Chain 21 held 159 flip-flops in release 1.0. Release 1.1 adds the
+controller's drop flag to it.
 
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout. The top level's
@@ -742,7 +779,8 @@ The controller takes one decision in each block slot, from its registered
 copies of ``bond_stripe_ready``, ``phy_ready`` and the settings. A PAUSE slot
 comes first, then an AM that is due, and only then the link state and the
 stripes, so a decision that meets a PAUSE or an AM waits for the next free
-slot.
+slot. A ``phy_ready`` low is held from the cycle in which the controller
+registers it, as given under Held phy_ready drop.
 
 .. list-table::
    :header-rows: 1
@@ -751,16 +789,36 @@ slot.
    * - When
      - Outcome
    * - Every lane's stripe is ready in the slot where the controller sees a
-       ``phy_ready`` low or ``LINK_ENABLE`` 0
-     - The link goes down. The stripe stays stored and is sent after the
-       next training.
-   * - ``phy_ready`` falls or ``LINK_ENABLE`` is cleared during a stripe
-     - The stripe is finished. The link goes down only if the condition
-       still holds in the first free slot after the TRAILER.
-   * - ``phy_ready`` is low for a single cycle on a running link
-     - ``phy_ready`` is sampled, not latched. A low that the controller sees
-       only in a PAUSE or AM slot or inside a stripe has no effect. In any
-       other slot the link goes down and trains again.
+       ``phy_ready`` low, a held drop or ``LINK_ENABLE`` 0
+     - The link goes down and no HEADER is sent. The stripe stays stored and
+       is sent after the next training.
+   * - ``phy_ready`` falls during a stripe
+     - The stripe is finished. The link goes down in the first free slot
+       after the TRAILER and trains again, also when ``phy_ready`` is high
+       again by then. Release 1.0 took the link down there only if the
+       ``phy_ready`` low was still seen.
+   * - ``LINK_ENABLE`` is cleared during a stripe
+     - The stripe is finished. The link goes down only if ``LINK_ENABLE`` is
+       still 0 in the first free slot after the TRAILER.
+   * - ``phy_ready`` is low for a single cycle in training or running
+     - The drop is held, and the link goes down in the next slot that tests
+       the link and trains again. That is the slot itself in a TRAIN,
+       AM_FIRST or IDLE slot of training or a free slot of running, the next
+       block slot after a PAUSE slot of training, the next free slot after a
+       PAUSE or AM slot of running, and the first free slot after the
+       TRAILER inside a stripe. In release 1.0 a low that the controller saw
+       only in a PAUSE or AM slot or inside a stripe had no effect.
+   * - ``phy_ready`` is low for a single cycle while the link is down
+     - Nothing is held. The link leaves down in the first block slot that
+       sees ``LINK_ENABLE`` set and every ``phy_ready`` high, with the
+       settings present.
+   * - A data-path reset comes while a drop is held
+     - The reset clears the drop, and the link trains once the settings
+       have arrived.
+   * - ``LINK_ENABLE`` is 0 for a single cycle that the controller sees in a
+       PAUSE or AM slot or inside a stripe
+     - No effect. ``LINK_ENABLE`` is sampled in the slots that test the link
+       and is not held.
    * - ``LINK_ENABLE`` changes
      - The controller acts on the new value in the first free slot after it
        has reached ``clk_phy``, and for a stripe in progress as above.

@@ -395,3 +395,163 @@ Implementation
 - The lane is hardened first and written as LEF and Liberty for SS, TT and
   FF, each corner in its own session. The top uses these views and is also
   timed flat with each lane's netlist and parasitics.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the ready-drop flag to ``tpf_bond_ctrl``
+(``eco/10_bond_ctrl.patch``). We change release 1.0's routed and filled top
+in place rather than run the flow again, so every other cell, wire and clock
+buffer keeps its place. ``flow/bobbin_tpf/eco1.tcl`` edits the route stage's
+database (``make eco-stage``), and the flow's final stage, the GDS merge,
+extraction and views follow as for release 1.0 (``make eco-final``, ``make
+eco-handoff``). The patched RTL is synthesised with the top's own script only
+as the reference for equivalence. It gives 17,488 cells and 4,528 registers,
+against 17,544 and 4,527 for release 1.0 by the same log's count.
+
+The cone
+~~~~~~~~
+
+In release 1.0 the link condition is one OR tree of the inverted registered
+copies of ``link_enable`` and the eight ``phy_ready`` bits. Gate ``_18970_``
+(OR3x1) takes ``~phy_ready_q[6]``, ``~phy_ready_q[7]`` and
+``~link_enable_q``, and feeds ``_18971_`` (OR4x1) with ``_18969_`` (the OR of
+``~phy_ready_q[2]`` to ``[5]``), ``~phy_ready_q[0]`` and ``~phy_ready_q[1]``.
+Its output is ``~link_up``, which the decision logic reads. The state
+register's next value, reset included, is the D input of ``state[0]`` and
+``state[1]``.
+
+The flag's set term needs "any ``phy_ready`` low", which the tree does not
+bring out, so one gate rebuilds it from the tree's five ``phy_ready`` inputs.
+The flag then masks ``~link_enable_q`` at the tree's input, which gives
+``link_enable_q & (&phy_ready_q) & ~ready_dropped`` at the tree's output with
+no other gate touched. Its clear comes from the state's next value, which is
+down in a reset, so the flag needs no reset term of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Width (um)
+     - Function
+   * - ``u_bond_ctrl.ready_dropped$_DFF_P_``
+     - SDFHx1
+     - 1.350
+     - the flag (QN gives ``~ready_dropped``)
+   * - ``eco1_flag_inverter``
+     - INVx1
+     - 0.162
+     - the flag's true value
+   * - ``eco1_link_enable_gate``
+     - OR2x2
+     - 0.324
+     - ``~link_enable_q | ready_dropped``, into ``_18970_`` in place of
+       ``~link_enable_q``
+   * - ``eco1_phy_ready_gate``
+     - OR5x1
+     - 0.432
+     - any ``phy_ready`` copy low
+   * - ``eco1_flag_next_gate``
+     - OA22x2
+     - 0.540
+     - ``(state_next[0] | state_next[1]) & (ready_dropped | any low)``, the
+       flag's D
+
+No cell is removed. Every cell of the old cone is still in use, since
+``_18970_`` still forms the link condition, now with the masked enable. None
+is moved or resized.
+
+Placement
+~~~~~~~~~
+
+Release 1.0 has no spare cells, so the ECO changes the base layers at its new
+cells and cannot be made in the metal layers alone. The five cells take
+2.808 um of row (0.27 um rows). They start at the middle of the five cells
+that they join (``link_enable_q``, ``_18970_``, ``_18971_`` and the two state
+flip-flops, near x 156 um, y 75 um). The 48 fill cells (FILLER and DECAP)
+within 3.0 um in x and 0.7 um in y of that point, a window 6 um wide and five
+rows high, are taken out. Every other cell is locked, and the new cells are
+legalised into the freed sites. The rows there are not full, so the fill of
+the window holds the 2.808 um. Fill goes back into the gaps afterwards (43
+cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Placed at (um)
+   * - ``u_bond_ctrl.ready_dropped$_DFF_P_``
+     - 157.113, 75.735
+   * - ``eco1_flag_inverter``
+     - 156.789, 74.925
+   * - ``eco1_link_enable_gate``
+     - 156.384, 74.925
+   * - ``eco1_phy_ready_gate``
+     - 156.978, 75.195
+   * - ``eco1_flag_next_gate``
+     - 156.330, 75.195
+
+Clock, scan and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag hangs on the nearest ``clk_phy`` leaf, ``clknet_leaf_14_clk_phy``,
+whose buffer stands 1.9 um away. It is the same leaf as ``link_enable_q`` and
+the state flip-flops, and the clock tree is not rebuilt.
+
+Chain 21 is walked back from ``scan_out[21]`` and holds 159 flip-flops. The
+flag goes into the link that adds the least wire and does not leave a
+synchroniser's first stage. That is the link after flip-flop 61, between
+``u_bond_ctrl.stripe_left[1]`` and ``u_bond_ctrl.stripe_started``, which are
+stitch units of one flip-flop each, and it adds 0.0 um of wire. Chain 21
+then holds 160 flip-flops.
+
+Only the nets with a new or moved pin lose their wires, 16 in all: the five
+new nets, ``~link_enable_q``, the five ``phy_ready`` inputs of the OR gate,
+the two state next nets, the ``clk_phy`` leaf, the scan enable net and the
+old scan link. They are routed again by incremental global route and then
+detailed route. In the stage, worst setup stays at 109.1 ps and worst hold
+at 8.4 ps, extracted, with the flow's constraints.
+
+Targets and exceptions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO targets in ``signoff/bobbin_tpf_eco1.toml`` were set from the cone
+before the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - ``cells_added``
+     - 5
+   * - ``cells_removed``
+     - 0
+   * - ``cells_moved``
+     - 0
+   * - ``cells_resized``
+     - 0
+
+The frozen check holds the ports, netlist, clock tree, placement, pins, pin
+order and outline to release 1.0. Cell logic is left out, since the ECO
+changes the controller's function by design, and the equivalence and RTL
+checks judge the new function. The exceptions name every cell that the ECO
+touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Reason
+   * - ``u_bond_ctrl.ready_dropped$_DFF_P_``
+     - new flip-flop, a new ``clk_phy`` sink, and the scan link into it from
+       ``stripe_left[1]``
+   * - ``eco1_flag_inverter``, ``eco1_link_enable_gate``,
+       ``eco1_phy_ready_gate``, ``eco1_flag_next_gate``
+     - new cells
+   * - ``_18970_``
+     - old cone, its ``link_enable`` input now comes from
+       ``eco1_link_enable_gate``
+   * - ``u_bond_ctrl.stripe_started$_DFF_P_``
+     - scan link, its scan input now comes from the flag

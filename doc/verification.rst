@@ -210,6 +210,137 @@ parasitics, or a clock with no flip-flop or no port register. ``make
 integration-cases`` shows nine bad inputs derived from the final layouts
 rejected.
 
+Release 1.1
+-----------
+
+Release 1.1's checks run on a copy of the frozen sources with the patches in
+``eco/`` applied in name order (``make eco-src``), so the patched controller,
+unit bench and models are used together.
+
+The bonding controller's unit bench in ``tests/unit/bond`` holds a drop as the
+controller does. Its flag is set when the registered ``phy_ready`` is low in
+training or running and cleared when the link goes down or at a data-path
+reset, and every decision check counts a set flag as a link fault. For every
+drop seen in training or running the bench checks that the link goes down in
+the first slot that is not a PAUSE, an AM or part of a stripe, that the next
+block slot leaves down, that the one after it sends TRAIN, and that no HEADER
+goes out in between. The trace gives ``LINK_ENABLE`` and ``phy_ready`` their
+own columns, so the reference model holds the drop by itself.
+``run_bond.sh`` takes the controller from ``BOND_RTL``, which ``make
+eco-unit`` sets.
+
+The ``drops`` runs (seeds 10 to 12) send one-cycle pulses at one place at a
+time, each aimed from a forecast two slots ahead. The places are the TRAIN,
+PAUSE, AM_FIRST and last IDLE slots of training, the DATA, TRAILER, PAUSE and
+AM slots inside a stripe, free and PAUSE slots on busy and idle links, an AM
+slot on an idle link, down, ``LINK_ENABLE`` pulses and a reset while a drop
+is held. A run fails if any place but ``busy_am`` goes unhit. Each ``drops``
+run checked 142 drops.
+
+The bench's expectations changed where the specification's release 1.1 rule
+says so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 28 32
+
+   * - Drop seen
+     - Release 1.0
+     - Release 1.1, as checked
+     - Rule followed
+   * - PAUSE or AM slot, idle link
+     - no effect
+     - down in the next free slot, then IDLE and TRAIN
+     - "On an idle link that is the next free slot."
+   * - PAUSE slot after a TRAILER, stripes waiting
+     - HEADER in the next free slot
+     - down there, no HEADER
+     - "no HEADER is granted after the controller has seen the drop until
+       the link has trained again"
+   * - inside a stripe (DATA, TRAILER, PAUSE or AM)
+     - no effect
+     - the stripe finishes, down in the first free slot after it
+     - "A stripe in progress still finishes first."
+   * - PAUSE slot in training
+     - no effect
+     - down in the next block slot, training again
+     - "every decision that tests the link, in every training slot"
+   * - TRAIN, AM_FIRST, last IDLE or free running slot
+     - down in that slot
+     - unchanged
+     -
+   * - down, with the settings present
+     - leaves one block slot later
+     - unchanged
+     - "Down leaves for training on the live condition"
+   * - held when a data-path reset comes
+     - nothing held
+     - trains once the settings arrive
+     - "cleared by the data-path reset"
+   * - ``LINK_ENABLE`` 0 for one cycle in a PAUSE slot or a stripe
+     - no effect
+     - no effect
+     - the flag follows ``phy_ready`` only
+
+Five broken copies of the controller were added to the seven of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Rejected with
+   * - ``drop_after_trailer``
+     - training goes on with the link not up
+   * - ``drop_never_cleared``
+     - link stays down although it may train
+   * - ``drop_in_decisions_only`` (release 1.0)
+     - HEADER with the link not up
+   * - ``drop_in_running_only``
+     - training goes on with the link not up
+   * - ``drop_from_link_enable``
+     - link down while LINK_ENABLE and phy_ready are up and no drop is held
+
+In the Python model, ``link_slots()`` holds the drop, and ``hold_drops=False``
+gives release 1.0. The new model tests cover a drop in a PAUSE slot or an AM
+slot of an idle link, drops at three points of a stripe, a drop in a training
+PAUSE slot, the clear at reset, a ``LINK_ENABLE`` pulse, and a random run with
+over 200 drops and no HEADER before the next TRAIN. The release 1.0 model
+fails the random run. The cycle model's flag, its properties and its faulted
+copies are in ``bonding_model.rst``.
+
+The ECO level's sign-off plants ``tests/cases/faults/eco1_drop_after_trailer.patch``,
+a held drop that acts only in the slot after a TRAILER, so an idle link never
+trains again after a drop. Fault ``drop_after_trailer_unit`` requires ``make
+eco-unit-as-built`` to fail on it with ``FAIL seed``, and fault
+``drop_after_trailer_bench`` requires the top bench to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - Python model tests
+     - ``make eco-model-test``
+     - 41 passed
+   * - controller unit bench, runs and reference comparisons
+     - ``make eco-unit``
+     - 24 of 24 pass
+   * - controller unit bench, broken copies
+     - ``make eco-unit``
+     - 12 of 12 rejected
+   * - the frozen controller on the patched bench
+     - the patched ``run_bond.sh`` with ``BOND_RTL=rtl/tpf_bond_ctrl.sv``
+     - 11 passed, 25 failed
+   * - both Murphi models and five faulted copies
+     - ``make eco-model``
+     - both pass, every copy rejected on its own error
+
+``make eco-unit`` took 1 min 33 s, and ``make eco-model`` with 4 threads
+took 4 min 45 s. The frozen controller's first errors were "HEADER with the link not
+up" (``lanes``, cycle 42,274) and "training goes on with the link not up"
+(``drops``, cycle 271).
+
 Open points
 -----------
 
@@ -279,3 +410,20 @@ Open points
   about 90 idle cycles pass before the settings arrive, against a minimum
   ``IDLE_CLOSE`` of 128. It was found by reading the RTL, and no test
   exercises it.
+- A controller that keeps the drop through a data-path reset cannot be told
+  apart at the ports, because the reset also clears ``phy_ready_q``. The
+  first decision after a reset then never sees the link up, and the flag
+  clears on that edge. We showed the outputs equal by a formal comparison
+  that is not kept here, and left that broken copy out of the unit bench.
+- The unit bench does not aim at a drop in an AM slot on a busy link
+  (``busy_am``), and seeds 10 to 12 aim at the places in the same order.
+- The cycle model leaves ``LINK_ENABLE`` out, on an argument that it does not
+  check. A flag wrongly set from ``LINK_ENABLE`` is caught only by the unit
+  bench's ``drop_from_link_enable`` copy.
+- The cycle model's invariant ends at the next TRAIN, which starts a whole
+  training only because the model has one TRAIN block.
+- The far end's loss at a drop, and the gap in the stripe sequence number,
+  are checked in neither model nor in the unit bench, which has no sequence
+  numbers.
+- ``make eco-model`` is not in CI. Its cycle model takes 173 to 180 s
+  against the 300 s limit.
