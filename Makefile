@@ -12,6 +12,7 @@ include mk/views_check.mk
 include mk/bobbin_tpf_eco1.mk
 include mk/eco1_unit.mk
 include mk/eco1_model.mk
+include mk/eco1_checks.mk
 include mk/handoff.mk
 include mk/integration.mk
 
@@ -99,7 +100,11 @@ signoff-top: signoff-lane top-final top-handoff
 # RELEASE 1.1
 # The ECO level starts from release 1.0's routed top, after that level has passed.
 .PHONY: signoff-eco1 bench-eco1
-signoff: signoff-eco1
+signoff: signoff-eco1 eco-checks
+cases: eco-checks-cases
+
+# Own checks on the ECO layout, once it and its views are built
+eco-checks: | eco-final eco-handoff
 
 signoff-eco1: signoff-top eco-src eco-final eco-handoff
 	$(SIGNOFF) run signoff/bobbin_tpf_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_eco1_full

@@ -67,6 +67,18 @@ if ! python3 "$here/chain_flops.py" --top "$design" --chains "$chains" "${limit[
   exit 1
 fi
 grep -v "^FLOPS lengths" "$build/flops.log"
+
+# CHAIN TABLE
+# With CHAIN_TABLE set, the traced chains must also match the documented table.
+if [ -n "${CHAIN_TABLE:-}" ]; then
+  if ! python3 "$here/chain_table.py" --table "$CHAIN_TABLE" "$build/flops.log" > "$build/table.log"; then
+    cat "$build/table.log"
+    echo "FLUSH FAIL: the chains differ from $CHAIN_TABLE"
+    exit 1
+  fi
+  tail -n 1 "$build/table.log"
+fi
+
 plusargs=()
 index=0
 for length in $(sed -n "s/^FLOPS lengths //p" "$build/flops.log"); do
