@@ -228,9 +228,17 @@ and its findings are tabled below.
      - ``make eco-model`` (``bonding_model.rst``, Held phy_ready drop).
    * - E5
      - The flag joins scan chain 21, so chip scan patterns built from
-       release 1.0's chain tables shift one bit short on that chain.
+       release 1.0's chain tables shift one bit short on that chain. The
+       new length is even, so the chain also stops inverting, and a
+       pattern that expects every bit inverted fails.
      - medium
-     - Release 1.1 chain tables with 160 flip-flops in chain 21, the flag
-       between ``stripe_left[1]`` and ``stripe_started``.
-     - The scan flush of all 23 chains on the ECO netlist against the
-       release 1.1 chain tables.
+     - One chain table, ``tests/scan/bobbin_tpf_chains.csv``, which both
+       ``interface.rst`` and ``integration.rst`` quote: chain 21 at 160
+       flip-flops, not inverting, the flag between ``stripe_left[1]`` and
+       ``stripe_started``.
+     - ``make eco-checks``: the scan flush of all 23 chains on the ECO
+       netlist compares every traced chain with the table and shifts chain
+       21 through 160 flip-flops with its data true. Release 1.0's table
+       (``tests/cases/eco1/bobbin_tpf_chains_1_0.csv``) is rejected on the
+       ECO netlist, and so is the release 1.1 table with chain 21 marked
+       inverting (``make eco-checks-cases``).

@@ -306,59 +306,25 @@ Test
   three resets held inactive (high), as the shift mode's constraints set.
   The longest chain holds 923 flip-flops, so a full load takes 923 shifts
   (9.23 us).
-- The chains invert at every flip-flop, since the kit's scan flip-flop has
-  only an inverted output.
+- The kit's scan flip-flop has only an inverted output, so a chain with an
+  odd number of flip-flops inverts. Chain 21 holds 160 from release 1.1 and
+  passes its data true, where release 1.0's 159 inverted it.
 - A shift simulation with ``models/fakeregfile_64x64.v`` needs
   ``+regfile_unchecked``, because the model's read check holds in functional
   mode only.
 
-.. list-table::
+.. csv-table::
+   :file: ../tests/scan/bobbin_tpf_chains.csv
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Flip-flops
-     - Pins
-   * - 0, 2, 4, 6 (lanes 0 to 3)
-     - ``clk_core``
-     - 699
-     - ``scan_in`` and ``scan_out`` 0, 2, 4, 6, left edge
-   * - 1, 3, 5, 7 (lanes 0 to 3)
-     - ``clk_phy``
-     - 923
-     - ``scan_in`` and ``scan_out`` 1, 3, 5, 7, left edge
-   * - 8, 10, 12, 14 (lanes 4 to 7)
-     - ``clk_core``
-     - 699
-     - ``scan_in`` and ``scan_out`` 8, 10, 12, 14, right edge
-   * - 9, 11, 13, 15 (lanes 4 to 7)
-     - ``clk_phy``
-     - 923
-     - ``scan_in`` and ``scan_out`` 9, 11, 13, 15, right edge
-   * - 16 to 19
-     - ``clk_core``
-     - 841 each
-     - ``scan_in`` and ``scan_out`` 16 to 19, left edge
-   * - 20
-     - ``clk_core``
-     - 841
-     - ``scan_in[20]``, ``scan_out[20]``, right edge
-   * - 21
-     - ``clk_phy``
-     - 159
-     - ``scan_in[21]``, ``scan_out[21]``, left edge
-   * - 22
-     - ``clk_reg``
-     - 163
-     - ``scan_in[22]``, ``scan_out[22]``, left edge
-
-The table was traced on the final layouts of ``release_1_0``. The lane's
-scan check (``flow/common/scan_check.tcl``) found its two chains at 699 and
-923 flip-flops, and the top's floorplan check, run on the top's final DEF
-with the lane's final DEF, followed every chain from its ``scan_in`` to its
-``scan_out`` with the lengths above. The clock report counts the same
-flip-flops per clock (9,797 on ``clk_core``, 7,543 on ``clk_phy`` and 163 on
-``clk_reg``).
+The table is ``tests/scan/bobbin_tpf_chains.csv``, which the scan flush
+compares with every chain it traces. The lane's scan check
+(``flow/common/scan_check.tcl``) found the lane's two chains at 699 and 923
+flip-flops on its final layout, and on release 1.1's final layout the top's
+floorplan check followed every chain from its ``scan_in`` to its
+``scan_out`` with the lengths above. Release 1.0's clock report counted
+9,797 flip-flops on ``clk_core``, 7,543 on ``clk_phy`` and 163 on
+``clk_reg``, and the ECO adds one on ``clk_phy``.
 
 Estimates and what was left out
 -------------------------------

@@ -510,39 +510,17 @@ In scan shift all three clocks run at 100 MHz, ``scan_en`` is high and the
 resets are inactive. Each chain holds flip-flops of one clock domain only, and
 no chain ends on a synchroniser's first stage. Shift time is set by the longest
 chain, so the top level's ``clk_core`` flip-flops are split into five chains
-and no chain is longer than the lane's ``clk_phy`` chain. The chains invert,
-since the scan flip-flop has only an inverted output.
+and no chain is longer than the lane's ``clk_phy`` chain. The scan flip-flop
+has only an inverted output, so a chain with an odd number of flip-flops
+inverts. The top's ``clk_core`` flip-flops form chains 16 to 20, in slices
+from west to east.
 
-.. list-table::
+.. csv-table::
+   :file: ../tests/scan/bobbin_tpf_chains.csv
    :header-rows: 1
 
-   * - Chain
-     - Clock
-     - Flip-flops
-     - Contents
-   * - ``2n`` (lane ``n``)
-     - ``clk_core``
-     - 699
-     - lane ``n``
-   * - ``2n+1`` (lane ``n``)
-     - ``clk_phy``
-     - 923
-     - lane ``n``
-   * - 16 to 20
-     - ``clk_core``
-     - 841 each
-     - top level, in slices from west to east
-   * - 21
-     - ``clk_phy``
-     - 160
-     - top level
-   * - 22
-     - ``clk_reg``
-     - 163
-     - top level
-
-Chain 21 held 159 flip-flops in release 1.0. Release 1.1 adds the
-controller's drop flag to it.
+Chain 21 held 159 flip-flops in release 1.0 and inverted. Release 1.1 adds the
+controller's drop flag to it, so it holds 160 and passes its data true.
 
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout. The top level's
