@@ -11,16 +11,21 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests/model tests/unit
 ECO_FROZEN_FILES := $(foreach dir,$(ECO_COPIED),$(shell find $(dir) -type f))
 
+# The copy is made beside the last one, and only files whose content changed replace
+# theirs, so that a patch of the benches leaves the patched RTL's dates, and the layout
+# built from it, alone.
 $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_FROZEN_FILES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/model tests/unit $(ECO_SRC)/tests/
+	rm -rf $(ECO_SRC).next
+	mkdir -p $(ECO_SRC).next/tests $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).next/
+	cp -r tests/model tests/unit $(ECO_SRC).next/tests/
 	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	  echo $$patch >> $@.part; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).next < $$patch || exit 1; \
+	  echo $$patch >> $(ECO_SRC).next/applied.txt; \
 	done
-	mv $@.part $@
+	rsync -rc --delete --exclude applied.txt $(ECO_SRC).next/ $(ECO_SRC)/
+	mv $(ECO_SRC).next/applied.txt $@
+	rm -rf $(ECO_SRC).next
 
 eco-src: $(ECO_SRC)/applied.txt
 
@@ -28,16 +33,18 @@ eco-src: $(ECO_SRC)/applied.txt
 # The top's own script and settings. Its netlist is the reference for equivalence.
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth_depth$(TOP_INPUT_DEPTH)
 ECO_NETLIST = $(ECO_SYNTH_DIR)/bobbin_tpf.v
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(notdir $(TOP_RTL)))
+ECO_RTL = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(TOP_RTL)))
 
-$(ECO_NETLIST): $(ECO_SRC)/applied.txt $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth_top.tcl
+$(ECO_RTL): $(ECO_SRC)/applied.txt ;
+
+$(ECO_NETLIST): $(ECO_RTL) $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LANE_LEF) tools/synth_top.tcl
 	mkdir -p $(ECO_SYNTH_DIR)
 	TOP_STDCELL_LIB_DIR=$(TOP_PLATFORM)/lib/NLDM \
 	TOP_VT_LIST='$(TOP_VT_LIST)' \
 	TOP_INPUT_DEPTH=$(TOP_INPUT_DEPTH) \
 	TOP_SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	TOP_LANE_LIB=$(TOP_LANE_LIB) \
-	TOP_RTL='$(addprefix $(ECO_SRC)/rtl/,$(notdir $(TOP_RTL)))' \
+	TOP_RTL='$(ECO_RTL)' \
 	TOP_SDC=$(TOP_SDC) \
 	TOP_THREADS=$(THREADS) \
 	$(TOP_SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
@@ -171,3 +178,12 @@ $(ECO_FINAL)/bobbin_tpf_routed.png: $(ECO_FINAL)/bobbin_tpf.def flow/common/layo
 eco-image: $(ECO_FINAL)/bobbin_tpf_routed.png
 
 .PHONY: eco-views eco-handoff eco-check-abstract eco-image
+
+# INTEGRATION TABLES
+# The pin and clock tables of release 1.1, from the ECO layout and the lane's.
+eco-integration-tables: eco-final $(ECO_FINAL_SPEF)
+	$(MAKE) --no-print-directory integration-tables PIN_TOP_ODB=$(ECO_FINAL_ODB) \
+	  CLOCK_TOP_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_TOP_SPEF=$(ECO_FINAL_SPEF) \
+	  INTEGRATION_BUILD=$(ECO_BUILD)/integration
+
+.PHONY: eco-integration-tables
