@@ -180,10 +180,14 @@ and its findings are tabled below.
      - high
      - The controller holds the drop until the next slot that tests the
        link (``eco/10_bond_ctrl.patch``).
-     - Controller unit bench, ``drops`` runs (seeds 10 to 12, places
-       ``idle_pause`` and ``idle_am``). Cycle model invariant "no HEADER
-       from a phy_ready drop to the next TRAIN" (``make eco-model``). The
-       top bench's ready-drop runs.
+     - Top run ``lane_drop``, with one-cycle drops seen in PAUSE and AM
+       slots on idle and busy links: the link must go down in the next free
+       slot, leave down in the next block slot and send TRAIN in the one
+       after. On release 1.0's controller these cases fail with "IDLE where
+       the first TRAIN is due". Controller unit bench, ``drops`` runs
+       (seeds 10 to 12, places ``idle_pause`` and ``idle_am``). Cycle model
+       invariant "no HEADER from a phy_ready drop to the next TRAIN"
+       (``make eco-model``).
    * - E2
      - The specification did not say what the far end loses at a drop, and
        the top bench's PHY decodes every word whatever ``phy_ready`` does,
@@ -191,9 +195,13 @@ and its findings are tabled below.
      - medium
      - The loss window is specified in ``interface.rst`` (Held phy_ready
        drop).
-     - The top bench's PHY model, which discards words while ``phy_ready``
-       is low and loses block lock until the next TRAIN. The loss-window
-       check of the top bench's ready-drop runs.
+     - The top bench's PHY discards each word offered while its lane's
+       ``phy_ready`` is low, and the lane stays unlocked until the next
+       TRAIN. Every stripe whose TRAILER is sampled at or after the dropped
+       word, and whose HEADER is sampled no more than 10 cycles after it,
+       must be missing at the far end, and every other stripe must arrive
+       whole, in every run but ``skew``. Moving the bound to 9 cycles fails
+       ``lane_drop``.
    * - E3
      - ``run_bond.sh`` built ``rtl/tpf_bond_ctrl.sv`` from its own place in
        the tree and made its broken copies from that file, and the

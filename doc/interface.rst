@@ -385,7 +385,13 @@ The far end loses what the PHY dropped. That is the stripe on the wire when
 controller. The window is about 10 block slots, from the lane's transmit
 pipeline and the two-stage ready path. The lanes release a stripe at its
 grant, so these stripes are not sent again, and the far end sees a gap in the
-stripe sequence number. Every other stripe goes out once and whole. No HEADER
+stripe sequence number. Counted from the word that the PHY dropped, a stripe
+is lost if its last block leaves in that word or later and its HEADER block
+completes in a word no more than 10 ``clk_phy`` cycles after it. The first
+block decided from the drop completes 11 cycles after the dropped word: one
+cycle for the controller's input register, one for the command, one for the
+lane's command register and 7 to the word, plus the cycle in which the PHY
+takes it. Every other stripe goes out once and whole. No HEADER
 is granted after the controller has seen the drop until the link has trained
 again.
 

@@ -341,6 +341,125 @@ took 4 min 45 s. The frozen controller's first errors were "HEADER with the link
 up" (``lanes``, cycle 42,274) and "training goes on with the link not up"
 (``drops``, cycle 271).
 
+The top bench's PHY drops the word of every cycle in which a lane's
+``phy_ready`` is low, and that lane's receiver has no block lock until it
+finds its TRAIN block again. A stripe arrives only if all eight lanes end it
+whole, with matching CRC, sequence number and descriptor. The decoder that
+reads every word stays as a tap on the port for the byte scoreboard. In every
+run but ``skew`` the bench checks each stripe against the loss window: with
+the dropped word sampled at cycle k, a stripe is lost exactly when its
+TRAILER is sampled at k or later and its HEADER at k + 10 or earlier, and
+every other stripe must arrive. Each drop is followed from the slot where the
+controller sees it: the first slot that is not a PAUSE, an AM or part of a
+stripe must carry IDLE, down must be left in the first block slot that saw
+every ``phy_ready`` high with ``LINK_ENABLE`` set, the next block slot must
+be TRAIN, and no HEADER may come between.
+
+The ``lane_drop`` run aims 35 one-cycle drops at named slots, on a busy and
+on an idle link. The bench has 12 runs already, the most that the sign-off
+allows, so the cases run in sequence inside ``lane_drop``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Checked
+   * - drop seen in a DATA or TRAILER slot, or in a PAUSE inside a stripe,
+       busy and idle
+     - the stripe finishes, the link goes down in the first free slot after
+       it, then IDLE and TRAIN; 1 stripe lost
+   * - drop seen where the next HEADER is due, busy
+     - no HEADER, down there; 1 lost
+   * - HEADER decided one cycle before the drop reached the controller
+     - 2 lost
+   * - HEADER or TRAILER on the wire when ``phy_ready`` falls
+     - 1 lost for a HEADER; 2 (busy) or 1 (idle) for a TRAILER
+   * - TRAIN slot, PAUSE during training, PAUSE after the IDLE that ends
+       training, AM slot, PAUSE slot, free slot
+     - down in the next slot that tests the link
+   * - flag set in a PAUSE, second drop where the link goes down
+     - leaves down in the next block slot
+   * - second drop where the link would leave down
+     - leaves one block slot later
+   * - ``LINK_ENABLE`` cleared with a drop
+     - the link stays down until ``LINK_ENABLE`` returns
+   * - data-path reset with the flag set
+     - the link trains once after the settings arrive
+
+No release 1.0 check of the top bench asserted "no effect" outright. These
+checks changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+     - Rule followed
+   * - ``lane_drop`` rounds of 1, 3 and 7 cycles
+     - no retrain awaited; the bench waited only after drops of 20 cycles
+       or more
+     - every round goes down in the first free slot after the TRAILER and
+       trains again
+     - "A stripe in progress still finishes first."
+   * - the bench PHY
+     - decoded every word
+     - a stripe reaches the far end if and only if it lies outside the loss
+       window
+     - "The far end loses what the PHY dropped"
+   * - every drop in ``random``, ``link_hold`` and ``lane_drop``
+     - a retrain accepted at any time after a disturbance
+     - the exact slots above
+     - "every decision that tests the link ... sees a set flag as a link
+       fault" and "Down leaves for training on the live condition, as now"
+
+Run on release 1.0's controller, the cases where the releases differ fail
+(typically "HEADER where the link goes down" and "IDLE where the first TRAIN
+is due"); the TRAIN-slot, free-slot, long-drop, down, ``LINK_ENABLE`` and
+reset cases pass there, as the two releases behave the same in them. A bench
+with the loss window's HEADER bound at k + 9 fails with "1 stripes lost,
+expected 2". The planted fault ``eco1_drop_after_trailer.patch`` fails
+``lane_drop`` with "HEADER where the link goes down".
+
+On the patched RTL the bench passes 17 of 17 items with the figures of
+release 1.0 (911, 910, 875 and 1,024 beats), coverage is 100% of lines and
+99.6% of branches, and the sign-off's mutant draw is caught in full (30 of
+30 and 20 of 20).
+
+Every own check of release 1.0 also runs on the ECO layout (``make
+eco-checks``), and ``make eco-checks-cases`` rejects 12 bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.0
+   * - four-state check
+     - 19 of 19 pass: 9 on the patched RTL, 5 on the ECO synthesis and 5 on
+       the ECO final netlist, each with the lane's netlist
+     - 16 of 16
+   * - scan flush against ``tests/scan/bobbin_tpf_chains.csv``
+     - all 23 chains as the table, chain 21 at 160, not inverting
+     - chain 21 at 159, inverting
+   * - flat timing, setup at SS func
+     - +119.7 ps
+     - +119.7 ps
+   * - flat timing, hold at FF (both modes)
+     - +2.1 ps
+     - +2.0 ps
+   * - bonding loop
+     - 5 edges, six runs
+     - 5 edges
+   * - Vt mix, top final layout
+     - 2.82% SLVT of 33,887 cells
+     - 2.82% of 33,882
+   * - views and abstract
+     - 2,288 tables, 0 misses; notch free, 73 of 73 nets routed
+     - the same
+
 Open points
 -----------
 
@@ -415,6 +534,30 @@ Open points
   first decision after a reset then never sees the link up, and the flag
   clears on that edge. We showed the outputs equal by a formal comparison
   that is not kept here, and left that broken copy out of the unit bench.
+- Whether ``LINK_ENABLE`` cleared in the same slot as a drop is seen in that
+  slot cannot be confirmed at the ports, because the delay through the
+  register handshake depends on where the handshake stands when the write
+  lands. The top bench measures that delay first and aims at it; in 9 of 20
+  seeds the trial confirmed it exactly.
+- The flag's clear by a data-path reset cannot be seen at the ports, since
+  going down clears the flag long before the settings arrive. That case
+  checks only that the link trains once after the reset.
+- The top bench does not assert the number of lost stripes for the busy AM
+  and busy PAUSE-inside-a-stripe cases (the per-stripe rule still applies),
+  and the ``skew`` run does not use the far end.
+- Mutant draws other than the sign-off's leave survivors outside the
+  controller: seed 2 leaves five (input buffer, lane buffer, packer, a
+  register crossing, the descriptor FIFO) and seed 3 three
+  (``tpf_stripe_bus.sv`` line 34, ``tpf_lane_framer.sv`` line 40,
+  ``tpf_lane_buffer.sv`` line 368). None is in the bonding controller, and
+  none was given a test in this release.
+- The top bench's ``random`` run fails with ``+seed=35`` ("input script
+  stalled" at 39,100 ns), on release 1.0's bench and RTL as well. The cause
+  was not looked for.
+- At FF in func the worst flat setup slack fell from 303.2 to 294.9 ps on the
+  ECO layout. The path's own delay is unchanged: the added flop moved the
+  ``clk_phy`` port budgets' reference pin, and with it the clock
+  reconvergence pessimism on that path.
 - The unit bench does not aim at a drop in an AM slot on a busy link
   (``busy_am``), and seeds 10 to 12 aim at the places in the same order.
 - The cycle model leaves ``LINK_ENABLE`` out, on an argument that it does not
