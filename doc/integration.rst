@@ -5,19 +5,27 @@ Integration notes
 carries one instance. These notes give what chip integration needs beyond
 the ports and formats of ``interface.rst``.
 
+These notes are for release 1.1, whose top level is release 1.0's layout
+with ECO 1 (``plan.rst``, ECO 1). The ECO kept every port, pin and the
+outline, so the notes of release 1.0 still hold except where a section says
+otherwise.
+
 The pin and clock tables are generated from the final layouts and stand in
 ``pins.rst`` and ``clocks.rst``. The committed ones come from the layouts of
-run ``release_1_0`` (commit 22bfe10), and ``make integration-tables
-DOC_UPDATE=1`` writes them again from the current build. Without
-``DOC_UPDATE`` the target writes them under ``build/integration``, so a
-layout can be compared with the committed tables first.
+run ``release_1_1``, with the top taken from the ECO layout (``make
+eco-integration-tables DOC_UPDATE=1``). ``make integration-tables
+DOC_UPDATE=1`` writes them from release 1.0's layouts. Without
+``DOC_UPDATE`` both targets write under the build folder, so a layout can
+be compared with the committed tables first.
 
 Views
 -----
 
-``make handoff`` builds every view of both levels from the final layouts
-into ``build/handoff`` and lists each file with its size and hash, and the
-commit it was built from, in ``build/handoff/handoff.txt``.
+``make handoff`` builds every view of release 1.1 from the final layouts,
+the top from the ECO layout, into ``build/handoff`` and lists each file
+with its size and hash, and the commit it was built from, in
+``build/handoff/handoff.txt``. ``make handoff-1.0`` writes release 1.0's
+views the same way into ``build/handoff_1_0``.
 
 .. list-table::
    :header-rows: 1

@@ -20,6 +20,27 @@ bobbin_tpf,setup_slack_ns,0.120417
 bobbin_tpf,synth_cells,17536
 bobbin_tpf,timed_endpoints,20855
 bobbin_tpf,wire_length_um,325783
+bobbin_tpf_eco1,bench_burst_beats_accepted,1024
+bobbin_tpf_eco1,bench_burst_peak_lane_words,141
+bobbin_tpf_eco1,bench_bursty_beats_per_1000_cycles,875
+bobbin_tpf_eco1,bench_hold_peak_lane_words,257
+bobbin_tpf_eco1,bench_input_beats_per_1000_cycles,911
+bobbin_tpf_eco1,bench_tlast_beats_per_1000_cycles,910
+bobbin_tpf_eco1,bench_window_end_ns,11098
+bobbin_tpf_eco1,bench_window_start_ns,3098
+bobbin_tpf_eco1,cell_area_um2,4328.63
+bobbin_tpf_eco1,core_area_um2,97930
+bobbin_tpf_eco1,die_area_um2,99561.1
+bobbin_tpf_eco1,excepted_endpoints,410
+bobbin_tpf_eco1,exceptions,15
+bobbin_tpf_eco1,hold_slack_ns,0.00925
+bobbin_tpf_eco1,max_delays_ns,1
+bobbin_tpf_eco1,period_ns,1
+bobbin_tpf_eco1,power_mw,392.826
+bobbin_tpf_eco1,setup_slack_ns,0.120417
+bobbin_tpf_eco1,synth_cells,17480
+bobbin_tpf_eco1,timed_endpoints,20859
+bobbin_tpf_eco1,wire_length_um,325811
 tpf_lane,bench_buffer_words,256
 tpf_lane,cell_area_um2,1107.53
 tpf_lane,core_area_um2,3625.24
