@@ -1,3 +1,81 @@
+Release 1.1
+===========
+
+Release 1.1 of Bobbin-TPF hands over the top level ``bobbin_tpf`` with one
+functional change made as an ECO on release 1.0's routed top. The bonding
+controller holds a ``phy_ready`` drop until the next slot that tests the
+link, so the link goes down and trains again after any drop
+(``interface.rst``, Held phy_ready drop). The lane partition ``tpf_lane`` is
+release 1.0's. The ports, pins, outline, register map and every frame and
+block format are unchanged. Its design and figures come from commit 9ffb17a;
+the commits after it add only recorded figures, generated tables, run
+records and documents.
+
+ECO
+---
+
+The RTL change and the bench, unit-test and model changes that go with it
+are patches in ``eco/``, which make applies to a copy of the frozen sources.
+``flow/bobbin_tpf/eco1.tcl`` adds one scan flip-flop and four gates in fill
+sites beside the controller, moves one input of the link condition's OR
+tree to the masked enable, hangs the flip-flop on the nearest ``clk_phy``
+leaf, stitches it into chain 21 and routes only the 16 nets it touched
+again (``plan.rst``, ECO 1). No cell was removed, moved or resized. Release
+1.0 had no spare cells, so the ECO changes the base layers at its new cells.
+Chain 21 now holds 160 flip-flops and no longer inverts
+(``tests/scan/bobbin_tpf_chains.csv``). The run records are
+``runs/bobbin_tpf_eco1.rst`` and ``runs/release_1_1.rst``.
+
+Runs
+----
+
+All runs were made in a fresh clone of 9ffb17a with an empty ``build/``, at
+eight threads (run ``release_1_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at ``tpf_lane``, ``bobbin_tpf`` and
+       ``bobbin_tpf_eco1``, every own check passes on release 1.0's layouts
+       and on the ECO layout, 59 min
+   * - ``make handoff``
+     - every view of release 1.1 written, with ``build/handoff/handoff.txt``
+   * - ``make handoff-1.0``
+     - every view of release 1.0 written into ``build/handoff_1_0``
+   * - ``make cases``
+     - 56 of 56 bad inputs rejected
+   * - ``signoff run signoff/bobbin_tpf_eco1.toml --release``
+     - SIGNOFF PASS, 32 passed, 26 min, on the same build after the record
+       was committed (8ccd479)
+
+Views
+-----
+
+``make handoff`` writes release 1.1's views into ``build/handoff``: the
+lane's as in release 1.0, and the top's from the ECO layout, with the same
+kinds as release 1.0 below (GDS with the lanes merged, LEF abstract with the
+notch free, Liberty at SS, TT and FF with no checks on the reset ports,
+netlist, SPEF, SDC of ``func`` and ``shift``). Their paths are in
+``integration.rst`` (Views).
+
+Known limits
+------------
+
+Release 1.0's limits below still hold, except that a ``phy_ready`` drop
+shorter than the stripe in progress now retrains the link. In addition:
+
+- The far end loses the stripes of the loss window at each drop, about 10
+  block slots, and these are not sent again.
+- Scan patterns must be built from release 1.1's chain table: chain 21
+  holds 160 flip-flops and passes its data true.
+- At FF the flat hold margin is 2.1 ps, on the ``phy_ready`` inputs of
+  lanes 3 and 4, as in release 1.0.
+- The open points of verification for release 1.1 are listed in
+  ``verification.rst``.
+
 Release 1.0
 ===========
 

@@ -61,10 +61,11 @@ register pins that release 1.0's route reports too.
 Before and after
 ----------------
 
-Release 1.0 is run ``release_1_0`` (commit 22bfe10). The ECO figures come
-from run ``eco1_layout_try1``, a sign-off of the ECO layout with every group
-but the bench, coverage, mutants, gatesim, goals, faults and record, and from
-``eco1_func_try`` for those groups.
+Release 1.0 is run ``release_1_0`` (commit 22bfe10), and the ECO is run
+``release_1_1`` (commit 9ffb17a), both ``make signoff`` in a fresh clone. In
+``release_1_1`` the rebuilt release 1.0 top came out byte for byte equal to
+``release_1_0``'s final DEF, and the ECO layout equal to the one of the
+working runs ``eco1_layout_try1`` and ``eco1_func_try``.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,19 @@ cells_removed 0, cells_moved 0, cells_resized 0 and nets_rerouted 20. The
 router rewired four nets beside the 16 it was given. Equivalence of the ECO
 netlist with the synthesis of the patched RTL was proved with nothing
 undecided, and the rtl check passed. Gatesim passed 24 of 24 runs, the
-mutant draw was caught in full, and both planted faults failed their
-checks.
+mutant draw was caught in full (30 of 30, 20 of 20), and both planted faults
+failed their checks.
+
+::
+
+   SIGNOFF PASS bobbin_tpf_eco1: 31 passed; not applicable: antenna, rebuilt, record
+   PASS  frozen       8 of 8 items passed, 116 s
+           note: netlist: frozen.except allows 7 changes
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  faults       2 of 2 items passed, 135 s
+   drop/VDD  0.67386 % (at most 1.2), 4.72 mV at load_slew15760 (218.808, 1.35)
+   drop/VSS  0.59743 % (at most 1.2), 4.18 mV at load_slew11067 (151.497, 2.16)
+   figures: cells_added=5 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=20
 
 What failed on the way
 ----------------------

@@ -39,3 +39,8 @@ clean_signoff_1,2026-12-26,both,signoff,0.1028,0.0,0.0125,2,0,4408.1,0f27af1,"ma
 release_1_0a,2026-12-26,both,signoff,,,,,,,689329d,"fresh clone: make test passed; make signoff with --record --release refused at the lane (record and release are separate runs); make cases: the top swap and cut-view cases were rejected with other messages than named; clock report counted unused input ports; fixed in 22bfe10"
 release_1_0,2026-12-26,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,22bfe10,"fresh clone: make signoff --record SIGNOFF PASS, then signoff --release SIGNOFF PASS (202 s); IR 0.43%/0.36%"
 release_1_0,2026-12-26,bobbin_tpf,signoff,0.1204,0.0,0.0093,,0,4327.9,22bfe10,"fresh clone: make signoff --record SIGNOFF PASS with every own check (2,083 s), then signoff --release SIGNOFF PASS (1,570 s); IR 0.67%/0.60%; flat hold +2.0 ps at FF; make cases 44 of 44; make handoff"
+eco1_layout_try1,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,f50ff79,"first ECO layout, every group but bench, coverage, mutants, gatesim, goals, faults and record: all pass; 5 cells added, none removed or moved; equiv proved; IR 0.67%/0.60%"
+eco1_func_try,2026-12-26,bobbin_tpf_eco1,signoff,,,,,,,021ae2b,"gatesim 24 of 24, coverage 100%/99.6%, mutants 30 of 30 and 20 of 20, both planted faults caught"
+release_1_1,2026-12-26,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,9ffb17a,"fresh clone: make signoff --record SIGNOFF PASS; lane unchanged from release 1.0"
+release_1_1,2026-12-26,bobbin_tpf,signoff,0.1204,0.0,0.0093,,0,4327.9,9ffb17a,"fresh clone: release 1.0 rebuilt, final DEF equal to release_1_0's; SIGNOFF PASS"
+release_1_1,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,9ffb17a,"fresh clone: make signoff --record SIGNOFF PASS at all three levels, 3,567 s, every own check on the ECO layout passes; then signoff --release SIGNOFF PASS (1,567 s); flat hold +2.1 ps at FF; make cases 56 of 56"

@@ -7,7 +7,48 @@ encoding, scrambling and alignment markers. It is built in ASAP7 at 1.0 GHz
 as the top level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each
 holding its 256-word lane buffer on four `fakeregfile_64x64` macros.
 
-![routed top level](runs/bobbin_tpf_routed.png)
+![routed top level of release 1.1](runs/bobbin_tpf_eco1_routed.png)
+
+## Release 1.1
+
+Release 1.1 makes one functional change as an ECO on release 1.0's routed
+top: the bonding controller holds a `phy_ready` drop until the next slot that
+tests the link, so a drop seen in a PAUSE or AM slot or inside a stripe now
+takes the link down and it trains again (`doc/interface.rst`, Held
+phy_ready drop). The far end loses the stripes of the loss window, about 10
+block slots, and sees a gap in the stripe sequence number. Ports, pins,
+outline, register map, the lane and every format are unchanged.
+
+The RTL, bench, unit-test and model changes are patches in `eco/`, which
+make applies to a copy under `build/`; `rtl/` and `tb/` stay as released.
+`flow/bobbin_tpf/eco1.tcl` adds one scan flip-flop and four gates in fill
+sites beside the controller, removes, moves and resizes nothing, and routes
+the 16 touched nets again. Scan chain 21 now holds 160 flip-flops and no
+longer inverts. The ECO level `bobbin_tpf_eco1` is **signed off**: one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 9ffb17a gave
+SIGNOFF PASS at `tpf_lane`, `bobbin_tpf` and `bobbin_tpf_eco1`, with every
+own check passing on release 1.0's layouts and on the ECO layout, and
+`make cases` rejected all 56 bad inputs, and `signoff run
+signoff/bobbin_tpf_eco1.toml --release` then gave SIGNOFF PASS (run `release_1_1`,
+[runs/release_1_1.rst](runs/release_1_1.rst), ECO record
+[runs/bobbin_tpf_eco1.rst](runs/bobbin_tpf_eco1.rst)). Its design and figures
+come from commit 9ffb17a; later commits add only records, generated tables
+and documents. The release notes are in [doc/release.rst](doc/release.rst).
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS with the limits of `bobbin_tpf` | PASS: setup +0.120 ns at SS, hold +0.009 ns, DRC and LVS pass, equivalence with the patched RTL's synthesis proved | `release_1_1`, 9ffb17a |
+| Frozen release 1.0 | ports, pins, pin order, outline and placement kept, exceptions named | pass, 7 netlist and 1 clock-tree exception | `release_1_1`, 9ffb17a |
+| ECO targets | cells added at most 5; removed, moved, resized 0 | 5, 0, 0, 0; 20 nets rerouted | `release_1_1`, 9ffb17a |
+| Static IR drop | 1.2% per rail | 0.67% VDD, 0.60% VSS (392.8 mW) | `release_1_1`, 9ffb17a |
+| Input throughput | at least 875 beats in 1,000 cycles | 911, 910 (`tlast` on every beat), 875 (bursts) | top bench on the patched RTL, `release_1_1`, 9ffb17a |
+| Burst after idle | 1,024 beats | 1,024 | top bench `burst`, `release_1_1`, 9ffb17a |
+| Ready drops | TRAIN at the specified slot, no HEADER between, exactly the loss window missing | 35 aimed one-cycle drops pass on the patched RTL and the ECO netlist; release 1.0's controller fails them | top bench `lane_drop`, sign-off `bench` and `gatesim`, `release_1_1`, 9ffb17a |
+| Broken controller | a drop acting only after a TRAILER must fail | fails the unit bench and the top bench | sign-off `faults`, `release_1_1`, 9ffb17a |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 30 of 30, 20 of 20 | `release_1_1`, 9ffb17a |
+| Scan flush | all 23 chains, chain 21 at 160 as the chain table | pass, both seeds | `make eco-checks`, `release_1_1`, 9ffb17a |
+| Flat timing | no negative slack, SS and FF, both modes | setup +119.7 ps at SS, hold +2.1 ps at FF | `make eco-checks`, `release_1_1`, 9ffb17a |
+| Four-state check | no control output unknown after a reset | 19 runs pass, patched RTL and both ECO netlists | `make eco-checks`, `release_1_1`, 9ffb17a |
 
 ## Release 1.0
 
@@ -46,9 +87,27 @@ notes are in [doc/release.rst](doc/release.rst) and the integration notes in
 
 ## What is open
 
-`signoff/pending` has no rows, and no target is open. The release's known
-limits are in [doc/release.rst](doc/release.rst). These weaknesses of
-verification are listed in `doc/verification.rst` (Open points):
+`signoff/pending` has no rows, and no target is open. The known limits of
+both releases are in [doc/release.rst](doc/release.rst). These weaknesses of
+verification are listed in `doc/verification.rst` (Open points). Release
+1.1 adds:
+
+- A controller that keeps the drop through a data-path reset cannot be told
+  apart at the ports, so that broken copy is left out of the unit bench, and
+  the top bench sees the reset's clear only as one training after the reset.
+- Whether `LINK_ENABLE` cleared in the same slot as a drop is seen in that
+  slot cannot be confirmed at the ports; the top bench measures the register
+  handshake's delay and aims at it.
+- The cycle model leaves `LINK_ENABLE` out on an argument, with one TRAIN
+  block; the far end's loss is checked by the top bench only.
+- Mutant draws other than the sign-off's leave survivors outside the
+  controller (five with seed 2, three with seed 3), and the top bench's
+  `random` run fails with seed 35, on release 1.0's bench and RTL as well.
+- The top bench does not assert the lost count in its busy AM and busy
+  PAUSE-inside-a-stripe cases, and the unit bench aims no drop at a busy AM
+  slot.
+
+Earlier points:
 
 - The register file model's read check does not judge the first read of
   each address.
@@ -107,7 +166,7 @@ sign-off of both levels and the top's floorplan and scan check.
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels to GDS, runs the sign-off command whole at each level
+rebuilds every level to GDS, runs the sign-off command whole at each level
 and then the project's own checks: the four-state check, the bonding loop,
 Vt mix, channels, layers, scan flush through every chain, flat timing, the
 floorplan and scan targets, the memory release, the timing views and the
@@ -119,7 +178,18 @@ figures. `make handoff` gathers every view of both levels into
 `make integration-tables` writes the pin and clock tables from the final
 layouts. `make cases` runs every own check against the bad inputs it must
 reject. `make model` runs the Murphi
-models of the bonding protocol (outside CI). Stage targets are `lane-synth`,
+models of the bonding protocol (outside CI), release 1.1's included.
+
+Release 1.1 runs from the same commands. `make signoff` goes on from
+release 1.0's top to the ECO: `eco-src` applies the patches in `eco/` to a
+copy of the sources under `build/bobbin_tpf_eco1/src`, `eco-synth`
+synthesises it, `eco-stage` runs the ECO on release 1.0's routed top,
+`eco-final` and `eco-handoff` write its layout and views, the sign-off
+command runs at `bobbin_tpf_eco1`, and `eco-checks` runs every own check on
+the ECO layout. `make handoff` writes release 1.1's views, and
+`make handoff-1.0` release 1.0's into `build/handoff_1_0`. `make test` also
+runs the patched model tests, the controller's unit bench (`eco-unit`) and
+the ECO level's bench group. Stage targets are `lane-synth`,
 `lane-place`, `lane-views`, `top-synth`, `top-floorplan`, `top-place`,
 `top-cts`, `top-route` and `top-final`.
 
@@ -139,6 +209,7 @@ models of the bonding protocol (outside CI). Stage targets are `lane-synth`,
 | `doc/` | plan, interface specification, design review, lane budgets, bonding models, verification, integration notes with pin and clock tables, release notes |
 | `rtl/`, `models/` | RTL, one module per file; models of the macro and the clock-gate cell |
 | `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, check inputs |
+| `eco/` | release 1.1's patches of the RTL, benches, unit test and models |
 | `model/` | Python reference model and the Murphi models |
 | `constraints/`, `flow/`, `mk/` | SDC by level and mode, floorplan, power and hook scripts, make rules |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
