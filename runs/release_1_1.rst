@@ -70,5 +70,14 @@ Own checks on the ECO layout (``make eco-checks``, inside ``make signoff``):
    READBACK PASS build/bobbin_tpf_eco1/abstract/bobbin_tpf.lef
 
 The figures of ``bobbin_tpf_eco1`` against release 1.0 are in
-``bobbin_tpf_eco1.rst``. Not run in this clone: ``make test`` (run by the CI
-trial instead) and ``make model``.
+``bobbin_tpf_eco1.rst``.
+
+After the release run, ``make model THREADS=4`` in the same clone passed in
+388 s: release 1.0's cycle and message models, release 1.1's cycle model
+with the flag (3,582,961 states) and the unchanged message model, and each
+of the five faulted copies rejected on its own error. ``make test`` ran as a
+CI trial instead: ``.ci/run`` on a clean clone of 8f1b09c, as root with an
+empty ``HOME``, passed in 10 min 58 s (exit 0), with the ECO level's bench
+group at 17 of 17 items, the patched model tests at 41 passed and the
+controller's unit bench at 36 passed. The lock check was not applicable in
+that clone, which has no lock beside it.
