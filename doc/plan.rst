@@ -23,7 +23,7 @@ Top level, in data order:
      - Function
    * - ``tpf_input_buffer``
      - clk_core
-     - ``INPUT_DEPTH`` beats (1 to 3, default 2) between the port and the packer
+     - ``INPUT_DEPTH`` beats (1 to 3, default 1 in the RTL and the sign-off build) between the port and the packer
    * - ``tpf_frame_packer``
      - clk_core
      - drops null bytes, packs stripe words, cuts frames, writes descriptors

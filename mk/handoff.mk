@@ -65,9 +65,11 @@ $(HANDOFF_TOP)/bobbin_tpf_%.sdc: $(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef constraint
 
 # LIST
 $(HANDOFF)/handoff.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
-	commit=$$(git describe --always --dirty --abbrev=7); \
+	commit=$$(git rev-parse --short=7 HEAD); \
+	changed=$$(git status --porcelain --untracked-files=no | cut -c4- | tr '\n' ' '); \
 	cd $(HANDOFF) && { \
 	  echo "Hand-off views of bobbin_tpf release $(HANDOFF_RELEASE), commit $$commit"; \
+	  if [ -n "$$changed" ]; then echo "Tracked files changed since that commit when this list was written: $$changed"; fi; \
 	  echo; \
 	  for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 	    printf '%-32s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16); \
