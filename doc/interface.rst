@@ -407,7 +407,8 @@ The register port is synchronous to ``clk_reg``. A request is presented with
 until it completes. It completes at the first rising edge at which
 ``reg_req`` and ``reg_ack`` are both high. ``reg_ack`` is a flip-flop output
 that is high for exactly one cycle per request and never in two consecutive
-cycles. ``reg_rdata`` is valid in that cycle, and is 0 after a write. The
+cycles. ``reg_rdata`` is valid in that cycle, and is 0 after a write. It is
+0 in every cycle with ``reg_ack`` low once ``rst_reg_n`` has acted. The
 requester may hold ``reg_req`` high after the completing edge to present the
 next request. ``reg_ack`` stays low while the register domain is in reset.
 
@@ -656,6 +657,10 @@ and the lane's stripes are undefined until the next data-path reset. After a
 reset ``wr_space`` can first rise at the second edge at which ``rst_core_n``
 is high, so a writer that keeps the rule above makes its first transfer at
 the third edge or later.
+
+The lane registers ``rst_phy_n`` once as well, and ``bond_phy_ready`` is low
+from the first ``clk_phy`` edge with the lane's ``clk_phy`` side in reset
+until the second edge at which ``rst_phy_n`` is high again.
 
 ``bond_cmd`` is registered in the lane before use. Its codes:
 

@@ -20,6 +20,8 @@ module tpf_lane_tb;
   localparam int READY_PHY_EDGES   = 21;    // and phy part
   localparam int MAX_LATENCY       = 24;    // command to first PHY word
   localparam int ERROR_LIMIT       = 20;
+  localparam int WATCHDOG_PHY_CYCLES  = 400000;
+  localparam int WATCHDOG_CORE_CYCLES = 4000;
 
   string test_name = "workload";
   int seed = 1;
@@ -28,8 +30,8 @@ module tpf_lane_tb;
   real core_half_ns = 0.5;
   real phy_half_ns = 0.5;
   real phy_phase_ns = 0.0;
-  real watchdog_ns = 100000.0;
-  real ready_timeout_ns = 24.0;
+  real watchdog_ns = 0.0;
+  real ready_timeout_ns = 0.0;
   int core_ratio = 1;            // clk_core period in clk_phy periods
   int space_delay = 8;           // the writer's d, 2 to 8
 
@@ -55,6 +57,8 @@ module tpf_lane_tb;
   bit refill_wait = 1'b0;        // writer idle while the lane drains
   bit overrun = 1'b0;            // writes against wr_space within the lane's capacity
   int min_overruns = 0;
+  bit overrun_after_hold = 1'b0; // the same once the limit has been measured
+  int late_every = 0;            // every n-th reset releases clk_phy after the writer has filled the lane
 
   // DUT PORTS
   logic        clk_core = 1'b0;
@@ -112,6 +116,12 @@ module tpf_lane_tb;
   int low_space_transfers = 0;   // taken with wr_space low at their edge
   int overruns = 0;              // taken against the writer's own rule
   int peak_words = 0;            // written and not yet read, away from resets
+  int masked_ready_edges = 0;    // bond_phy_ready low in reset with phy_ready high
+  int window_ends = 0;           // frame ends taken while the lane still counts 16 descriptors
+  int late_releases = 0;
+  int late_fills = 0;            // late releases with at least half the lane written
+  int late_words_min = LANE_WORDS;
+  int late_words_max = 0;
   int first_delay_min = 1000;
   int first_delay_max = 0;
   int core_released_first = 0;
@@ -139,6 +149,9 @@ module tpf_lane_tb;
   bit phy_in_reset = 1'b1;
   bit writer_done = 1'b0;
   bit link_held = 1'b0;      // link down behind hold_link
+  bit late_release = 1'b0;   // clk_phy side held in reset while the writer fills the lane
+  int late_target = 0;       // words the writer puts in before clk_phy is released
+  bit late_drain = 1'b0;     // writer idle until the late fill has been sent
 
   task automatic report_error(string message);
     errors++;
@@ -164,6 +177,14 @@ module tpf_lane_tb;
     $display("first stored transfer %0d to %0d clk_core cycles after each reset", first_delay_min, first_delay_max);
     $display("transfers with wr_space low %0d, against the writer's rule %0d, peak %0d words held",
              low_space_transfers, overruns, peak_words);
+    $display("frame ends taken while 16 descriptors were still counted: %0d", window_ends);
+    $display("bond_phy_ready low in reset with phy_ready high: %0d clk_phy edges", masked_ready_edges);
+    if (late_fills > 0) begin
+      $display("late clk_phy releases %0d, %0d of them with %0d to %0d words held", late_releases, late_fills,
+               late_words_min, late_words_max);
+    end else if (late_releases > 0) begin
+      $display("late clk_phy releases %0d, none with %0d words held", late_releases, LANE_WORDS / 2);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -260,6 +281,8 @@ module tpf_lane_tb;
         size_mode = SIZE_TINY;
         size_mode_after_hold = SIZE_TINY;
         end_alone_chance = 50;
+        overrun_after_hold = 1'b1;
+        min_overruns = 20;
       end
       "resets": begin
         frame_total = 900;
@@ -272,6 +295,7 @@ module tpf_lane_tb;
         reset_spacing = 2500;
         overrun = 1'b1;
         min_overruns = 20;
+        late_every = 2;
       end
       "retrain": begin
         frame_total = 700;
@@ -327,11 +351,11 @@ module tpf_lane_tb;
     // clk_phy runs up to 0.8% off clk_core, so their edges drift through each other.
     core_half_ns = period_ns / 2.0;
     phy_half_ns = core_half_ns * (1.0 + (phy_random(2) == 0 ? 1.0 : -1.0) * (0.002 + 0.002 * phy_random(4)));
-    phy_phase_ns = core_half_ns * phy_random(100) / 100.0;
+    phy_phase_ns = phy_half_ns * phy_random(100) / 100.0;
     // A slow clk_core lets one core edge see more than 64 words taken, which only a wide release count holds.
     core_half_ns = core_half_ns * core_ratio;
-    watchdog_ns = 400000.0 * period_ns + 8000.0 * core_half_ns;
-    ready_timeout_ns = 2.0 * core_half_ns * READY_CORE_EDGES + period_ns * READY_PHY_EDGES;
+    watchdog_ns = 2.0 * phy_half_ns * WATCHDOG_PHY_CYCLES + 2.0 * core_half_ns * WATCHDOG_CORE_CYCLES;
+    ready_timeout_ns = 2.0 * core_half_ns * READY_CORE_EDGES + 2.0 * phy_half_ns * READY_PHY_EDGES;
     core_reset_hold = 16 + core_random(4);
     // The phy side leaves reset only after the core side has been reset, also with a slow clk_core.
     phy_reset_hold = (16 + phy_random(4)) * core_ratio;
@@ -366,6 +390,7 @@ module tpf_lane_tb;
   int core_release_edge = -1;
   int read_history[SPACE_LAG];
   int trailer_history[SPACE_LAG];
+  int header_history[3];
 
   bit frame_open = 1'b0;
   int frame_words = 0;
@@ -392,6 +417,9 @@ module tpf_lane_tb;
     end
     for (int k = 0; k < 32; k++) begin
       frame_data[k] = '0;
+    end
+    foreach (header_history[k]) begin
+      header_history[k] = 0;
     end
   end
 
@@ -520,11 +548,13 @@ module tpf_lane_tb;
     end
     size_mode = size_mode_after_hold;
     burst_mode = hold_mode == HOLD_WORDS;
+    overrun = overrun || overrun_after_hold;
   endtask
 
   // A transfer that wr_space did not allow must still be taken while the lane holds at most 256 words and
   // 16 descriptors. One is made at the first edge out of the lane's reset, where wr_space is still low. Within
-  // the margin every wanted transfer is made, so the lane fills to exactly 256 words whenever it gets there.
+  // the margin every wanted transfer is made, so the lane fills to exactly 256 words or 16 descriptors whenever it
+  // gets there, and a frame end follows each HEADER before the lane has counted the release.
   function automatic bit against_rule();
     int held;
     if (!overrun || !core_reset_next || space_history[space_delay-2]) begin
@@ -535,7 +565,8 @@ module tpf_lane_tb;
     end
     held = words_in - words_read;
     return core_quiet >= 2 * SPACE_LAG && !phy_in_reset && held < LANE_WORDS && frames_in - headers < LANE_DESCRIPTORS
-           && (held >= LANE_WORDS - SPACE_MARGIN || core_random(4) == 0);
+           && (held >= LANE_WORDS - SPACE_MARGIN || frames_in - headers >= LANE_DESCRIPTORS - SPACE_MARGIN
+               || core_random(4) == 0);
   endfunction
 
   task automatic drive_writer();
@@ -552,7 +583,9 @@ module tpf_lane_tb;
     wanted = 1'b0;
     overrun_driven = 1'b0;
 
-    if (refill_wait) begin
+    if ((late_release && words_in >= late_target) || late_drain) begin
+      // Idle at the late fill's target, then until all of it has been sent.
+    end else if (refill_wait) begin
       // Resumes once the link is held and down again.
       refill_wait = drain_target != 0 || !link_held;
       eager = !refill_wait;
@@ -689,6 +722,11 @@ module tpf_lane_tb;
         word_queue.push_back(wr_data);
         words_in++;
       end
+      // A release reaches the lane's count 4 clk_core edges after its HEADER at the earliest.
+      if (wr_frame_end && core_quiet >= 2 * SPACE_LAG && !phy_in_reset
+          && frames_in - header_history[2] >= LANE_DESCRIPTORS) begin
+        window_ends++;
+      end
       if (wr_frame_end) begin
         descriptor_queue.push_back(wr_desc);
         end_time_queue.push_back($realtime);
@@ -711,6 +749,9 @@ module tpf_lane_tb;
     end
     read_history[0] = core_sample_reset ? words_read : 0;
     trailer_history[0] = core_sample_reset ? trailers : 0;
+    header_history[2] = header_history[1];
+    header_history[1] = header_history[0];
+    header_history[0] = core_sample_reset ? headers : 0;
     space_history = {space_history[6:0], core_sample_space};
 
     // RESET DRIVER
@@ -738,6 +779,23 @@ module tpf_lane_tb;
     end
     rst_core_n <= core_reset_next;
 
+    // LATE RELEASE
+    // The clk_phy side is held in reset until the writer reaches its target or wr_space stops it. With 128 words
+    // or more beyond the completion check, a wrong bit 7 in its count leaves a stripe incomplete for good.
+    if (late_release && core_quiet >= 2 && (words_in >= late_target || blocked_cycles >= 64 || writer_done)) begin
+      late_release = 1'b0;
+      late_drain = 1'b1;
+      late_releases++;
+      if (words_in >= LANE_WORDS / 2) begin
+        late_fills++;
+        late_words_min = words_in < late_words_min ? words_in : late_words_min;
+        late_words_max = words_in > late_words_max ? words_in : late_words_max;
+      end
+    end
+    if (late_drain && !phy_in_reset && frames_in == headers) begin
+      late_drain = 1'b0;
+    end
+
     drive_writer();
   end
 
@@ -759,6 +817,7 @@ module tpf_lane_tb;
   logic s_bond_phy_ready = 1'b0;
   logic s_phy_ready = 1'b0;
   logic previous_phy_ready = 1'b0;
+  logic [1:0] phy_reset_history = '1;   // rst_phy_n at the last two edges
   int phy_reset_edges = 0;
   int phy_release_edge = 0;
   realtime phy_release_time = 0.0;
@@ -1233,6 +1292,19 @@ module tpf_lane_tb;
 
     receive_word(s_word);
     check_phy_outputs();
+
+    // STATUS IN RESET
+    // The lane registers rst_phy_n once and bond_phy_ready behind it, so the status seen here follows rst_phy_n
+    // as sampled two edges before.
+    if (!phy_reset_history[1]) begin
+      if (s_bond_phy_ready !== 1'b0) begin
+        report_error($sformatf("bond_phy_ready %b with the lane's clk_phy side in reset", s_bond_phy_ready));
+      end
+      if (previous_phy_ready === 1'b1) begin
+        masked_ready_edges++;
+      end
+    end
+    phy_reset_history = {phy_reset_history[0], s_reset};
     previous_phy_ready = s_phy_ready;
 
     // RESET SCHEDULE
@@ -1244,6 +1316,10 @@ module tpf_lane_tb;
       reset_window = 1'b1;
       rx_state = RX_OFF;
       next_reset_edge = phy_edge + reset_spacing + phy_random(reset_spacing);
+      if (late_every > 0 && resets_done % late_every == 0) begin
+        late_release = 1'b1;
+        late_target = LANE_WORDS / 2 + phy_random(LANE_WORDS / 2 - 2 * SPACE_MARGIN);
+      end
     end
     if (next_reset_edge == 0) begin
       next_reset_edge = phy_edge + reset_spacing + phy_random(reset_spacing);
@@ -1260,7 +1336,7 @@ module tpf_lane_tb;
     if (phy_reset_wait >= 0) begin
       phy_reset_wait--;
     end
-    phy_reset_next = phy_reset_hold == 0;
+    phy_reset_next = phy_reset_hold == 0 && !late_release;
     if (phy_reset_hold > 0) begin
       phy_reset_hold--;
     end
@@ -1343,7 +1419,19 @@ module tpf_lane_tb;
         report_error($sformatf("%0d write attempts at the first edge of %0d releases after %0d resets",
                                first_edge_attempts, core_releases, resets_done));
       end
-      if (overrun && (overruns < min_overruns || first_delay_max != 1 || peak_words != LANE_WORDS)) begin
+      if (masked_ready_edges == 0) begin
+        report_error("phy_ready never high while bond_phy_ready was held low by a reset");
+      end
+      if (late_every > 0 && late_fills == 0) begin
+        report_error($sformatf("no late clk_phy release with %0d words or more held, %0d late releases",
+                               LANE_WORDS / 2, late_releases));
+      end
+      if (overrun && hold_mode == HOLD_DESCRIPTORS && (overruns < min_overruns || window_ends == 0)) begin
+        report_error($sformatf("%0d transfers against wr_space, %0d frame ends while 16 descriptors were counted",
+                               overruns, window_ends));
+      end
+      if (overrun && hold_mode == HOLD_NONE && (overruns < min_overruns || first_delay_max != 1
+                                                || peak_words != LANE_WORDS)) begin
         report_error($sformatf("%0d transfers against wr_space, first stored %0d to %0d edges after reset, %0d words",
                                overruns, first_delay_min, first_delay_max, peak_words));
       end
