@@ -1,6 +1,30 @@
 --- a/tests/unit/bond/bond_test.cpp
 +++ b/tests/unit/bond/bond_test.cpp
-@@ -33,6 +33,24 @@
+@@ -1,12 +1,14 @@
+ #include "Vtpf_bond_ctrl.h"
+ #include "verilated.h"
+ 
++#include <algorithm>
+ #include <cstdint>
+ #include <cstdio>
+ #include <cstdlib>
+ #include <deque>
+ #include <random>
+ #include <string>
++#include <utility>
+ #include <vector>
+ 
+ // COMMANDS AND LINK STATES
+@@ -23,6 +25,8 @@
+ static const int DATA_BLOCKS = 32;
+ static const int MARKER_PERIOD = 4096;
+ static const int LANES = 8;
++static const int STRIPE_BLOCKS = DATA_BLOCKS + 2;
++static const int READY_DELAY = 3;    // lane arrival to the decision that sees its flag
+ 
+ // STIMULUS
+ struct Inputs {
+@@ -33,6 +37,24 @@
    uint8_t phy_ready = 0;
  };
  
@@ -25,7 +49,7 @@
  // Lane side as the lane partition behaves: a stripe is counted as sent when
  // HEADER reaches the lane's input register, and the flag follows one edge later.
  struct LaneModel {
-@@ -64,10 +82,14 @@
+@@ -64,10 +86,14 @@
    bool markers_on = false;
    int blocks_since_marker = 0;
    int previous_link = DOWN;
@@ -40,15 +64,15 @@
  
    void fail(const char *what, int command) {
      if (errors < 20) {
-@@ -77,10 +99,122 @@
+@@ -77,9 +103,161 @@
    }
  
    bool link_up(const Inputs &in) const {
 -    return in.link_enable && in.phy_ready == 0xFF;
 +    return in.link_enable && in.phy_ready == 0xFF && !dropped;
-   }
- };
- 
++  }
++};
++
 +// FORECAST
 +// The controller sees an input driven before edge k at edge k + 1. The aimed pulses use what
 +// the stream up to slot k - 1 fixes about slot k + 1.
@@ -96,12 +120,49 @@
 +  return next;
 +}
 +
++// Cycle of the n-th block slot from slot step on, n counted from 1
++static uint64_t block_slot(const Checker &check, uint64_t step, int n) {
++  for (uint64_t at = step;; at++) {
++    if ((at - check.first_block) % PAUSE_PERIOD != PAUSE_PERIOD - 1 && --n == 0) {
++      return at;
++    }
+   }
++}
++
 +// AIMED PULSES
 +static const Place aims[] = {
 +  TRAINING_TRAIN, TRAINING_PAUSE, TRAINING_AM_FIRST, TRAINING_LAST_IDLE,
 +  STRIPE_DATA, STRIPE_PAUSE, STRIPE_TRAILER, BUSY_FREE, BUSY_PAUSE, STRIPE_AM, ENABLE_STRIPE,
-+  IDLE_FREE, IDLE_PAUSE, IDLE_AM, ENABLE_PAUSE, RESET_HELD,
-+};
++  IDLE_FREE, IDLE_PAUSE, IDLE_AM, BUSY_AM, ENABLE_PAUSE, RESET_HELD,
+ };
++static const size_t AIMS = sizeof aims / sizeof aims[0];
++
++static bool training_place(Place place) {
++  return place == TRAINING_TRAIN || place == TRAINING_PAUSE || place == TRAINING_AM_FIRST ||
++         place == TRAINING_LAST_IDLE;
++}
++
++// Each round aims at every place once, in a seeded order of its own. A LINK_ENABLE pulse leaves
++// the link running, so a training place must never come straight after one or it waits forever.
++template <typename Random>
++static std::vector<Place> aim_round(Random &random, Place previous) {
++  std::vector<Place> round(aims, aims + AIMS);
++  for (;;) {
++    for (size_t index = AIMS - 1; index > 0; index--) {
++      std::swap(round[index], round[random() % (index + 1)]);
++    }
++    bool usable = true;
++    for (size_t index = 0; index < AIMS; index++) {
++      Place before = index > 0 ? round[index - 1] : previous;
++      if ((before == ENABLE_PAUSE || before == ENABLE_STRIPE) && training_place(round[index])) {
++        usable = false;
++      }
++    }
++    if (usable) {
++      return round;
++    }
++  }
++}
 +
 +static bool on_target(Place aim, const Checker &check, const Forecast &next, bool lanes_ready, double draw) {
 +  bool training = check.previous_link == TRAINING;
@@ -138,6 +199,8 @@
 +    return running && !next.in_stripe && next.pause && !lanes_ready;
 +  case IDLE_AM:
 +    return running && !next.in_stripe && next.marker && !lanes_ready;
++  case BUSY_AM:
++    return running && !next.in_stripe && next.marker && lanes_ready;
 +  default:
 +    return false;
 +  }
@@ -149,6 +212,7 @@
 +  case IDLE_FREE:
 +  case IDLE_PAUSE:
 +  case IDLE_AM:
++  case BUSY_AM:
 +  case ENABLE_PAUSE:
 +    return 0.0;
 +  case TRAINING_TRAIN:
@@ -160,11 +224,10 @@
 +    return 0.04;
 +  }
 +}
-+
+ 
  int main(int argc, char **argv) {
    Verilated::commandArgs(argc, argv);
-   uint64_t seed = argc > 1 ? std::strtoull(argv[1], nullptr, 0) : 1;
-@@ -100,7 +234,7 @@
+@@ -100,7 +278,7 @@
    Inputs in;
  
    // Rare events keep the link up for long runs, so that several AM periods pass.
@@ -173,22 +236,39 @@
    double frame_rate = mode == "flap" ? 0.05 : 0.028;
    uint64_t settings_at = 20 + random() % 200;
    uint64_t reset_until = 4 + random() % 4;
-@@ -110,6 +244,14 @@
+@@ -110,6 +288,31 @@
    uint64_t resets = 0;
    int previous_command = PAUSE;
  
 +  // the drops mode's one-cycle pulses, one at a time
++  std::vector<Place> order(aims, aims + AIMS);
++  if (mode == "drops") {
++    order = aim_round(random, TRAINING_TRAIN);
++    std::printf("ORDER");
++    for (Place place : order) {
++      std::printf(" %s", place_names[place]);
++    }
++    std::printf("\n");
++  }
 +  size_t aim = 0;
 +  uint64_t aim_since = 0;
 +  uint64_t aim_at = 0;
 +  uint64_t aims_missed = 0;
 +  uint64_t reset_at = UINT64_MAX;
 +  uint64_t down_drop_at = UINT64_MAX;
++  uint64_t marker_at = 0;
++  auto next_aim = [&]() {
++    Place previous = order[aim % AIMS];
++    aim++;
++    if (aim % AIMS == 0) {
++      order = aim_round(random, previous);
++    }
++  };
 +
    dut.clk = 0;
    dut.eval();
  
-@@ -117,11 +259,17 @@
+@@ -117,11 +320,17 @@
      check.cycle = step;
  
      // RESET AND SETTINGS
@@ -207,18 +287,49 @@
      in.rst_n = step >= reset_until;
      if (!in.rst_n) {
        for (auto &lane : lanes) {
-@@ -148,6 +296,10 @@
+@@ -148,6 +357,10 @@
      in.phy_ready = phy_down_lane < 0 ? 0xFF : (uint8_t)~(1u << phy_down_lane);
  
      // STRIPE STATUS
-+    Place target = aims[aim % (sizeof aims / sizeof aims[0])];
++    Place target = order[aim % AIMS];
 +    if (mode == "drops") {
 +      frame_rate = aim_traffic(target);
 +    }
      if (mode == "random") {
        in.stripe_ready = chance(0.5) ? 0xFF : (uint8_t)random();
      } else {
-@@ -164,6 +316,34 @@
+@@ -156,6 +369,30 @@
+           lane.arrivals.push_back(step + random() % 8);
+         }
+       }
++
++      // BUSY AM SLOT
++      // On an idle link, one stripe is timed to end in the block slot before the next AM, and
++      // a second one is complete in every lane by the AM, so the AM meets waiting stripes.
++      if (mode == "drops" && target == BUSY_AM && step > marker_at) {
++        bool lanes_empty = true;
++        for (auto &lane : lanes) {
++          lanes_empty = lanes_empty && lane.complete == 0 && lane.arrivals.empty() && !lane.flag;
++        }
++        int left = MARKER_PERIOD - check.blocks_since_marker;
++        if (lanes_empty && in.rst_n && check.reset_q && check.counting && check.previous_link == RUNNING &&
++            check.markers_on && !check.in_stripe && !check.dropped && check.watch == CLEAR &&
++            left > STRIPE_BLOCKS + READY_DELAY + 2) {
++          marker_at = block_slot(check, step, left);
++          uint64_t header_at = block_slot(check, step, left - STRIPE_BLOCKS);
++          int last_lane = random() % LANES;
++          for (int n = 0; n < LANES; n++) {
++            uint64_t first = header_at - READY_DELAY - (n == last_lane ? 0 : random() % 8);
++            uint64_t second = header_at - READY_DELAY + random() % (marker_at - header_at + 1);
++            lanes[n].arrivals.push_back(std::max(first, step));
++            lanes[n].arrivals.push_back(second);
++          }
++        }
++      }
+       in.stripe_ready = 0;
+       for (int n = 0; n < LANES; n++) {
+         if (lanes[n].flag) {
+@@ -164,6 +401,34 @@
        }
      }
  
@@ -240,12 +351,12 @@
 +          }
 +          aim_at = step + 2 + random() % 20;
 +          aim_since = step;
-+          aim++;
++          next_aim();
 +        } else if (step - aim_since > 30000) {
 +          std::printf("MISSED %s at cycle %llu\n", place_names[target], (unsigned long long)step);
 +          aims_missed++;
 +          aim_since = step;
-+          aim++;
++          next_aim();
 +        }
 +      }
 +    }
@@ -253,7 +364,7 @@
      dut.link_enable = in.link_enable;
      dut.settings_valid = in.settings_valid;
      dut.stripe_ready = in.stripe_ready;
-@@ -211,6 +391,11 @@
+@@ -211,6 +476,11 @@
        if (link != DOWN) {
          check.fail("link not down in reset", command);
        }
@@ -265,7 +376,7 @@
        check.counting = false;
        check.in_stripe = false;
        check.markers_on = false;
-@@ -239,11 +424,15 @@
+@@ -239,11 +509,15 @@
  
        bool block = command != PAUSE;
        bool up = check.link_up(seen);
@@ -284,7 +395,7 @@
        }
        if (seen.settings_valid) {
          check.settings_seen_since_reset = true;
-@@ -349,7 +538,7 @@
+@@ -349,7 +623,7 @@
            }
          } else if (link == DOWN) {
            if (up) {
@@ -293,7 +404,7 @@
            }
            if (check.in_stripe) {
              check.fail("link down inside a stripe", command);
-@@ -390,6 +579,68 @@
+@@ -390,6 +664,68 @@
        if (dut.phy_ready_seen != captured.phy_ready) {
          check.fail("phy_ready_seen is not the registered phy_ready", command);
        }
@@ -362,7 +473,7 @@
      }
      check.previous_link = reset_active ? DOWN : link;
  
-@@ -406,6 +657,26 @@
+@@ -406,6 +742,26 @@
    std::printf("FIGURE markers %llu\n", (unsigned long long)check.markers);
    std::printf("FIGURE trainings %llu\n", (unsigned long long)check.trainings);
    std::printf("FIGURE resets %llu\n", (unsigned long long)resets);
@@ -372,7 +483,7 @@
 +  }
 +  std::printf("FIGURE drops_checked %llu\n", (unsigned long long)drops);
 +
-+  // Every place but busy_am, which is not aimed at, must be hit in the drops mode.
++  // Every place must be hit in the drops mode.
 +  if (mode == "drops") {
 +    std::printf("PLACES");
 +    for (int place = 0; place < PLACES; place++) {
@@ -380,7 +491,7 @@
 +    }
 +    std::printf(", %llu aims missed\n", (unsigned long long)aims_missed);
 +    for (int place = 0; place < PLACES; place++) {
-+      if (place != BUSY_AM && check.places[place] == 0) {
++      if (check.places[place] == 0) {
 +        std::printf("ERROR no pulse seen and checked at %s\n", place_names[place]);
 +        check.errors++;
 +      }
@@ -456,7 +567,7 @@
  )
  for run in "${runs[@]}"; do
    set -- $run
-@@ -67,14 +83,19 @@
+@@ -67,14 +83,20 @@
    "long_training|s/TRAIN_BLOCKS = 7'd64/TRAIN_BLOCKS = 7'd65/"
    "no_settings_gate|s/link_up \\&\\& settings_valid_q/link_up/"
    "exit_in_stripe|s/end else if (stripe_left != 6'd0) begin/end else if (stripe_left != 6'd0 \\&\\& link_up) begin/"
@@ -465,6 +576,7 @@
 +  "drop_in_decisions_only|s/(ready_dropped | ~(\\&phy_ready_q))/(ready_dropped | (~(\\&phy_ready_q) \\& (slot != PAUSE_SLOT) \\& ~marker_due \\& (stripe_left == 6'd0)))/"
 +  "drop_in_running_only|s/(next_state != LINK_DOWN) \\& (ready_dropped/(next_state == LINK_RUNNING) \\& (ready_dropped/"
 +  "drop_from_link_enable|s/(ready_dropped | ~(\\&phy_ready_q))/(ready_dropped | ~link_enable_q | ~(\\&phy_ready_q))/"
++  "drop_lost_at_busy_marker|s/(ready_dropped | ~(\\&phy_ready_q))/(ready_dropped | (~(\\&phy_ready_q) \\& ~(marker_due \\& all_ready \\& (stripe_left == 6'd0))))/"
  )
  for fault in "${faults[@]}"; do
    name="${fault%%|*}"
@@ -478,7 +590,7 @@
      echo "FAIL broken copy $name: the edit matched nothing"
      failed=$((failed + 1))
      continue
-@@ -86,11 +107,10 @@
+@@ -86,11 +108,10 @@
      continue
    fi
    caught=0

@@ -1,6 +1,6 @@
 --- a/tb/bobbin_tpf_tb.sv
 +++ b/tb/bobbin_tpf_tb.sv
-@@ -118,6 +118,7 @@
+@@ -119,6 +119,7 @@
    int reg_completed = 0;
    logic [31:0] reg_last_result = '0;
    realtime reg_start_t = 0.0;
@@ -8,7 +8,7 @@
    bit [7:0] ready_wanted = '0;
  
    // stimulus
-@@ -417,8 +418,8 @@
+@@ -428,8 +429,8 @@
    endfunction
  
    // PHY PORT
@@ -19,7 +19,7 @@
  
    always @(posedge clk_phy) begin : phy_port
      realtime t;
-@@ -426,10 +427,20 @@
+@@ -437,10 +438,20 @@
      logic [63:0] delayed;
      t = $realtime;
      phy_edge_t = t;
@@ -41,7 +41,7 @@
      else begin
        for (int n = 0; n < LANES; n++) begin
          skew_line[n].push_back(phy_tx_data[64*n +: 64]);
-@@ -662,6 +673,7 @@
+@@ -685,6 +696,7 @@
        return;
      end
      if (write) begin
@@ -49,23 +49,23 @@
        if (result != 0)
          fail($sformatf("reg_rdata %08h after a write to address %0d", result, addr));
        if (addr == ADDR_CONTROL) begin
-@@ -1005,19 +1017,385 @@
+@@ -1027,19 +1039,391 @@
        ready_wanted[lane] = 1'b0;
        repeat (lengths[round]) @(posedge clk_phy);
        ready_wanted[lane] = 1'b1;
 -      if (lengths[round] >= 20) begin
--        start = $realtime;
+-        cycles = 0;
 -        while (!(link.first_markers > trained_before && link.running())) begin
 -          @(posedge clk_phy);
--          if ($realtime - start > 3000.0) begin
--            fail($sformatf("no training within 3000 ns after lane %0d returned", lane));
+-          if (++cycles > 3000) begin
+-            fail($sformatf("no training within 3000 clk_phy cycles after lane %0d returned", lane));
 -            break;
 -          end
-+      start = $realtime;
++      cycles = 0;
 +      while (!(link.first_markers > trained_before && link.running())) begin
 +        @(posedge clk_phy);
-+        if ($realtime - start > 3000.0) begin
-+          fail($sformatf("no training within 3000 ns after lane %0d returned", lane));
++        if (++cycles > 3000) begin
++          fail($sformatf("no training within 3000 clk_phy cycles after lane %0d returned", lane));
 +          break;
          end
        end
@@ -101,12 +101,16 @@
 +    return 1;
 +  endfunction
 +
++  // A lost count of LOST_BY_WINDOW is taken from the stripes that the port sent
++  // around the dropped word.
++  localparam int LOST_BY_WINDOW = -2;
++
 +  // a drop seen at sample at, up to the first TRAIN after it
 +  task automatic drop_case(string name, longint at, bit [7:0] lanes, string slot, int lost,
 +                           longint second = -1, bit [7:0] second_lanes = 8'h00, longint down = -1);
 +    int episodes;
 +    int lost_before;
-+    realtime start;
++    int cycles;
 +    if (too_close(name, at))
 +      return;
 +    episodes = link.episodes;
@@ -114,14 +118,16 @@
 +    drop_seen_at(at, lanes);
 +    if (second >= 0)
 +      drop_seen_at(second, second_lanes);
-+    start = $realtime;
++    cycles = 0;
 +    while (link.episodes == episodes) begin
 +      @(negedge clk_phy);
-+      if ($realtime - start > 3000.0) begin
-+        fail($sformatf("%s: no TRAIN within 3000 ns of the drop", name));
++      if (++cycles > 3000) begin
++        fail($sformatf("%s: no TRAIN within 3000 clk_phy cycles of the drop", name));
 +        return;
 +      end
 +    end
++    if (lost == LOST_BY_WINDOW)
++      lost = link.lost_to_drop(at - DROP_SEEN_SAMPLES);
 +    note($sformatf("%s: seen at sample %0d, down at %0d, first TRAIN at %0d, %0d stripes lost",
 +                   name, link.episode_start, link.down_at, link.train_at, link.far_lost - lost_before));
 +    if (link.episode_start != at || (slot != "" && seen_slot() != slot))
@@ -135,13 +141,13 @@
 +
 +  task automatic wait_header(output longint index);
 +    int count;
-+    realtime start;
++    int cycles;
 +    count = link.stripes;
-+    start = $realtime;
++    cycles = 0;
 +    while (link.stripes == count) begin
 +      @(negedge clk_phy);
-+      if ($realtime - start > 5000.0) begin
-+        fail("no stripe within 5000 ns");
++      if (++cycles > 5000) begin
++        fail("no stripe within 5000 clk_phy cycles");
 +        break;
 +      end
 +    end
@@ -150,11 +156,11 @@
 +
 +  // at least two frames whose HEADER is due, so stripes follow back to back
 +  task automatic wait_backlog();
-+    realtime start;
-+    start = $realtime;
++    int cycles;
++    cycles = 0;
 +    while (model.current.due_before($realtime) < model.current.headers + 2) begin
 +      @(negedge clk_phy);
-+      if ($realtime - start > 5000.0) begin
++      if (++cycles > 5000) begin
 +        fail("no backlog of stripes under full-rate input");
 +        break;
 +      end
@@ -163,11 +169,11 @@
 +
 +  // sample by which the next frame's HEADER is due
 +  task automatic wait_header_due(output longint due);
-+    realtime start;
-+    start = $realtime;
++    int cycles;
++    cycles = 0;
 +    while (model.current.due_edges.size() == 0) begin
 +      @(negedge clk_phy);
-+      if ($realtime - start > 5000.0) begin
++      if (++cycles > 5000) begin
 +        fail("no frame close reached the lanes");
 +        break;
 +      end
@@ -177,13 +183,13 @@
 +
 +  task automatic wait_marker(output longint at);
 +    longint index;
-+    realtime start;
-+    start = $realtime;
++    int cycles;
++    cycles = 0;
 +    index = link.next_marker(link.slot);
 +    while (link.slot < index - 32) begin
 +      @(negedge clk_phy);
-+      if ($realtime - start > 6000.0) begin
-+        fail("no AM within 6000 ns");
++      if (++cycles > 6000) begin
++        fail("no AM within 6000 clk_phy cycles");
 +        break;
 +      end
 +    end
@@ -307,7 +313,7 @@
 +    while (phy_sample < at - DROP_SEEN_SAMPLES + 3)
 +      @(negedge clk_phy);
 +    mark = link.first_markers;
-+    pulse_resets(0, 1, 0, 16.0, 0.0);
++    pulse_resets(0, 1, 0, DATA_RESET_MIN_NS, 0.0);
 +    wait_trained(mark, name);
 +    core_cycles(600);
 +    if (link.first_markers != mark + 1)
@@ -330,7 +336,7 @@
 +    drop_case("busy link, TRAILER slot", link.block_sample(link.stripe_index(header, STRIPE_WORDS + 1)), 8'h80, "TRAILER", 1);
 +    wait_running("a drop");
 +    stripe_pause(header, at);
-+    drop_case("busy link, PAUSE inside a stripe", at, 8'h04, "PAUSE", -1);
++    drop_case("busy link, PAUSE inside a stripe", at, 8'h04, "PAUSE", 1);
 +    wait_running("a drop");
 +
 +    // AROUND THE NEXT HEADER
@@ -367,7 +373,7 @@
 +
 +    // AN AM
 +    wait_marker(at);
-+    drop_case("busy link, AM slot", at, 8'h08, "AM", -1);
++    drop_case("busy link, AM slot", at, 8'h08, "AM", LOST_BY_WINDOW);
 +    wait_running("a drop");
 +
 +    enable_drop_case("busy link, LINK_ENABLE cleared in the same slot", 0);
@@ -443,7 +449,7 @@
    endtask
  
    // the IDLE_CLOSE value in force, probed with gaps of value-1 and value
-@@ -1567,6 +1945,8 @@
+@@ -1593,6 +1977,8 @@
      core_cycles(50);
      $display("frames %0d, stripes %0d, trainings %0d, markers %0d, beats %0d, bytes %0d",
               model.current.frames, link.stripes, link.trainings, link.markers, accepted, model.current.bytes_out);
@@ -454,9 +460,9 @@
        $display("BENCH PASS");
 --- a/tb/tpf_tb_pkg.sv
 +++ b/tb/tpf_tb_pkg.sv
-@@ -22,6 +22,14 @@
-   // Time from phy_ready or a setting to the lane words that react to it.
-   localparam realtime LINK_LAG_NS = 48.0;
+@@ -29,6 +29,14 @@
+   // clk_phy edges from phy_ready or a setting to the lane words that react to it
+   localparam int LINK_LAG_EDGES = 48;
  
 +  // PHY READY PATH
 +  // Sample k takes the lane word registered at clk_phy edge k-1 with the phy_ready
@@ -469,7 +475,7 @@
    // GRANT TIMING
    // Edges from a frame's close to the first slot that can bring its HEADER
    localparam int PUBLISH_CORE_EDGES = 7;   // clk_core, up to the lanes' write pointers
-@@ -35,6 +43,8 @@
+@@ -42,6 +50,8 @@
    realtime phy_period_ns = 1.0;
    realtime reg_period_ns = 10.0;
  
@@ -478,7 +484,7 @@
    function automatic realtime setting_window_ns();
      return 12.0 * reg_period_ns + 4.0 * core_period_ns;
    endfunction
-@@ -78,6 +88,7 @@
+@@ -106,6 +116,7 @@
      bit [7:0] bip_sent;
      bit [7:0] bip_sum;
      realtime t;
@@ -691,7 +697,7 @@
    typedef enum int {
      PH_WAIT,
      PH_ZERO,
-@@ -245,10 +434,42 @@
+@@ -245,10 +434,44 @@
      realtime status_times[$];
      int status_values[$];
  
@@ -707,6 +713,8 @@
 +    int header_number = 0;
 +    int far_lost = 0;
 +    int far_arrived = 0;
++    longint sent_headers[$];   // samples of the stripes sent whole at the port
++    longint sent_trailers[$];
 +
 +    // drop episode, from the slot where the controller sees a drop to the next TRAIN
 +    bit episode = 0;
@@ -734,7 +742,7 @@
        for (int n = 0; n < LANES; n++)
          rx[n] = new(n, hunt);
        phase = PH_WAIT;
-@@ -302,6 +523,8 @@
+@@ -302,6 +525,8 @@
  
      function void cut(realtime t);
        phase = PH_ZERO;
@@ -743,7 +751,7 @@
        for (int n = 0; n < LANES; n++)
          rx[n].stop();
        model.stream_cut();
-@@ -312,6 +535,12 @@
+@@ -312,6 +537,12 @@
      function void new_stream(realtime t);
        streams++;
        stream_start_t = t;
@@ -756,7 +764,7 @@
        state = LS_DOWN;
        slot = 0;
        anchor_valid = 0;
-@@ -321,6 +550,188 @@
+@@ -321,6 +552,202 @@
        set_status(0, t);
      endfunction
  
@@ -795,6 +803,20 @@
 +        if (low_first[i] <= trailer && low_last[i] + DROP_SEEN_SAMPLES - 1 >= header)
 +          return 1;
 +      return 0;
++    endfunction
++
++    // The stripe on the wire in the dropped word is lost, and so is every stripe
++    // whose HEADER completes in the next DROP_SEEN_SAMPLES - 1 words.
++    function int lost_to_drop(longint dropped);
++      int count;
++      count = 0;
++      foreach (sent_headers[i]) begin
++        if (sent_headers[i] <= dropped && sent_trailers[i] >= dropped)
++          count++;
++        if (sent_headers[i] > dropped && sent_headers[i] < dropped + DROP_SEEN_SAMPLES)
++          count++;
++      end
++      return count;
 +    endfunction
 +
 +    // PREDICTION OF SLOTS
@@ -858,8 +880,8 @@
 +        episode_kind = kind;
 +        episode_before = prior;
 +        episode_flag = 0;
-+        episode_loose = env.link_enable.may_be(0, t - LINK_LAG_NS, t)
-+                        || t - stream_start_t < setting_window_ns() + LINK_LAG_NS;
++        episode_loose = env.link_enable.may_be(0, t - link_lag_ns(), t)
++                        || t - stream_start_t < setting_window_ns() + link_lag_ns();
 +      end
 +      enabled = !env.link_enable.may_be(0, t - 2.0 * DROP_SEEN_SAMPLES * phy_period_ns, t);
 +
@@ -945,7 +967,7 @@
      // EXACT START FROM THE PORTS
      function void sample(logic [511:0] data, realtime t);
        bit any_zero;
-@@ -373,6 +784,8 @@
+@@ -373,6 +800,8 @@
  
      function void collect_exact();
        block_t entries[LANES];
@@ -954,7 +976,7 @@
        for (int n = 1; n < LANES; n++)
          if (rx[n].blocks.size() != rx[0].blocks.size()) begin
            fail($sformatf("lane %0d completes %0d blocks, lane 0 %0d: lanes are not in lockstep",
-@@ -386,6 +799,16 @@
+@@ -386,6 +815,16 @@
            entries[n] = rx[n].blocks.pop_front();
          slot_check(entries);
        end
@@ -971,7 +993,7 @@
      endfunction
  
      // SKEWED LANES, ALIGNED ON MARKERS
-@@ -453,6 +876,7 @@
+@@ -453,6 +892,7 @@
        t = entries[0].t;
        index = slot;
        slot++;
@@ -979,8 +1001,8 @@
        for (int n = 1; n < LANES; n++)
          if (entries[n].kind != kind) begin
            fail($sformatf("block %0d: lane %0d sends %s while lane 0 sends %s",
-@@ -494,6 +918,9 @@
-         if (!env.disturbed_since(am_first_t - LINK_LAG_NS, t))
+@@ -494,6 +934,9 @@
+         if (!env.disturbed_since(am_first_t - link_lag_ns(), t))
            fail($sformatf("block %0d: %s where an AM is due", index, kind_name(kind)));
  
 +      if (!hunt)
@@ -989,15 +1011,15 @@
        case (state)
          LS_DOWN:
            if (kind == BK_TRAIN)
-@@ -520,6 +947,7 @@
+@@ -520,6 +963,7 @@
            else if (kind == BK_IDLE) begin
-             if (!env.disturbed_since(train_start_t - LINK_LAG_NS, t))
+             if (!env.disturbed_since(train_start_t - link_lag_ns(), t))
                fail($sformatf("block %0d: training stops after %0d TRAIN blocks without cause", index, train_count));
 +            stopped_sample = phy_sample;
              state = LS_DOWN;
              set_status(0, t);
            end
-@@ -586,6 +1014,7 @@
+@@ -586,6 +1030,7 @@
        state = LS_TRAIN;
        train_count = 1;
        train_start_t = t;
@@ -1005,7 +1027,7 @@
        trainings++;
        set_status(1, t);
      endfunction
-@@ -623,6 +1052,9 @@
+@@ -623,6 +1068,9 @@
        stripes++;
        data_count = 0;
        state = LS_STRIPE;
@@ -1015,7 +1037,7 @@
      endfunction
  
      function void finish_stripe(block_t entries[LANES], realtime t);
-@@ -658,6 +1090,25 @@
+@@ -658,6 +1106,31 @@
        for (int n = 0; n < LANES; n++)
          receiver.data_seen[n] -= STRIPE_WORDS - words_of(n, count);
        receiver.deliver(count, early, last_end, frame, t);
@@ -1028,6 +1050,12 @@
 +      bit arrived;
 +      lost = in_loss_window(header_sample, trailer);
 +      arrived = far_side.take(number, descriptor);
++      sent_headers.push_back(header_sample);
++      sent_trailers.push_back(trailer);
++      while (sent_headers.size() > 16) begin
++        void'(sent_headers.pop_front());
++        void'(sent_trailers.pop_front());
++      end
 +      if (lost && arrived)
 +        fail($sformatf("stripe %0d (HEADER at sample %0d, TRAILER at %0d) reached the far end inside the loss window of a phy_ready drop",
 +                       number, header_sample, trailer));

@@ -82,6 +82,7 @@ module bobbin_tpf_tb;
   bit hunt = 0;
   realtime run_limit_ns = 0.0;
   realtime period_ns = 0.0;
+  realtime reg_clock_ns = 0.0;
 
   longint core_count = 0;
   longint accepted = 0;
@@ -131,6 +132,7 @@ module bobbin_tpf_tb;
   } item_t;
 
   item_t script[$];
+  bit script_on_port = 0;  // the beat on the port came from the script
   bit stream_on = 0;
   int stream_valid_pct = 0;
   int stream_keep = 0;
@@ -152,6 +154,8 @@ module bobbin_tpf_tb;
   bit skew_started[LANES];
 
   // CLOCKS
+  // Half periods are whole picoseconds, as the simulator rounds delays to them, so
+  // the periods that the checks use are the ones the clocks run at.
   realtime core_high = 0.0;
   realtime core_low = 0.0;
   realtime phy_high = 0.0;
@@ -163,6 +167,10 @@ module bobbin_tpf_tb;
   bit phy_stopped = 0;      // clk_phy held low
   realtime core_edge_t = 0.0;
   realtime phy_edge_t = 0.0;
+
+  function automatic realtime half_period(realtime ns);
+    return $floor(ns * 1000.0 + 0.5) / 1000.0;
+  endfunction
 
   initial begin
     clk_core = 0;
@@ -325,6 +333,7 @@ module bobbin_tpf_tb;
         trace_tkeep <= script[0].keep;
         trace_tlast <= script[0].last;
         trace_burst <= script[0].burst;
+        script_on_port = 1;
         void'(script.pop_front());
       end
     end
@@ -334,6 +343,7 @@ module bobbin_tpf_tb;
       trace_tkeep <= make_keep(stream_keep);
       trace_tlast <= $urandom_range(99) < stream_tlast_pct;
       trace_burst <= 1'b0;
+      script_on_port = 0;
     end
     else
       drive_idle();
@@ -341,6 +351,7 @@ module bobbin_tpf_tb;
 
   // Data, keep and last carry noise while tvalid is low.
   function automatic void drive_idle();
+    script_on_port = 0;
     trace_tvalid <= 1'b0;
     trace_tdata <= random_data();
     trace_tkeep <= {$urandom, $urandom};
@@ -398,7 +409,7 @@ module bobbin_tpf_tb;
         fail("trace_tready high in the first cycle after a data-path reset");
     end
     if (dp_reset_port) begin
-      if (t >= dp_assert_t + RESET_ACT_NS && trace_tready)
+      if (t > dp_assert_t + core_reset_ns() && trace_tready)
         fail("trace_tready high during a data-path reset");
       return;
     end
@@ -468,8 +479,8 @@ module bobbin_tpf_tb;
       tready_up = 0;
       model.reset_asserted();
       link.reset_assert(t);
-      env.link_enable.change(t, t + RESET_ACT_NS, 0);
-      env.idle_close.change(t, t + RESET_ACT_NS, NEVER);
+      env.link_enable.change(t, t + phy_reset_ns(), 0);
+      env.idle_close.change(t, t + core_reset_ns(), NEVER);
     end
     else if (!dp_now && dp_reset_port) begin
       dp_reset_port = 0;
@@ -507,7 +518,7 @@ module bobbin_tpf_tb;
   task automatic pulse_resets(bit core, bit phy, bit regs, realtime data_ns, realtime reg_ns);
     realtime first;
     realtime second;
-    #($urandom_range(0, 997) * 0.001);
+    #($urandom_range(0, 997) * 0.001 * core_period_ns);
     set_resets(!core && rst_core_n, !phy && rst_phy_n, !regs && rst_reg_n);
     if (!(core || phy))
       data_ns = 0.0;
@@ -526,19 +537,31 @@ module bobbin_tpf_tb;
     set_resets(1, 1, 1);
   endtask
 
+  // The data path stays in reset until a clk_reg cycle after the register reset
+  // has acted, which takes three clk_reg cycles at power-up.
   task automatic power_on(bit [7:0] ready = 8'hFF);
+    realtime start;
+    realtime data_ns;
+    realtime reg_ns;
+    data_ns = 4.0 * reg_period_ns;
+    if (data_ns < DATA_RESET_MIN_NS)
+      data_ns = DATA_RESET_MIN_NS;
+    reg_ns = data_ns + 6.0 * reg_period_ns;
+    if (reg_ns < REG_RESET_MIN_NS + reg_period_ns)
+      reg_ns = REG_RESET_MIN_NS + reg_period_ns;
     core_judging = 0;
     reg_judging = 0;
     ready_wanted = ready;
+    start = $realtime;
     set_resets(0, 0, 0);
-    #(RESET_ACT_NS);
+    #(reset_settle_ns());
     core_judging = 1;
     link.begin_judging();
-    #(40.0 - RESET_ACT_NS);
+    #(start + data_ns - $realtime);
     reg_judging = 1;
-    #($urandom_range(0, 997) * 0.001);
+    #($urandom_range(0, 997) * 0.001 * core_period_ns);
     set_resets(1, 1, 0);
-    #(60.0);
+    #(start + reg_ns - $realtime);
     set_resets(1, 1, 1);
   endtask
 
@@ -558,6 +581,8 @@ module bobbin_tpf_tb;
           fail("reg_ack without a request");
         if (reg_ack && reg_reset_port && t > reg_assert_t + 4.0 * reg_period_ns)
           fail("reg_ack during rst_reg_n");
+        if (!reg_ack && reg_rdata !== '0)
+          fail($sformatf("reg_rdata %08h with reg_ack low", reg_rdata));
       end
     end
     last_ack = reg_ack === 1'b1;
@@ -696,8 +721,8 @@ module bobbin_tpf_tb;
         if (result[31:16] != 0 || result[7:2] != 0 || result[1:0] == 3)
           fail($sformatf("LINK_STATUS reads %08h", result));
         if (!hunt && !recent_data_reset(t)) begin
-          if (!link.status_seen(result[1:0], t - window - LINK_LAG_NS, t + LINK_LAG_NS)
-              && !(result[1:0] == 0 && env.disturbed_since(link.am_first_t - LINK_LAG_NS, t)))
+          if (!link.status_seen(result[1:0], t - window - link_lag_ns(), t + link_lag_ns())
+              && !(result[1:0] == 0 && env.disturbed_since(link.am_first_t - link_lag_ns(), t)))
             fail($sformatf("LINK_STATUS state %0d, not seen on the lanes in the last 12 clk_reg cycles", result[1:0]));
         end
         if (!env.ready_seen(result[15:8], t - window - 4.0 * phy_period_ns, t))
@@ -705,9 +730,9 @@ module bobbin_tpf_tb;
       end
       ADDR_FRAME_COUNT: begin
         if (!recent_data_reset(t)) begin
-          low = current.headers_before(t - window - 4.0);
-          if (current.certain_before(t - window - 40.0) > low)
-            low = current.certain_before(t - window - 40.0);
+          low = current.headers_before(t - window - 4.0 * phy_period_ns);
+          if (current.certain_before(t - window - 40.0 * core_period_ns) > low)
+            low = current.certain_before(t - window - 40.0 * core_period_ns);
           high = current.closes_possible;
           if (result < low || result > high)
             fail($sformatf("FRAME_COUNT reads %0d, expected %0d to %0d", result, low, high));
@@ -715,7 +740,7 @@ module bobbin_tpf_tb;
       end
       ADDR_STRIPE_COUNT: begin
         if (!recent_data_reset(t)) begin
-          low = current.headers_before(t - window - 4.0);
+          low = current.headers_before(t - window - 4.0 * phy_period_ns);
           high = current.headers + 1;
           if (result < low || result > high)
             fail($sformatf("STRIPE_COUNT reads %0d, expected %0d to %0d", result, low, high));
@@ -730,7 +755,7 @@ module bobbin_tpf_tb;
   function automatic bit recent_data_reset(realtime t);
     if (dp_reset_port)
       return 1;
-    return dp_release_t > 0.0 && t - dp_release_t < setting_window_ns() + 2.0 * RESET_ACT_NS;
+    return dp_release_t > 0.0 && t - dp_release_t < setting_window_ns() + 2.0 * reset_settle_ns();
   endfunction
 
   // WAITS
@@ -740,37 +765,38 @@ module bobbin_tpf_tb;
 
   // a training that starts after this call and reaches running
   // a training completed after the count of first markers was taken
-  task automatic wait_trained(int mark, string reason, realtime limit_ns = 4000.0);
-    realtime start;
-    start = $realtime;
+  task automatic wait_trained(int mark, string reason, int limit = 4000);
+    int cycles;
+    cycles = 0;
     while (!(link.first_markers > mark && link.running())) begin
       @(posedge clk_phy);
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("link not running %0.0f ns after %s", limit_ns, reason));
+      if (++cycles > limit) begin
+        fail($sformatf("link not running %0d clk_phy cycles after %s", limit, reason));
         return;
       end
     end
   endtask
 
-  task automatic wait_running(string reason, realtime limit_ns = 4000.0);
-    realtime start;
-    start = $realtime;
+  task automatic wait_running(string reason, int limit = 4000);
+    int cycles;
+    cycles = 0;
     while (!link.running()) begin
       @(posedge clk_phy);
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("link not running %0.0f ns after %s", limit_ns, reason));
+      if (++cycles > limit) begin
+        fail($sformatf("link not running %0d clk_phy cycles after %s", limit, reason));
         return;
       end
     end
   endtask
 
-  task automatic run_script(realtime limit_ns = 20000.0);
-    realtime start;
-    start = $realtime;
+  // A background stream may keep trace_tvalid high, so only the script's own beats are awaited.
+  task automatic run_script(int limit = 20000);
+    int cycles;
+    cycles = 0;
     @(posedge clk_core);
-    while (script.size() > 0 || trace_tvalid === 1'b1) begin
+    while (script.size() > 0 || (trace_tvalid === 1'b1 && script_on_port)) begin
       @(posedge clk_core);
-      if ($realtime - start > limit_ns) begin
+      if (++cycles > limit) begin
         fail("input script stalled");
         script.delete();
         return;
@@ -786,15 +812,15 @@ module bobbin_tpf_tb;
   endtask
 
   // every kept byte sent must come out
-  task automatic drain(string reason, realtime limit_ns = 10000.0);
-    realtime start;
+  task automatic drain(string reason, int limit = 10000);
+    int cycles;
     stream_on = 0;
     run_script();
-    start = $realtime;
-    while (!model.current.drained()) begin
+    cycles = 0;
+    while (trace_tvalid === 1'b1 || !model.current.drained()) begin
       @(posedge clk_core);
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("%0d kept bytes not delivered %0.0f ns after %s", model.current.pending.size(), limit_ns, reason));
+      if (++cycles > limit) begin
+        fail($sformatf("%0d kept bytes not delivered %0d clk_core cycles after %s", model.current.pending.size(), limit, reason));
         return;
       end
     end
@@ -818,12 +844,10 @@ module bobbin_tpf_tb;
     longint start_cycles;
     longint window;
     int rate;
-    realtime start;
     power_on();
     wait_running("power-on");
     stream(100, KEEP_FULL, tlast_pct);
-    start = $realtime;
-    while (tready_lows == 0 && $realtime - start < 8000.0)
+    for (int cycle = 0; cycle < 8000 && tready_lows == 0; cycle++)
       @(posedge clk_core);
     core_cycles(500);
     window = 8000;
@@ -987,16 +1011,16 @@ module bobbin_tpf_tb;
     int lengths[8] = '{1, 3, 20, 60, 150, 400, 7, 100};
     int lane;
     int trained_before;
-    realtime start;
+    int cycles;
     power_on();
     wait_running("power-on");
     stream(100, KEEP_FULL, 10);
     for (int round = 0; round < 8; round++) begin
       lane = (round * 3 + 2) % LANES;
-      start = $realtime;
+      cycles = 0;
       while (!(link.state == LS_STRIPE && link.data_count == 4 + 3 * round)) begin
         @(posedge clk_phy);
-        if ($realtime - start > 5000.0) begin
+        if (++cycles > 5000) begin
           fail("no stripe in progress under full-rate input");
           break;
         end
@@ -1006,11 +1030,11 @@ module bobbin_tpf_tb;
       repeat (lengths[round]) @(posedge clk_phy);
       ready_wanted[lane] = 1'b1;
       if (lengths[round] >= 20) begin
-        start = $realtime;
+        cycles = 0;
         while (!(link.first_markers > trained_before && link.running())) begin
           @(posedge clk_phy);
-          if ($realtime - start > 3000.0) begin
-            fail($sformatf("no training within 3000 ns after lane %0d returned", lane));
+          if (++cycles > 3000) begin
+            fail($sformatf("no training within 3000 clk_phy cycles after lane %0d returned", lane));
             break;
           end
         end
@@ -1103,7 +1127,7 @@ module bobbin_tpf_tb;
         repeat (14) @(posedge clk_reg);
         probe_idle_close(260);
         mark = link.first_markers;
-        pulse_resets(which == 0, which == 1, which == 2, 16.0, 80.0);
+        pulse_resets(which == 0, which == 1, which == 2, DATA_RESET_MIN_NS, REG_RESET_MIN_NS);
         repeat (14) @(posedge clk_reg);
         if (which == 2) begin
           reg_read_check(ADDR_CONTROL, 1);
@@ -1127,7 +1151,7 @@ module bobbin_tpf_tb;
     // rst_reg_n ALONE DOES NOT STOP TRAFFIC
     stream(90, KEEP_MIXED, 10);
     core_cycles(600);
-    pulse_resets(0, 0, 1, 0.0, 80.0);
+    pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS);
     reg_read_check(ADDR_IDLE_CLOSE);
     core_cycles(1000);
     drain("rst_reg_n in traffic");
@@ -1148,58 +1172,58 @@ module bobbin_tpf_tb;
     // The input stays valid, so a beat waits in the first cycle after each.
     for (int which = 0; which < 2; which++) begin
       mark = link.first_markers;
-      pulse_resets(which == 0, which == 1, 0, 16.0 + $urandom_range(30), 0.0);
+      pulse_resets(which == 0, which == 1, 0, DATA_RESET_MIN_NS + $urandom_range(30) * core_period_ns, 0.0);
       wait_trained(mark, which == 0 ? "rst_core_n" : "rst_phy_n");
       core_cycles(1200);
     end
 
     // REGISTER RESET ALONE, AN ACCESS IN ITS FIRST CYCLE
     ticket = reg_post_at_release(0, ADDR_IDLE_CLOSE, 0);
-    pulse_resets(0, 0, 1, 0.0, 80.0 + $urandom_range(100));
+    pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS + $urandom_range(100) * 0.1 * reg_period_ns);
     reg_wait(ticket);
     reg_write_task(ADDR_IDLE_CLOSE, 150);
     core_cycles(1000);
 
     // MINIMUM LENGTHS ALONE
     mark = link.first_markers;
-    pulse_resets(1, 0, 0, 16.0, 0.0);
+    pulse_resets(1, 0, 0, DATA_RESET_MIN_NS, 0.0);
     wait_trained(mark, "16 ns rst_core_n");
     core_cycles(600);
     mark = link.first_markers;
-    pulse_resets(0, 1, 0, 16.0, 0.0);
+    pulse_resets(0, 1, 0, DATA_RESET_MIN_NS, 0.0);
     wait_trained(mark, "16 ns rst_phy_n");
     core_cycles(600);
     ticket = reg_post_at_release(1, ADDR_IDLE_CLOSE, 170);
-    pulse_resets(0, 0, 1, 0.0, 80.0);
+    pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS);
     reg_wait(ticket);
     reg_read_check(ADDR_IDLE_CLOSE);
     core_cycles(600);
 
     // TOGETHER
     mark = link.first_markers;
-    pulse_resets(1, 1, 0, 16.0, 0.0);
+    pulse_resets(1, 1, 0, DATA_RESET_MIN_NS, 0.0);
     wait_trained(mark, "16 ns rst_core_n and rst_phy_n");
     core_cycles(600);
     mark = link.first_markers;
     ticket = reg_post_at_release(0, ADDR_CONTROL, 0);
-    pulse_resets(1, 1, 1, 16.0, 80.0);
+    pulse_resets(1, 1, 1, DATA_RESET_MIN_NS, REG_RESET_MIN_NS);
     reg_wait(ticket);
     wait_trained(mark, "all three resets");
     core_cycles(600);
 
     // BACK TO BACK
     mark = link.first_markers;
-    pulse_resets(1, 0, 0, 20.0, 0.0);
-    #(7.0);
-    pulse_resets(0, 1, 0, 16.0, 0.0);
+    pulse_resets(1, 0, 0, DATA_RESET_MIN_NS + 4.0 * core_period_ns, 0.0);
+    #(7.0 * core_period_ns);
+    pulse_resets(0, 1, 0, DATA_RESET_MIN_NS, 0.0);
     wait_trained(mark, "two resets in a row");
     core_cycles(600);
 
     // A RESET DURING TRAINING
-    pulse_resets(0, 1, 0, 16.0, 0.0);
+    pulse_resets(0, 1, 0, DATA_RESET_MIN_NS, 0.0);
     core_cycles(150);
     mark = link.first_markers;
-    pulse_resets(1, 0, 0, 16.0, 0.0);
+    pulse_resets(1, 0, 0, DATA_RESET_MIN_NS, 0.0);
     wait_trained(mark, "reset during training");
     core_cycles(800);
     drain("resets");
@@ -1222,8 +1246,8 @@ module bobbin_tpf_tb;
         phy_stopped = 1;
         ticket = reg_post_at_release(0, trial % 2 ? ADDR_LINK_STATUS : ADDR_STRIPE_COUNT, 0);
       end
-      pulse_resets(0, 0, 1, 0.0, 100.0);
-      #(150.0);
+      pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS + 2.0 * reg_period_ns);
+      #(15.0 * reg_period_ns);
       core_stopped = 0;
       phy_stopped = 0;
       reg_wait(ticket);
@@ -1255,7 +1279,7 @@ module bobbin_tpf_tb;
           reg_write_task(ADDR_IDLE_CLOSE, value);
         repeat (offset) @(posedge clk_reg);
         mark = link.first_markers;
-        pulse_resets(which == 0, which == 1, which == 2, 16.0, 80.0);
+        pulse_resets(which == 0, which == 1, which == 2, DATA_RESET_MIN_NS, REG_RESET_MIN_NS);
         repeat (14) @(posedge clk_reg);
         expected = idle_close_value;
         if (control && which != 2) begin
@@ -1373,17 +1397,17 @@ module bobbin_tpf_tb;
 
   // lanes seen through different delays, locked late on sync headers
   task automatic test_skew();
-    realtime start;
+    int cycles;
     bit locked;
     for (int n = 0; n < LANES; n++) begin
       skew_delay[n] = $urandom_range(6);
       skew_shift[n] = $urandom_range(63);
-      skew_start[n] = 150.0 + $urandom_range(600);
+      skew_start[n] = (150 + $urandom_range(600)) * phy_period_ns;
       note($sformatf("lane %0d: %0d words late, %0d bits shifted, receiver from %0.0f ns",
                      n, skew_delay[n], skew_shift[n], skew_start[n]));
     end
     power_on(8'h00);
-    start = $realtime;
+    cycles = 0;
     locked = 0;
     while (!locked) begin
       @(posedge clk_phy);
@@ -1391,7 +1415,7 @@ module bobbin_tpf_tb;
       for (int n = 0; n < LANES; n++)
         if (link.rx[n].state != RX_STREAM || link.rx[n].scrambled_bits < 58)
           locked = 0;
-      if ($realtime - start > 4000.0) begin
+      if (++cycles > 4000) begin
         fail("lane receivers found no block lock on the IDLE stream");
         break;
       end
@@ -1437,7 +1461,7 @@ module bobbin_tpf_tb;
           reg_read_check($urandom_range(15));
         7:
           if (step % 4 == 0)
-            pulse_resets(0, 0, 1, 0.0, 80.0 + $urandom_range(40));
+            pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS + $urandom_range(40) * 0.1 * reg_period_ns);
         8: begin
           add_beats(32 + $urandom_range(200), KEEP_FULL, 10);
           run_script();
@@ -1446,7 +1470,7 @@ module bobbin_tpf_tb;
           if (step > 20 && !reset_done) begin
             reset_done = 1;
             mark = link.first_markers;
-            pulse_resets(1, $urandom_range(1), 0, 16.0 + $urandom_range(10), 0.0);
+            pulse_resets(1, $urandom_range(1), 0, DATA_RESET_MIN_NS + $urandom_range(10) * core_period_ns, 0.0);
             wait_trained(mark, "a reset");
           end
       endcase
@@ -1487,6 +1511,9 @@ module bobbin_tpf_tb;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
+    reg_clock_ns = 10.0;
+    if ($value$plusargs("reg_period_ns=%s", period_text))
+      reg_clock_ns = period_text.atoreal();
     void'($urandom(seed));
 
     // The PHY clock runs slower than the core clock where throughput is
@@ -1508,15 +1535,16 @@ module bobbin_tpf_tb;
       default: ;
     endcase
 
-    core_period_ns = period_ns;
-    phy_period_ns = period_ns * (1.0 + phy_ppm * 1.0e-6);
-    reg_period_ns = 10.0 * period_ns;
-    core_high = period_ns / 2.0;
-    core_low = period_ns - core_high;
-    phy_high = phy_period_ns / 2.0;
-    phy_low = phy_period_ns - phy_high;
-    phy_offset = 0.001 * $urandom_range(999);
-    reg_half = reg_period_ns / 2.0;
+    // clk_reg keeps its own period, and clk_phy follows clk_core.
+    core_high = half_period(period_ns / 2.0);
+    core_low = half_period(period_ns - core_high);
+    phy_high = half_period(period_ns * (1.0 + phy_ppm * 1.0e-6) / 2.0);
+    phy_low = half_period(period_ns * (1.0 + phy_ppm * 1.0e-6) - phy_high);
+    reg_half = half_period(reg_clock_ns / 2.0);
+    core_period_ns = core_high + core_low;
+    phy_period_ns = phy_high + phy_low;
+    reg_period_ns = 2.0 * reg_half;
+    phy_offset = 0.001 * $urandom_range(999) * phy_period_ns;
 
     crc_init();
     env = new();
@@ -1528,8 +1556,8 @@ module bobbin_tpf_tb;
 
     fork
       begin
-        #(limit * period_ns);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit * period_ns));
+        #(limit * core_period_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f clk_core cycles", test_name, limit));
         $display("BENCH FAIL");
         $finish;
       end

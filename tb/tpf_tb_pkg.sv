@@ -16,11 +16,18 @@ package tpf_tb_pkg;
   localparam int CONTROL_RESET = 1;
   localparam int IDLE_CLOSE_RESET = 'h80;
 
+  // RESET LENGTHS
+  localparam realtime DATA_RESET_MIN_NS = 16.0;
+  localparam realtime REG_RESET_MIN_NS = 80.0;
+
   // BENCH MARGINS
-  // A data-path reset acts on the outputs within this time of its port edge.
-  localparam realtime RESET_ACT_NS = 12.0;
-  // Time from phy_ready or a setting to the lane words that react to it.
-  localparam realtime LINK_LAG_NS = 48.0;
+  // A data-path reset acts at the fifth clk_core and the sixth clk_phy edge after its
+  // port falls, or one edge later. Outputs are sampled at the next edge, so the
+  // reset shows from clk_core edge 7 and clk_phy edge 8 on.
+  localparam int RESET_CORE_EDGES = 6;
+  localparam int RESET_PHY_EDGES = 7;
+  // clk_phy edges from phy_ready or a setting to the lane words that react to it
+  localparam int LINK_LAG_EDGES = 48;
 
   // GRANT TIMING
   // Edges from a frame's close to the first slot that can bring its HEADER
@@ -37,6 +44,27 @@ package tpf_tb_pkg;
 
   function automatic realtime setting_window_ns();
     return 12.0 * reg_period_ns + 4.0 * core_period_ns;
+  endfunction
+
+  // a sample later than this after a data-path reset's port edge shows the reset
+  function automatic realtime core_reset_ns();
+    return RESET_CORE_EDGES * core_period_ns;
+  endfunction
+
+  function automatic realtime phy_reset_ns();
+    return RESET_PHY_EDGES * phy_period_ns;
+  endfunction
+
+  function automatic realtime reset_settle_ns();
+    realtime core_ns;
+    realtime phy_ns;
+    core_ns = core_reset_ns() + core_period_ns;
+    phy_ns = phy_reset_ns() + phy_period_ns;
+    return core_ns > phy_ns ? core_ns : phy_ns;
+  endfunction
+
+  function automatic realtime link_lag_ns();
+    return LINK_LAG_EDGES * phy_period_ns;
   endfunction
 
   // REPORTING

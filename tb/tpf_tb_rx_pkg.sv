@@ -340,7 +340,7 @@ package tpf_tb_rx_pkg;
       if (phase == PH_ZERO) begin
         if (all_zero)
           return;
-        if (reset_active && t > reset_t + RESET_ACT_NS) begin
+        if (reset_active && t > reset_t + phy_reset_ns()) begin
           fail("phy_tx_data not zero while a data-path reset is asserted");
           return;
         end
@@ -361,7 +361,7 @@ package tpf_tb_rx_pkg;
         end
         if (any_zero)
           fail("lanes leave their streams in different cycles after a reset");
-        if (t > reset_t + RESET_ACT_NS && !late_reported) begin
+        if (t > reset_t + phy_reset_ns() && !late_reported) begin
           fail($sformatf("phy_tx_data still sends %0.1f ns after a data-path reset", t - reset_t));
           late_reported = 1;
         end
@@ -491,7 +491,7 @@ package tpf_tb_rx_pkg;
         end
       end
       else if (anchor_valid && index != anchor && (index - anchor) % AM_SPACING == 0)
-        if (!env.disturbed_since(am_first_t - LINK_LAG_NS, t))
+        if (!env.disturbed_since(am_first_t - link_lag_ns(), t))
           fail($sformatf("block %0d: %s where an AM is due", index, kind_name(kind)));
 
       case (state)
@@ -500,7 +500,7 @@ package tpf_tb_rx_pkg;
             start_training(t);
           else if (kind != BK_IDLE)
             fail($sformatf("block %0d: %s while the link is down", index, kind_name(kind)));
-          else if (!hunt && env.up_since(t) < t - LINK_LAG_NS)
+          else if (!hunt && env.up_since(t) < t - link_lag_ns())
             fail($sformatf("block %0d: link stays down with LINK_ENABLE 1 and every phy_ready high", index));
         LS_TRAIN:
           if (kind == BK_TRAIN) begin
@@ -518,7 +518,7 @@ package tpf_tb_rx_pkg;
             first_markers++;
           end
           else if (kind == BK_IDLE) begin
-            if (!env.disturbed_since(train_start_t - LINK_LAG_NS, t))
+            if (!env.disturbed_since(train_start_t - link_lag_ns(), t))
               fail($sformatf("block %0d: training stops after %0d TRAIN blocks without cause", index, train_count));
             state = LS_DOWN;
             set_status(0, t);
@@ -540,7 +540,7 @@ package tpf_tb_rx_pkg;
             BK_HEADER:
               start_stripe(entries, t, index);
             BK_TRAIN: begin
-              if (!env.disturbed_since(am_first_t - LINK_LAG_NS, t))
+              if (!env.disturbed_since(am_first_t - link_lag_ns(), t))
                 fail($sformatf("block %0d: link retrains without cause", index));
               start_training(t);
             end
@@ -581,7 +581,7 @@ package tpf_tb_rx_pkg;
     endfunction
 
     function void start_training(realtime t);
-      if (env.held_down_since(t) <= t - LINK_LAG_NS)
+      if (env.held_down_since(t) <= t - link_lag_ns())
         fail("training starts while phy_ready is low or LINK_ENABLE is 0");
       state = LS_TRAIN;
       train_count = 1;
@@ -596,7 +596,7 @@ package tpf_tb_rx_pkg;
       receiver = model.receiving();
       if (receiver != model.current || hunt)
         return;
-      if (env.disturbed_since(am_first_t - LINK_LAG_NS, t))
+      if (env.disturbed_since(am_first_t - link_lag_ns(), t))
         return;
       if (receiver.due_before(t) > receiver.headers && receiver.headers + 1 != late_frame) begin
         late_frame = receiver.headers + 1;
@@ -607,7 +607,7 @@ package tpf_tb_rx_pkg;
     function void start_stripe(block_t entries[LANES], realtime t, longint index);
       int number;
       epoch receiver;
-      if (env.held_down_since(t) <= t - LINK_LAG_NS)
+      if (env.held_down_since(t) <= t - link_lag_ns())
         fail($sformatf("block %0d: stripe starts while the link is held down", index));
       number = entries[0].payload[31:16];
       for (int n = 1; n < LANES; n++)
