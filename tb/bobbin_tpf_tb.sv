@@ -1004,6 +1004,10 @@ module bobbin_tpf_tb;
     reg_write_task(ADDR_CONTROL, 1);
     wait_trained(mark, "LINK_ENABLE set");
     drain("frames longer in lane 0");
+
+    check_held_fill();
+    check_waiting_close();
+    phy_stop_backlog();
   endtask
 
   // one lane's phy_ready drops in the middle of a stripe
@@ -1256,6 +1260,9 @@ module bobbin_tpf_tb;
     drain("register resets with a clock stopped");
     reg_read_check(ADDR_FRAME_COUNT);
     reg_read_check(ADDR_STRIPE_COUNT);
+
+    check_enable_written_in_reset(1);
+    check_enable_written_in_reset(0);
   endtask
 
   // a reset in each clk_reg cycle of a setting's transfer
@@ -1478,6 +1485,187 @@ module bobbin_tpf_tb;
     end
     drain("random traffic");
     reg_read_check(ADDR_FRAME_COUNT);
+  endtask
+
+  // FULL LANES AND SETTINGS WRITTEN IN RESET
+`ifdef TPF_INPUT_DEPTH
+  localparam int INPUT_ENTRIES = `TPF_INPUT_DEPTH;
+`else
+  localparam int INPUT_ENTRIES = 1;
+`endif
+
+  // until a waiting beat has been refused for 400 cycles
+  task automatic wait_input_stopped(string reason);
+    int quiet;
+    int cycles;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < 400) begin
+      @(posedge clk_core);
+      if (trace_tvalid === 1'b1 && trace_tready === 1'b0)
+        quiet++;
+      else
+        quiet = 0;
+      if (++cycles > 20000) begin
+        fail($sformatf("input never stopped with %s", reason));
+        return;
+      end
+    end
+  endtask
+
+  // Full beats into lanes that send nothing, as 2,048-byte frames or as frames of
+  // 31 words closed early, until the input stops for good.
+  task automatic fill_held_lanes(bit early, output int words);
+    int mark;
+    string frames;
+    if (early)
+      frames = "early-closed frames";
+    else
+      frames = "full frames";
+    reg_write_task(ADDR_CONTROL, 0);
+    core_cycles(300);
+    if (early)
+      for (int i = 0; i < 8; i++) begin
+        add_beats(31, KEEP_FULL, 10);
+        add_idle(idle_close_value + 2);
+      end
+    add_beats(early ? 40 : 300, KEEP_FULL, 10);
+    wait_input_stopped({frames, " held"});
+    words = model.current.upper_occupancy();
+    note($sformatf("held lanes stop the input at %0d words after %s", words, frames));
+    mark = link.first_markers;
+    reg_write_task(ADDR_CONTROL, 1);
+    wait_trained(mark, "LINK_ENABLE set");
+    drain({frames, " held"});
+  endtask
+
+  // The lanes store words_of() words of a frame however it closed, so the input
+  // must stop at the same fill after early closes on a word boundary.
+  task automatic check_held_fill();
+    int full_words;
+    int early_words;
+    fill_held_lanes(0, full_words);
+    fill_held_lanes(1, early_words);
+    if (early_words != full_words)
+      fail($sformatf("held lanes stop the input at %0d words after early-closed frames, at %0d after full frames",
+                     early_words, full_words));
+  endtask
+
+  // Nine stored frames leave fewer than 8 free descriptor entries, so the tenth
+  // close waits. The input buffer must still fill behind it.
+  task automatic check_waiting_close();
+    longint start_beats;
+    int taken;
+    int mark;
+    reg_write_task(ADDR_CONTROL, 0);
+    core_cycles(300);
+    for (int i = 0; i < 10; i++) begin
+      add_bytes(64);
+      add_idle(idle_close_value + 2);
+    end
+    run_script();
+    start_beats = accepted;
+    add_beats(INPUT_ENTRIES + 4, KEEP_FULL, 10);
+    core_cycles(300);
+    taken = int'(accepted - start_beats);
+    if (taken != INPUT_ENTRIES)
+      fail($sformatf("%0d beats taken behind a waiting close, the input buffer holds %0d", taken, INPUT_ENTRIES));
+    mark = link.first_markers;
+    reg_write_task(ADDR_CONTROL, 1);
+    wait_trained(mark, "LINK_ENABLE set");
+    drain("a waiting close");
+  endtask
+
+  // The crossing can still hold the value from before the reset, but the first
+  // LINK_ENABLE to arrive after it is the one written during it.
+  task automatic check_enable_written_in_reset(bit core);
+    int trained;
+    int mark;
+    string port;
+    if (core)
+      port = "rst_core_n";
+    else
+      port = "rst_phy_n";
+    fork
+      pulse_resets(core, !core, 0, 40.0 * reg_period_ns, 0.0);
+      begin
+        #(15.0 * reg_period_ns);
+        reg_write_task(ADDR_CONTROL, 0);
+      end
+    join
+    trained = link.trainings;
+    core_cycles(2000);
+    if (link.trainings != trained || link.running())
+      fail($sformatf("link trains after %s with LINK_ENABLE written to 0 during it", port));
+    mark = link.first_markers;
+    reg_write_task(ADDR_CONTROL, 1);
+    wait_trained(mark, "LINK_ENABLE set after a reset");
+  endtask
+
+  // SURVIVOR CHECKS
+  // PHY CLOCK HELD OVER EIGHT FRAMES
+  // Seven full frames and a short one are written while clk_phy is held, so
+  // each lane finds all eight stored at once and checks them back to back.
+  // The fourth then has 128 to 159 words stored from its start. Every lane is
+  // aimed once with that start at words 384 to 511 of its 512-word pointer
+  // range, where a stripe start that loses its carry into bit 7 would read as
+  // short of words and hold the stripe back for good.
+  task automatic phy_stop_backlog();
+    epoch current;
+    bit covered[LANES];
+    int start_words[LANES];
+    int pad;
+    int place;
+    int stops;
+    int lanes_hit;
+    covered = '{default: 0};
+    stream_on = 0;
+    drain("traffic before the clk_phy stops");
+    stops = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (covered[lane])
+        continue;
+      current = model.current;
+      if (current.live_length != 0) begin
+        fail($sformatf("%0d bytes open before a clk_phy stop", current.live_length));
+        return;
+      end
+
+      // AIM
+      pad = 0;
+      place = current.words_in[lane] % 512;
+      while (place < 288 || place > 415) begin
+        pad++;
+        place = (place + STRIPE_WORDS) % 512;
+      end
+      if (pad > 0) begin
+        add_bytes(pad * FRAME_BYTES);
+        drain("full frames before a clk_phy stop");
+      end
+
+      // STOP, FILL, RESTART
+      core_cycles(50);
+      phy_stopped = 1;
+      for (int n = 0; n < LANES; n++)
+        start_words[n] = current.words_in[n] % 512;
+      add_bytes(7 * FRAME_BYTES + 1 + $urandom_range(1400));
+      add_idle(idle_close_value + 20);
+      run_script();
+      core_cycles(20);
+      phy_stopped = 0;
+      drain("clk_phy restarted over eight frames");
+      stops++;
+
+      lanes_hit = 0;
+      for (int n = 0; n < LANES; n++)
+        if (start_words[n] >= 288 && start_words[n] <= 415) begin
+          covered[n] = 1;
+          lanes_hit++;
+        end
+      if (!covered[lane])
+        fail($sformatf("clk_phy stop aimed at lane %0d missed it", lane));
+      note($sformatf("clk_phy stop %0d: %0d lanes with the fourth stripe at words 384 to 511", stops, lanes_hit));
+    end
   endtask
 
   // RUN
