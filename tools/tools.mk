@@ -74,3 +74,11 @@ XCHECK_RUN = POPPY=$(POPPY) THREADS=$(THREADS) $(abspath $(TOOLS_DIR))/xcheck.sh
 # Flat timing runs in laypnr. sta reads the same script far more slowly, and in shift mode it
 # leaves the registers behind a clock gate untimed, which the script then fails.
 FLAT_TIMING_RUN = $(PNR_RUN)
+
+# SEED SWEEP
+# The sweep builds its benches in Verilator, as the sign-off does. poppy verilate draws other
+# $urandom values from the same +seed (the top's random run with seed 12 sends 76 frames
+# there and 3 in Verilator), so its seeds would not name the sign-off's runs. SEED_SIM=poppy
+# builds in poppy for a sweep over its own streams.
+SEED_SIM ?= verilator
+SEED_BUILD_RUN = $(if $(filter poppy,$(SEED_SIM)),$(POPPY) verilate,verilator)
