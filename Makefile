@@ -15,6 +15,7 @@ include mk/eco1_model.mk
 include mk/eco1_checks.mk
 include mk/handoff.mk
 include mk/integration.mk
+include mk/bench_seeds.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
