@@ -1,12 +1,12 @@
 name,figure,value
 bobbin_tpf,bench_burst_beats_accepted,1024
-bobbin_tpf,bench_burst_peak_lane_words,141
+bobbin_tpf,bench_burst_peak_lane_words,143
 bobbin_tpf,bench_bursty_beats_per_1000_cycles,875
 bobbin_tpf,bench_hold_peak_lane_words,257
-bobbin_tpf,bench_input_beats_per_1000_cycles,911
-bobbin_tpf,bench_tlast_beats_per_1000_cycles,910
-bobbin_tpf,bench_window_end_ns,11098
-bobbin_tpf,bench_window_start_ns,3098
+bobbin_tpf,bench_input_beats_per_1000_cycles,910
+bobbin_tpf,bench_tlast_beats_per_1000_cycles,909
+bobbin_tpf,bench_window_end_ns,11066
+bobbin_tpf,bench_window_start_ns,3066
 bobbin_tpf,cell_area_um2,4327.87
 bobbin_tpf,core_area_um2,97930
 bobbin_tpf,die_area_um2,99561.1
@@ -15,19 +15,19 @@ bobbin_tpf,exceptions,15
 bobbin_tpf,hold_slack_ns,0.00925
 bobbin_tpf,max_delays_ns,1
 bobbin_tpf,period_ns,1
-bobbin_tpf,power_mw,392.824
+bobbin_tpf,power_mw,392.792
 bobbin_tpf,setup_slack_ns,0.120417
 bobbin_tpf,synth_cells,17536
 bobbin_tpf,timed_endpoints,20855
 bobbin_tpf,wire_length_um,325783
 bobbin_tpf_eco1,bench_burst_beats_accepted,1024
-bobbin_tpf_eco1,bench_burst_peak_lane_words,141
+bobbin_tpf_eco1,bench_burst_peak_lane_words,143
 bobbin_tpf_eco1,bench_bursty_beats_per_1000_cycles,875
 bobbin_tpf_eco1,bench_hold_peak_lane_words,257
-bobbin_tpf_eco1,bench_input_beats_per_1000_cycles,911
-bobbin_tpf_eco1,bench_tlast_beats_per_1000_cycles,910
-bobbin_tpf_eco1,bench_window_end_ns,11098
-bobbin_tpf_eco1,bench_window_start_ns,3098
+bobbin_tpf_eco1,bench_input_beats_per_1000_cycles,910
+bobbin_tpf_eco1,bench_tlast_beats_per_1000_cycles,909
+bobbin_tpf_eco1,bench_window_end_ns,11066
+bobbin_tpf_eco1,bench_window_start_ns,3066
 bobbin_tpf_eco1,cell_area_um2,4328.63
 bobbin_tpf_eco1,core_area_um2,97930
 bobbin_tpf_eco1,die_area_um2,99561.1
@@ -36,7 +36,7 @@ bobbin_tpf_eco1,exceptions,15
 bobbin_tpf_eco1,hold_slack_ns,0.00925
 bobbin_tpf_eco1,max_delays_ns,1
 bobbin_tpf_eco1,period_ns,1
-bobbin_tpf_eco1,power_mw,392.826
+bobbin_tpf_eco1,power_mw,392.794
 bobbin_tpf_eco1,setup_slack_ns,0.120417
 bobbin_tpf_eco1,synth_cells,17480
 bobbin_tpf_eco1,timed_endpoints,20859
