@@ -7,7 +7,7 @@ FORMAL_PROOFS := framer_m91
 
 # Models whose proof has not yet finished. Their planted faults do fail, but
 # they stay out of formal-survivors until the proof itself passes.
-FORMAL_OPEN := buffer_m103
+FORMAL_OPEN := buffer_m103 stripe_m13
 
 FORMAL_ALL := $(FORMAL_PROOFS) $(FORMAL_OPEN)
 
