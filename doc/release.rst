@@ -76,6 +76,52 @@ shorter than the stripe in progress now retrains the link. In addition:
 - The open points of verification for release 1.1 are listed in
   ``verification.rst``.
 
+Benches after release 1.1
+-------------------------
+
+The benches changed after release 1.1, before they are frozen for a faster
+speed grade. The layouts and views did not. In run ``bench_fixes``, one
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of a1115bf gave
+SIGNOFF PASS at all three levels, and the release run at
+``bobbin_tpf_eco1`` passed on the same build. Every final DEF of the lane,
+the release 1.0 top and the ECO layout equals ``release_1_1``'s byte for
+byte, and every hand-off view is the same apart from the time stamps in the
+GDS and SPEF files (``runs/bench_fixes.rst``).
+
+- The top bench's ``random`` run no longer stalls when its own beats follow
+  a running background stream.
+- ``clk_reg`` runs at 10 ns at any core period, and every bench limit
+  follows its own clock, so both levels' benches pass at 1.0, 0.8333 and
+  0.8 ns.
+- New bench checks catch ten survivors of mutant draws 1 to 3, and
+  ``tests/formal`` holds the proofs of survivors that change no output.
+- The lost stripes of two ``lane_drop`` cases are asserted, and the
+  controller's unit bench aims a drop at an AM slot on a busy link.
+- The hand-off list names the commit and the tracked files that differed
+  from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Now (``bench_fixes``, a1115bf)
+   * - input beats in 1,000 cycles
+     - 911, 910 (``tlast`` on every beat), 875 (bursts)
+     - 910, 909, 875
+   * - burst after idle
+     - 1,024, peak 141 words
+     - 1,024, peak 143 words
+   * - power, ``bobbin_tpf_eco1``
+     - 392.83 mW
+     - 392.79 mW, from the moved activity window
+   * - coverage, lines and branches
+     - lane 100/100, top 99.5/99.2, ECO level 100/99.6
+     - the same
+   * - mutants of the sign-off's draw
+     - 30 of 30 and 20 of 20 at every level
+     - the same
+
 Release 1.0
 ===========
 

@@ -21,7 +21,9 @@ Benches
        decodes every PHY word, block, stripe, CRC and BIP-8; write attempts
        while ``rst_core_n`` is low and at the first edge after each reset,
        which must be lost, and in the ``resets`` runs writes against
-       ``wr_space`` up to 256 words, which must be stored; prints
+       ``wr_space`` up to 256 words, which must be stored;
+       ``bond_phy_ready`` at every ``clk_phy`` edge while the lane's
+       ``clk_phy`` side is in reset, which must be 0; prints
        ``FIGURE buffer_words``
    * - ``tb/bobbin_tpf_tb.sv``
      - ``workload``, ``tlast_every``, ``burst``, ``bursty``, ``link_hold``,
@@ -29,7 +31,8 @@ Benches
        ``short_frames``, ``skew``, ``random``
      - AXI4-Stream and register stimulus, eight lane receivers with one
        descrambler across all resets, frame reassembly against a byte
-       scoreboard; prints the throughput and burst figures
+       scoreboard, ``reg_rdata`` 0 in every cycle with ``reg_ack`` low;
+       prints the throughput and burst figures
 
 The register file model ``models/fakeregfile_64x64.v`` takes part in every
 bench. It stops a run when an address is read again with no write since its
@@ -44,6 +47,44 @@ and so does a HEADER that comes before any possible close can have reached
 it. A ``clk_phy`` edge at the same time as the ``clk_core`` edge counts as
 either. The check skips the ``skew`` run and any time after a link
 disturbance, and is exact only without cell delays.
+
+Each bench clock has its own period. ``clk_core`` takes ``+period_ns``,
+``clk_phy`` follows it with the run's ppm offset, and ``clk_reg`` runs at
+10 ns unless ``+reg_period_ns`` is given. Half periods are rounded to whole
+picoseconds, the simulator's step, and the checks use the rounded periods.
+Every limit and window of both benches is a count of periods of the clock it
+belongs to, except the reset lengths, which are the minimums of
+``interface.rst``. The top bench judges ``trace_tready`` from the seventh
+``clk_core`` edge and ``phy_tx_data`` from the eighth ``clk_phy`` edge after a
+data-path reset falls. That is the edge that ``interface.rst`` gives plus one
+for a late synchroniser. With one edge less the bench still passes, and with
+two edges less it fails.
+
+A few cases were added to reach mutants of draws other than the sign-off's
+(see Mutant draws):
+
+- The lane's ``resets`` runs keep the ``clk_phy`` side in reset at every
+  second reset while the writer fills the lane to 128 to 239 words, and the
+  stored stripes must become ready as soon as that side runs. The lane
+  contract lets the two resets end on unrelated edges, and at the top a
+  stopped ``clk_phy`` gives the same picture. A run fails if no such release
+  held 128 words or more.
+- The lane's ``descriptors`` run writes frame ends against ``wr_space`` right
+  after a HEADER once its limits are measured, while the lane still counts 16
+  descriptors (574 times in a run).
+- At the end of ``link_hold`` the link is held down while full beats fill the
+  lanes, once as 2,048-byte frames and once as early-closed frames of 31
+  words. The lanes store the same words per frame however it closed, so the
+  input must stop at the same fill (257 words). Nine stored frames then leave
+  the descriptors without room, and the input must still take
+  ``INPUT_DEPTH`` beats behind the waiting close.
+- ``link_hold`` then holds ``clk_phy`` while seven full frames and a short
+  one are written. Each lane checks eight stored stripes back to back, and
+  every lane is aimed once so that the fourth stripe starts at words 384 to
+  511 of its 512-word pointer range. Every byte must arrive.
+- At the end of ``resets``, ``CONTROL`` is written to 0 during a data-path
+  reset of 40 ``clk_reg`` cycles, once with ``rst_core_n`` and once with
+  ``rst_phy_n``, and the link must not train afterwards.
 
 ``tests/depth`` runs the top bench's main runs at ``INPUT_DEPTH`` 2 and 3.
 Unit tests under ``tests/unit`` belong to the RTL's authors. The framer test
@@ -65,10 +106,10 @@ Figures
      - Value
      - Limit
    * - ``input_beats_per_1000_cycles`` (random ``tlast``)
-     - 911
+     - 910
      - at least 875
    * - ``tlast_beats_per_1000_cycles`` (``tlast`` on every beat)
-     - 910
+     - 909
      - at least 875
    * - ``bursty_beats_per_1000_cycles`` (483 beats, 69 idle)
      - 875
@@ -77,16 +118,248 @@ Figures
      - 1,024
      - 1,024
    * - ``burst_peak_lane_words`` (estimate from bytes in and out)
-     - 141
+     - 143
      - below 248
    * - ``buffer_words``
      - 256
      - 256
 
+The figures come from the benches of commit a1115bf (run ``bench_fixes``).
+With release 1.1's benches they read 911, 910 and 141. The clock phases and
+reset times of the top bench now follow the clocks, which moved them by one
+beat or word. The same figures hold at ``+period_ns`` of 0.8333 and 0.8 (see
+Seed sweep).
+
 Coverage is 100% of lines and branches in the lane, and 99.5% of lines and
 99.2% of branches at the top, where the bonding controller's lines 101 and
-102 and one packer branch are not reached. Every drawn mutant is caught at
-both levels (30 of 30 and 20 of 20 in control logic).
+102 and one packer branch are not reached. Every mutant of the sign-off's
+draw is caught at both levels (30 of 30 and 20 of 20 in control logic).
+
+Seed sweep
+----------
+
+The sign-off runs each bench with the seeds of its ``designs/*.json`` entry.
+``make bench-seeds`` runs the same benches over many more seeds, outside CI,
+and judges every run as the sign-off does. A run passes when it exits 0
+within its time-out, prints no ``BENCH FAIL``, ``%Error``, ``%Fatal`` or
+failed assertion, and ends with ``BENCH PASS``. The bench is built once in
+Verilator with the sign-off's options, and ``+period_ns`` is added last to
+every run. Every plusargs entry whose test matches runs once per seed, with
+``+seed`` replaced and the other plusargs kept. A gate run starts from random
+register values with the kit's cell models, as the four-state check does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LEVEL``
+     - ``bobbin_tpf``
+     - ``tpf_lane``, ``bobbin_tpf`` or ``bobbin_tpf_eco1``
+   * - ``SOURCE``
+     - ``rtl``
+     - ``rtl``, or ``netlist`` for the ECO layout's final netlist with the
+       lane's
+   * - ``TEST``
+     - ``all``
+     - one test name, or every run of the bench
+   * - ``SEEDS``
+     - ``1-40``
+     - ranges and single seeds (``1-5,9``), or ``own`` for the bench's seeds
+   * - ``PERIOD``
+     - ``1.0``
+     - ``+period_ns`` of every run
+   * - ``JOBS``
+     - ``4``
+     - runs at a time
+   * - ``SEED_TIMEOUT``
+     - 120 s, 1,800 s on a netlist
+     - a run still going after this time fails
+
+Each failing run is printed with its plusargs and first error line, and
+``summary.csv`` in the sweep's folder under ``build/seeds`` lists runs,
+passes and failing seeds. ``make bench-seeds-all`` runs the top bench over
+40 seeds of every run and 300 of ``random`` on the RTL and on release 1.1's
+patched RTL, the lane bench over 40 seeds of every run, each level's own runs
+at 0.8333 and 0.8 ns, and the top bench on the ECO layout's final netlist
+over 5 seeds of every run and 20 of ``random``. It reads the netlists where
+the layout flow left them and never starts synthesis or layout. ``make
+bench-seeds-cases`` shows that the sweep rejects an unknown test, a run cut
+off by its time-out and a copy of the RTL with a wrong CRC polynomial.
+
+The team's simulator draws other random values from the same ``+seed``, so
+the sweep is built in Verilator, where a seed names the same run as in the
+sign-off. ``tools/tools.mk`` selects the team's simulator for a sweep over
+its own streams.
+
+The top bench's ``random`` run stalled on seeds 35, 45, 61, 191, 205 and 289
+of 300 with release 1.1's bench. A step that adds beats and waits for them
+could follow a step that had started the background stream, and the wait
+ended only when ``trace_tvalid`` fell, which a stream at full rate never
+allows. The wait now ends when the script's own beats have been taken. The
+counts of each sweep are in ``runs/bench_fixes.rst``.
+
+Mutant draws
+------------
+
+The sign-off draws its mutants from each expression's text, and ``--seed N``
+draws another set. We ran draws 1 to 3 besides the sign-off's own at every
+level, first on the benches of release 1.1 and then on the benches of
+commit 51c4c7e (``signoff run CONFIG --only mutants --seed N -j 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Release 1.1 benches
+     - Now
+     - Left
+   * - ``tpf_lane``
+     - sign-off
+     - 30, 20
+     - 30, 20
+     -
+   * - ``tpf_lane``
+     - 1
+     - 28, 20
+     - 29, 20
+     - descriptor FIFO ``send_gray`` reset
+   * - ``tpf_lane``
+     - 2
+     - 29, 20
+     - 30, 20
+     -
+   * - ``tpf_lane``
+     - 3
+     - 28, 20
+     - 30, 20
+     -
+   * - ``bobbin_tpf``
+     - sign-off
+     - 30, 20
+     - 30, 20
+     -
+   * - ``bobbin_tpf``
+     - 1
+     - 28, 20
+     - 30, 20
+     -
+   * - ``bobbin_tpf``
+     - 2
+     - 27, 18
+     - 30, 19
+     - descriptor FIFO entry 10's clock enable
+   * - ``bobbin_tpf``
+     - 3
+     - 29, 18
+     - 29, 18
+     - stripe bus ``space_q`` of lane 3, framer line 40, lane buffer line 368
+   * - ``bobbin_tpf_eco1``
+     - sign-off
+     - 30, 20
+     - 30, 20
+     -
+   * - ``bobbin_tpf_eco1``
+     - 1
+     - 28, 20
+     - 30, 20
+     -
+   * - ``bobbin_tpf_eco1``
+     - 2
+     - 27, 18
+     - 30, 19
+     - as ``bobbin_tpf``
+   * - ``bobbin_tpf_eco1``
+     - 3
+     - 29, 18
+     - 29, 18
+     - as ``bobbin_tpf``
+
+Counts are mutants caught of 30 drawn over all modules and of 20 in control
+logic. Each survivor that a new test catches, and the check that catches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Caught by
+   * - lane buffer ``check_start`` bit 7 and ``check_avail`` bit 7
+     - lane 2, lane 3
+     - late ``clk_phy`` release in ``resets``: "bond_stripe_ready low with 6
+       complete stripes waiting"
+   * - lane buffer ``desc_count`` bit 4
+     - lane 1
+     - frame ends at 16 descriptors in ``descriptors``: "wr_space high with
+       16 descriptors held"
+   * - lane ``bond_phy_ready`` without its reset
+     - lane 3
+     - ``bond_phy_ready`` in reset: "bond_phy_ready 1 with the lane's
+       clk_phy side in reset"
+   * - input buffer ``free`` stuck at 0, and its reset lost
+     - top 2, top 1
+     - the waiting close in ``link_hold``: "0 beats taken behind a waiting
+       close"
+   * - packer ``a_token`` stuck at 0
+     - top 2
+     - the held fill in ``link_hold``: "held lanes stop the input at 249
+       words after early-closed frames, at 257 after full frames"
+   * - ``LINK_ENABLE`` crossing ``capture`` inverted
+     - top 2
+     - ``CONTROL`` written during a reset in ``resets``: "link trains after
+       rst_core_n with LINK_ENABLE written to 0 during it"
+   * - lane 6 buffer ``check_start`` carry into bit 7
+     - top 2
+     - the ``clk_phy`` stop in ``link_hold``: "kept bytes not delivered"
+   * - register reset value of ``rdata_q`` bit 23
+     - top 1
+     - ``reg_rdata`` with ``reg_ack`` low: "reg_rdata 00800000 with reg_ack
+       low"
+
+Some survivors change no output, because no input can reach the change. We
+prove those with SymbiYosys under ``tests/formal``, and ``make
+formal-survivors`` runs the proofs outside CI. Each run copies ``rtl/`` and
+builds an instrumented copy of the changed module, which holds the mutant's
+logic beside the original and asserts that the two agree wherever the
+changed signal is read. Each proof also has a planted fault in
+``tests/formal/faults``, on which the same proof must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Argument
+     - Status
+   * - framer ``sequence_decode`` loaded off HEADER (line 40)
+     - top 3
+     - the controller never sends HEADER in two consecutive cycles, and
+       ``sequence_decode`` is read only in a HEADER cycle
+     - proved (``framer_m91``, PDR in 0.4 s); its fault, a controller that
+       can repeat HEADER, fails at step 90
+   * - lane buffer ``check_words`` never loaded (line 368)
+     - top 3
+     - words and descriptors are published on the same ``clk_core`` edge
+       and cross through identical synchronisers, so a visible descriptor's
+       words are always counted
+     - open (``buffer_m103``): PDR reached frame 26 in 7 min and
+       k-induction did not return in 15 min; its fault, words published one
+       edge late, fails at step 9
+   * - stripe bus ignores lane 3's ``space_q`` (line 34)
+     - top 3
+     - every write to lane 3 also goes to lane 0, so lane 0 never reports
+       room while lane 3 reports none
+     - open (``stripe_m13``): the write order is proved in 10 s, the space
+       order reached PDR frame 44 in 19 min; its fault, partial lanes
+       reversed, fails at step 15
+   * - descriptor FIFO entry 10 written at every pass of its pointer
+       (line 58)
+     - top 2
+     - an extra write matters only with 16 descriptors held, and the
+       top's flow control holds at most 13 (10 seen in the benches)
+     - open, no model
 
 Four-state check
 ----------------
@@ -232,10 +505,15 @@ eco-unit`` sets.
 The ``drops`` runs (seeds 10 to 12) send one-cycle pulses at one place at a
 time, each aimed from a forecast two slots ahead. The places are the TRAIN,
 PAUSE, AM_FIRST and last IDLE slots of training, the DATA, TRAILER, PAUSE and
-AM slots inside a stripe, free and PAUSE slots on busy and idle links, an AM
-slot on an idle link, down, ``LINK_ENABLE`` pulses and a reset while a drop
-is held. A run fails if any place but ``busy_am`` goes unhit. Each ``drops``
-run checked 142 drops.
+AM slots inside a stripe, free, PAUSE and AM slots on busy and idle links,
+down, ``LINK_ENABLE`` pulses and a reset while a drop is held. Each round aims
+at every place once, in an order drawn from the seed. A training place never
+follows a ``LINK_ENABLE`` pulse, because that pulse leaves the link running.
+For the AM slot on a busy link, the bench times one stripe to end in the
+block slot before an AM and completes a second stripe in every lane by the
+AM, so the AM meets waiting stripes. A run fails if any place goes unhit. The
+three runs checked 148, 163 and 155 drops, of which 10, 11 and 11 were in an
+AM slot on a busy link.
 
 The bench's expectations changed where the specification's release 1.1 rule
 says so:
@@ -282,7 +560,7 @@ says so:
      - no effect
      - the flag follows ``phy_ready`` only
 
-Five broken copies of the controller were added to the seven of release 1.0:
+Six broken copies of the controller were added to the seven of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +577,12 @@ Five broken copies of the controller were added to the seven of release 1.0:
      - training goes on with the link not up
    * - ``drop_from_link_enable``
      - link down while LINK_ENABLE and phy_ready are up and no drop is held
+   * - ``drop_lost_at_busy_marker``
+     - HEADER with the link not up
+
+``drop_lost_at_busy_marker`` does not hold a drop seen in an AM slot between
+stripes while every lane has a stripe ready. The unit bench of release 1.1
+passed it in all 12 runs, and only the ``drops`` runs reject it.
 
 In the Python model, ``link_slots()`` holds the drop, and ``hold_drops=False``
 gives release 1.0. The new model tests cover a drop in a PAUSE slot or an AM
@@ -328,18 +612,18 @@ eco-unit-as-built`` to fail on it with ``FAIL seed``, and fault
      - 24 of 24 pass
    * - controller unit bench, broken copies
      - ``make eco-unit``
-     - 12 of 12 rejected
+     - 13 of 13 rejected
    * - the frozen controller on the patched bench
      - the patched ``run_bond.sh`` with ``BOND_RTL=rtl/tpf_bond_ctrl.sv``
-     - 11 passed, 25 failed
+     - 11 passed, 26 failed
    * - both Murphi models and five faulted copies
      - ``make eco-model``
      - both pass, every copy rejected on its own error
 
-``make eco-unit`` took 1 min 33 s, and ``make eco-model`` with 4 threads
+``make eco-unit`` took 1 min 29 s, and ``make eco-model`` with 4 threads
 took 4 min 45 s. The frozen controller's first errors were "HEADER with the link not
 up" (``lanes``, cycle 42,274) and "training goes on with the link not up"
-(``drops``, cycle 271).
+(``drops``, cycle 238).
 
 The top bench's PHY drops the word of every cycle in which a lane's
 ``phy_ready`` is low, and that lane's receiver has no block lock until it
@@ -378,6 +662,10 @@ allows, so the cases run in sequence inside ``lane_drop``.
    * - TRAIN slot, PAUSE during training, PAUSE after the IDLE that ends
        training, AM slot, PAUSE slot, free slot
      - down in the next slot that tests the link
+   * - AM slot, busy
+     - down in the first free slot after it; lost, the stripe on the wire
+       at the dropped word and every stripe whose HEADER comes in the next
+       10 words (1 in seeds 1 to 60)
    * - flag set in a PAUSE, second drop where the link goes down
      - leaves down in the next block slot
    * - second drop where the link would leave down
@@ -423,8 +711,8 @@ with the loss window's HEADER bound at k + 9 fails with "1 stripes lost,
 expected 2". The planted fault ``eco1_drop_after_trailer.patch`` fails
 ``lane_drop`` with "HEADER where the link goes down".
 
-On the patched RTL the bench passes 17 of 17 items with the figures of
-release 1.0 (911, 910, 875 and 1,024 beats), coverage is 100% of lines and
+On the patched RTL the bench passes 17 of 17 items with the figures of the
+RTL's bench (910, 909, 875 and 1,024 beats in run ``bench_fixes``), coverage is 100% of lines and
 99.6% of branches, and the sign-off's mutant draw is caught in full (30 of
 30 and 20 of 20).
 
@@ -463,7 +751,7 @@ eco-checks``), and ``make eco-checks-cases`` rejects 12 bad inputs.
 Open points
 -----------
 
-- No mutant survives. Lane mutant 105 is caught by the writes at the first
+- No mutant of the sign-off's own draw survives. Lane mutant 105 is caught by the writes at the first
   edge after each reset, top mutant 20 by the register file model's read
   check and top mutant 105 by the HEADER timing check. The read check does
   not judge the first read of each address.
@@ -473,9 +761,8 @@ Open points
   model ignores a write whose enable or address is unknown; no macro pin was
   unknown after 50 ns in one dump that was read, but the harness does not
   check it. The top RTL case is rejected only because no beat is accepted.
-- ``reg_rdata`` is not checked while ``reg_ack`` is low, and the BIP-8 of the
-  first-flagged AM is not checked, because the specification leaves both
-  free.
+- The BIP-8 of the first-flagged AM is not checked, because the
+  specification leaves it free.
 - ``FRAME_COUNT`` and ``STRIPE_COUNT`` pass through their wrap only from
   deposited values, because a wrap from reset takes 2^32 events. The benches
   of both levels still see small values of both counters, and the whole-lane
@@ -506,12 +793,15 @@ Open points
   ``LINK_ENABLE`` written to 0 and straight back to 1 (the link went down in
   2 of 6 trials). The top bench accepts either outcome of an ``IDLE_CLOSE``
   change inside an idle period.
-- The top bench allows a data-path reset 12 ns to act on ``trace_tready`` and
-  ``phy_tx_data``. The edges that the specification gives (the fifth
-  ``clk_core`` edge, the sixth ``clk_phy`` edge) were measured in that short
-  run only.
-- Register requests while ``rst_reg_n`` falls, and writes during a data-path
-  reset, are run by the register unit test but not by the top bench.
+- The top bench judges a data-path reset on ``trace_tready`` and
+  ``phy_tx_data`` one edge later than ``interface.rst`` gives (the fifth
+  ``clk_core`` edge, the sixth ``clk_phy`` edge), to allow for a late
+  synchroniser. Judged one edge earlier still, the runs with a data-path
+  reset fail, so the design acts within one edge of the specified ones.
+- Writes during a data-path reset are run by the top bench for ``CONTROL``
+  only. An ``IDLE_CLOSE`` written during such a reset is not checked.
+- Register requests while ``rst_reg_n`` falls are run by the register unit
+  test but not by the top bench.
 - The counter wrap tests read each count only after it has settled, so no
   read falls on the wrap itself. The register unit test checks that
   snapshots are never torn, at small values only.
@@ -542,24 +832,40 @@ Open points
 - The flag's clear by a data-path reset cannot be seen at the ports, since
   going down clears the flag long before the settings arrive. That case
   checks only that the link trains once after the reset.
-- The top bench does not assert the number of lost stripes for the busy AM
-  and busy PAUSE-inside-a-stripe cases (the per-stripe rule still applies),
-  and the ``skew`` run does not use the far end.
-- Mutant draws other than the sign-off's leave survivors outside the
-  controller: seed 2 leaves five (input buffer, lane buffer, packer, a
-  register crossing, the descriptor FIFO) and seed 3 three
-  (``tpf_stripe_bus.sv`` line 34, ``tpf_lane_framer.sv`` line 40,
-  ``tpf_lane_buffer.sv`` line 368). None is in the bonding controller, and
-  none was given a test in this release.
-- The top bench's ``random`` run fails with ``+seed=35`` ("input script
-  stalled" at 39,100 ns), on release 1.0's bench and RTL as well. The cause
-  was not looked for.
+- The busy AM case of ``lane_drop`` lost one stripe in each of seeds 1 to
+  60, so its outcomes of 0 and 2 lost stripes have not been reached. The
+  ``skew`` run does not use the far end.
+- Four survivors of the top's draws 2 and 3 have no test, because no input
+  can reach them on our reading. One is proved to change no output
+  (``framer_m91``). The proofs of the lane buffer's word check and of the
+  stripe bus's lane 3 flag have not finished, and the descriptor FIFO's
+  clock enable has no model, so these three stay survivors (see Mutant
+  draws). The assumptions of ``buffer_m103`` are the lane contract's
+  storage limits rather than the top's ``wr_space`` loop, and the part of
+  ``stripe_m13`` that compares the space flags was seen to fail only on a
+  broken helper, not on the flag itself.
+- The lane's seed 1 survivor delays the reset of the descriptor FIFO's
+  ``send_gray`` by one ``clk_phy`` edge. It can show only when ``rst_phy_n``
+  falls well before ``rst_core_n``, and the lane contract has the top assert
+  both together, so no test was added. This was found by reading the RTL,
+  and no simulation of that order was made.
+- The late ``clk_phy`` release in the lane's ``resets`` runs reads "may
+  release them on unrelated edges" as allowing any gap between the two
+  releases. The top releases them a few cycles apart unless ``clk_phy``
+  stops.
+- The held-fill check in ``link_hold`` compares two fills with each other,
+  because the specification gives no exact fill level at the top.
+- The seed sweep on the ECO netlist runs 5 seeds of each run and 20 of
+  ``random``, because a gate run takes about two hundred times as long as
+  the same RTL run.
 - At FF in func the worst flat setup slack fell from 303.2 to 294.9 ps on the
   ECO layout. The path's own delay is unchanged: the added flop moved the
   ``clk_phy`` port budgets' reference pin, and with it the clock
   reconvergence pessimism on that path.
-- The unit bench does not aim at a drop in an AM slot on a busy link
-  (``busy_am``), and seeds 10 to 12 aim at the places in the same order.
+- The unit bench reaches an AM slot on a busy link only by timing a stripe
+  to end just before the AM. Without that timing no AM met waiting stripes in
+  eight 200,000-cycle runs. A missed aim is reported but does not fail a run.
+  Every place was hit at least 10 times in seeds 10 to 41.
 - The cycle model leaves ``LINK_ENABLE`` out, on an argument that it does not
   check. A flag wrongly set from ``LINK_ENABLE`` is caught only by the unit
   bench's ``drop_from_link_enable`` copy.

@@ -44,3 +44,4 @@ eco1_func_try,2026-12-26,bobbin_tpf_eco1,signoff,,,,,,,021ae2b,"gatesim 24 of 24
 release_1_1,2026-12-26,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,9ffb17a,"fresh clone: make signoff --record SIGNOFF PASS; lane unchanged from release 1.0"
 release_1_1,2026-12-26,bobbin_tpf,signoff,0.1204,0.0,0.0093,,0,4327.9,9ffb17a,"fresh clone: release 1.0 rebuilt, final DEF equal to release_1_0's; SIGNOFF PASS"
 release_1_1,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,9ffb17a,"fresh clone: make signoff --record SIGNOFF PASS at all three levels, 3,567 s, every own check on the ECO layout passes; then signoff --release SIGNOFF PASS (1,567 s); flat hold +2.1 ps at FF; make cases 56 of 56"
+bench_fixes,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,a1115bf,"fresh clone after the bench fixes: make signoff --record SIGNOFF PASS at all three levels, 3,804 s, then signoff --release SIGNOFF PASS (1,527 s); final DEFs equal to release_1_1, views equal but for time stamps; bench 910/909/875/1024; make cases 56 of 56; seed sweep 2,107 runs pass"

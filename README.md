@@ -50,6 +50,40 @@ and documents. The release notes are in [doc/release.rst](doc/release.rst).
 | Flat timing | no negative slack, SS and FF, both modes | setup +119.7 ps at SS, hold +2.1 ps at FF | `make eco-checks`, `release_1_1`, 9ffb17a |
 | Four-state check | no control output unknown after a reset | 19 runs pass, patched RTL and both ECO netlists | `make eco-checks`, `release_1_1`, 9ffb17a |
 
+## Benches after release 1.1
+
+The benches, the controller's unit bench and the bench patches of release
+1.1 changed after the release, before the benches are frozen for a faster
+speed grade. No RTL, constraint, layout script, layout or view changed. One
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of a1115bf rebuilt
+every level: the release 1.0 top's final DEF and the ECO layout came out
+equal to those of `release_1_1`, every hand-off view is the same, and the
+sign-off passed at all three levels (run `bench_fixes`,
+[runs/bench_fixes.rst](runs/bench_fixes.rst)).
+
+- The top bench's `random` run no longer stalls. Its wait for its own beats
+  ended only when `trace_tvalid` fell, which a background stream at full rate
+  never allowed (seeds 35, 45, 61, 191, 205 and 289 of 300).
+- `clk_reg` runs at 10 ns whatever `+period_ns` is, and every limit of both
+  benches counts periods of its own clock or uses a minimum of the
+  specification. Both benches, and release 1.1's patched top bench, pass all
+  runs at 1.0, 0.8333 and 0.8 ns.
+- `make bench-seeds` sweeps the randomised runs over many seeds outside CI.
+- New checks catch the survivors of mutant draws 1 to 3, and formal proofs in
+  `tests/formal` cover survivors that change no output.
+- The lost stripes of the busy AM and busy PAUSE-in-a-stripe drops are
+  asserted, and the controller's unit bench aims a drop at an AM slot on a
+  busy link.
+
+| Figure | Release 1.1 benches | Now | Run, commit |
+|---|---|---|---|
+| Input throughput (beats in 1,000 cycles) | 911, 910 (`tlast` on every beat), 875 (bursts) | 910, 909, 875 at 1.0 ns; 909, 909 or 910, 875 at 0.8333 and 0.8 ns | `bench_fixes`, a1115bf |
+| Burst after idle | 1,024, peak 141 words | 1,024, peak 143 words | `bench_fixes`, a1115bf |
+| Coverage, lines and branches | lane 100% / 100%, top 99.5% / 99.2%, ECO level 100% / 99.6% | the same | `bench_fixes`, a1115bf |
+| Mutants, sign-off draw | 30 of 30 and 20 of 20 at every level | the same | `bench_fixes`, a1115bf |
+| Mutants, draws 1 to 3 | see `doc/verification.rst` | lane 29 to 30 of 30, top and ECO level 29 to 30 of 30 and 18 to 20 of 20 | own runs on 51c4c7e |
+| Seed sweep | random fails on 6 of 300 seeds | 2,107 runs, 0 failed, 75 of them on the ECO netlist | `make bench-seeds-all`, a1115bf |
+
 ## Release 1.0
 
 Release 1.0 hands over `bobbin_tpf` as one hard block, with `tpf_lane` as
@@ -100,12 +134,22 @@ verification are listed in `doc/verification.rst` (Open points). Release
   handshake's delay and aims at it.
 - The cycle model leaves `LINK_ENABLE` out on an argument, with one TRAIN
   block; the far end's loss is checked by the top bench only.
-- Mutant draws other than the sign-off's leave survivors outside the
-  controller (five with seed 2, three with seed 3), and the top bench's
-  `random` run fails with seed 35, on release 1.0's bench and RTL as well.
-- The top bench does not assert the lost count in its busy AM and busy
-  PAUSE-inside-a-stripe cases, and the unit bench aims no drop at a busy AM
-  slot.
+- The busy AM drop lost one stripe in every seed tried, so the rule's
+  outcomes of 0 and 2 lost stripes are not reached; the unit bench reaches
+  a busy AM slot only by timing a stripe to end just before it.
+
+Bench fixes after release 1.1 leave:
+
+- Three survivors of the top's mutant draws 2 and 3 (lane buffer word
+  check, stripe bus lane 3 flag, descriptor FIFO entry 10's clock enable)
+  change no output on our reading, but their proofs have not finished or
+  been made, so they stay survivors; the fourth, in the framer, is proved.
+- The lane's draw 1 survivor (descriptor FIFO `send_gray` reset one edge
+  late) shows only when `rst_phy_n` falls well before `rst_core_n`, an order
+  the lane contract excludes; it has no test.
+- The lane's late `clk_phy` release reads the lane contract as allowing any
+  gap between the two resets' ends.
+- The ECO netlist sweep runs 5 seeds of each run and 20 of `random`.
 
 Earlier points:
 
@@ -113,8 +157,8 @@ Earlier points:
   each address.
 - The four-state check runs the top's netlist at `INPUT_DEPTH` 1 only, with
   one reset point a run and the power-up order at one `clk_reg` phase.
-- `reg_rdata` while `reg_ack` is low and the BIP-8 of the first-flagged AM
-  are not checked, since the specification leaves both free.
+- The BIP-8 of the first-flagged AM is not checked, since the
+  specification leaves it free.
 - `FRAME_COUNT` and `STRIPE_COUNT` pass through their wrap only from
   deposited values, and no read falls on the wrap itself.
 - One lane run uses a 100 ns `clk_core`, far from the operating point.
@@ -124,10 +168,11 @@ Earlier points:
 - The top's IR solver takes each lane's current at the middle of its M6
   supply pins, so the drop along those pins is judged by the lane's run.
 - Some outcomes where requests meet in `doc/interface.rst` were measured in
-  a short run on the RTL only, and the exact edges at which a data-path reset
-  acts are not pinned by a bench.
-- Register requests while `rst_reg_n` falls, and writes during a data-path
-  reset, are run by the register unit test but not by the top bench.
+  a short run on the RTL only. The bench judges a data-path reset one edge
+  after the specified ones, to allow for a late synchroniser.
+- Register requests while `rst_reg_n` falls are run by the register unit
+  test but not by the top bench, and an `IDLE_CLOSE` written during a
+  data-path reset is not checked.
 - The view check compares the smallest entry of each table, and the reset
   ports carry no arc, so the chip's timing lists them as unconstrained.
 - The abstract's pin openings fit this L alone, and the stand-in block was
@@ -179,6 +224,11 @@ figures. `make handoff` gathers every view of both levels into
 layouts. `make cases` runs every own check against the bad inputs it must
 reject. `make model` runs the Murphi
 models of the bonding protocol (outside CI), release 1.1's included.
+`make bench-seeds` sweeps a bench over many seeds (`LEVEL`, `SOURCE`,
+`TEST`, `SEEDS`, `PERIOD`), `make bench-seeds-all` runs every sweep of
+`doc/verification.rst` and `make bench-seeds-cases` its bad inputs, and
+`make formal-survivors` runs the proofs of mutant survivors; all four run
+outside CI.
 
 Release 1.1 runs from the same commands. `make signoff` goes on from
 release 1.0's top to the ECO: `eco-src` applies the patches in `eco/` to a
@@ -200,7 +250,8 @@ the ECO level's bench group. Stage targets are `lane-synth`,
   their versions in [tools/README.rst](tools/README.rst). Everything that
   calls them lives in `tools/`.
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-  Verilator, Python 3 with pytest, and rumur for `make model`.
+  Verilator, Python 3 with pytest, rumur for `make model`, and SymbiYosys
+  with Yosys for `make formal-survivors`.
 
 ## Where things are
 
@@ -208,10 +259,10 @@ the ECO level's bench group. Stage targets are `lane-synth`,
 |---|---|
 | `doc/` | plan, interface specification, design review, lane budgets, bonding models, verification, integration notes with pin and clock tables, release notes |
 | `rtl/`, `models/` | RTL, one module per file; models of the macro and the clock-gate cell |
-| `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, check inputs |
+| `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, formal proofs of mutant survivors, check inputs |
 | `eco/` | release 1.1's patches of the RTL, benches, unit test and models |
 | `model/` | Python reference model and the Murphi models |
 | `constraints/`, `flow/`, `mk/` | SDC by level and mode, floorplan, power and hook scripts, make rules |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
-| `scripts/` | memory view list and the project's own checks |
+| `scripts/` | memory view list, the project's own checks and the seed sweep |
 | `runs/` | run table and run records |
