@@ -69,8 +69,10 @@ sign-off passed at all three levels (run `bench_fixes`,
   specification. Both benches, and release 1.1's patched top bench, pass all
   runs at 1.0, 0.8333 and 0.8 ns.
 - `make bench-seeds` sweeps the randomised runs over many seeds outside CI.
-- New checks catch the survivors of mutant draws 1 to 3, and formal proofs in
-  `tests/formal` cover survivors that change no output.
+- New checks catch ten survivors of mutant draws 1 to 3, and a formal proof
+  in `tests/formal` shows that one more changes no output. Three survivors
+  of the top's draws 2 and 3 and one of the lane's draw 1 remain (see What
+  is open).
 - The lost stripes of the busy AM and busy PAUSE-in-a-stripe drops are
   asserted, and the controller's unit bench aims a drop at an AM slot on a
   busy link.
