@@ -843,7 +843,7 @@ Open points
   draws). The assumptions of ``buffer_m103`` are the lane contract's
   storage limits rather than the top's ``wr_space`` loop, and the part of
   ``stripe_m13`` that compares the space flags was seen to fail only on a
-  broken helper, not on the flag itself.
+  broken helper invariant, not on the flag itself.
 - The lane's seed 1 survivor delays the reset of the descriptor FIFO's
   ``send_gray`` by one ``clk_phy`` edge. It can show only when ``rst_phy_n``
   falls well before ``rst_core_n``, and the lane contract has the top assert

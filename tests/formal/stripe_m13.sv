@@ -198,7 +198,7 @@ module stripe_m13 (
   );
 
   // SPACE ORDER
-  // One assertion for the claim and its helpers, because the solver proves
+  // One assertion for the claim and its helper invariants, because the solver proves
   // separate assertions one at a time and none of them is inductive alone.
   logic holds;
 
