@@ -212,7 +212,8 @@ Sign-off
 The release run ran on the same build after the record was committed
 (9fab4b0) and pulled into the clone. As a CI trial, ``.ci/run`` on a clean
 clone of 9fab4b0, as root with an empty ``HOME``, passed in 11 min 12 s
-(exit 0).
+(exit 0), and again on f2f7551, after the formal models and documents, in
+11 min 49 s.
 
 The layouts did not change. The lane's final DEF, the release 1.0 top's
 final DEF and both DEFs of the ECO layout are equal byte for byte to
