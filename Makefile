@@ -16,6 +16,7 @@ include mk/eco1_checks.mk
 include mk/handoff.mk
 include mk/integration.mk
 include mk/bench_seeds.mk
+include mk/grade_1200.mk
 include mk/formal.mk
 
 SIGNOFF ?= signoff

@@ -19,6 +19,7 @@ TOP_LANE_LIB_FAST = $(TOP_BUILD)/lane_views/tpf_lane_FF.lib
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC = constraints/bobbin_tpf.sdc
+TOP_CONFIG = flow/bobbin_tpf/config.mk
 TOP_SYNTH_DIR = $(TOP_BUILD)/synth_depth$(TOP_INPUT_DEPTH)
 TOP_NETLIST = $(TOP_SYNTH_DIR)/bobbin_tpf.v
 
@@ -35,7 +36,7 @@ TOP_IMAGE_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # other flops without a scan twin stay out, and SDFH is free for sizing after the swap.
 TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DFFASR* DHL* DLL*
 TOP_FLOW = $(FLOW_MAKE) \
-  DESIGN_CONFIG=$(CURDIR)/flow/bobbin_tpf/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   PROJECT_ROOT=$(CURDIR) \
   WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -87,7 +88,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
 
-TOP_FLOORPLAN_HOOKS := flow/bobbin_tpf/config.mk flow/bobbin_tpf/floorplan.tcl flow/bobbin_tpf/pins.tcl \
+TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/bobbin_tpf/config.mk flow/bobbin_tpf/floorplan.tcl flow/bobbin_tpf/pins.tcl \
   flow/bobbin_tpf/post_floorplan.tcl flow/common/scan_swap.tcl flow/bobbin_tpf/pdn.tcl \
   flow/bobbin_tpf/post_pdn.tcl flow/bobbin_tpf/area_report.tcl
 

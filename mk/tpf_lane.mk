@@ -3,6 +3,14 @@ include $(LANE_MK_ROOT)/tools/tools.mk
 
 # PATHS
 LANE_BUILD := build/tpf_lane
+# Constraints and flow configuration of the level; a speed grade gives its own on make's
+# command line.
+LANE_FLOW_SDC := constraints/tpf_lane_flow.sdc
+LANE_FUNC_SDC := constraints/tpf_lane_func.sdc
+LANE_CONFIG := flow/tpf_lane/config.mk
+LANE_EXTRA_HOOKS :=
+# The starting utilisation that the floorplan check holds the sized core to
+LANE_CHECK_UTILISATION := --utilisation 52 --tolerance 1
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_FLOW := $(LANE_BUILD)/flow
 LANE_RESULTS := $(LANE_FLOW)/results/asap7/tpf_lane/base
@@ -30,9 +38,9 @@ LANE_RC := $(LANE_KIT)/setRC.tcl
 # SYNTHESIS
 lane-synth: $(LANE_SYNTH_DIR)/tpf_lane.v
 
-$(LANE_SYNTH_DIR)/tpf_lane.v: $(LANE_RTL) constraints/tpf_lane_flow.sdc tools/synth.tcl $(LANE_BUILD)/memory_views.mk
+$(LANE_SYNTH_DIR)/tpf_lane.v: $(LANE_RTL) $(LANE_FLOW_SDC) tools/synth.tcl $(LANE_BUILD)/memory_views.mk
 	mkdir -p $(LANE_SYNTH_DIR)
-	LANE_SYNTH_DIR=$(LANE_SYNTH_DIR) LANE_RTL="$(LANE_RTL)" LANE_SDC=constraints/tpf_lane_flow.sdc \
+	LANE_SYNTH_DIR=$(LANE_SYNTH_DIR) LANE_RTL="$(LANE_RTL)" LANE_SDC=$(LANE_FLOW_SDC) \
 	LANE_LIBERTY="$(call lane_liberty,SS)" LANE_MACRO_LIBERTY="$(LANE_MACRO_LIB)" \
 	LANE_LEF="$(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF)" \
 	LANE_DONT_USE='$(LANE_SYNTH_DONT_USE)' LANE_THREADS=$(THREADS) \
@@ -50,15 +58,16 @@ $(LANE_FLOW)/floorplan_size.mk: $(LANE_SYNTH_DIR)/tpf_lane.v flow/tpf_lane/floor
 
 # FLOW STAGES
 # Each stage restarts from the database of the stage before it.
-LANE_FLOW_RUN = $(LANE_FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/tpf_lane/config.mk) WORK_HOME=$(abspath $(LANE_FLOW))
-LANE_FLOORPLAN_HOOKS := flow/tpf_lane/config.mk flow/tpf_lane/pins.tcl flow/tpf_lane/macro_place.tcl \
+LANE_FLOW_RUN = $(LANE_FLOW_MAKE) DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) WORK_HOME=$(abspath $(LANE_FLOW)) \
+  LANE_BUILD=$(abspath $(LANE_BUILD))
+LANE_FLOORPLAN_HOOKS := $(LANE_CONFIG) $(LANE_EXTRA_HOOKS) flow/tpf_lane/config.mk flow/tpf_lane/pins.tcl flow/tpf_lane/macro_place.tcl \
   flow/tpf_lane/pdn.tcl flow/common/scan_swap.tcl
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH_DIR)/tpf_lane.v
 	mkdir -p $(LANE_RESULTS)
 	cp $< $@
 
-$(LANE_RESULTS)/1_2_yosys.sdc: constraints/tpf_lane_flow.sdc
+$(LANE_RESULTS)/1_2_yosys.sdc: $(LANE_FLOW_SDC)
 	mkdir -p $(LANE_RESULTS)
 	cp $< $@
 
@@ -74,7 +83,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb flow/common/scan_st
 	cat $(LANE_FLOW)/logs/asap7/tpf_lane/base/3_3_place_gp.log | grep "^Scan chain"
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/pre_cts.tcl flow/tpf_lane/post_cts.tcl \
-  constraints/tpf_lane_flow.sdc
+  $(LANE_FLOW_SDC)
 	$(LANE_FLOW_RUN) do-cts
 
 # The router takes its own thread count.
@@ -95,7 +104,7 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/tpf_lane/eco.
 	LANE_SLOW_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" \
 	LANE_FAST_LIBERTY="$(call lane_liberty,FF) $(LANE_MACRO_LIB)" \
 	LANE_ECO_IN=$< LANE_ECO_OUT=$@ LANE_ECO_DIR=$(LANE_ECO) LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
-	LANE_FLOW_SDC=constraints/tpf_lane_flow.sdc LANE_LAYER_RC=flow/tpf_lane/layer_rc.tcl PLATFORM_DIR=$(LANE_KIT) \
+	LANE_FLOW_SDC=$(LANE_FLOW_SDC) LANE_LAYER_RC=flow/tpf_lane/layer_rc.tcl PLATFORM_DIR=$(LANE_KIT) \
 	LANE_RCX_RULES=$(LANE_KIT)/rcx_patterns.rules \
 	LANE_FILL_CELLS="$(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))" \
@@ -142,10 +151,10 @@ $(LANE_BUILD)/tpf_lane_routed.png: $(LANE_FINAL)/tpf_lane.def flow/common/layout
 lane-image: $(LANE_BUILD)/tpf_lane_routed.png
 
 # PLACEMENT REPORT AND PICTURE
-$(LANE_BUILD)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/place_report.tcl constraints/tpf_lane_flow.sdc
+$(LANE_BUILD)/place/timing.txt: $(LANE_RESULTS)/3_place.odb flow/tpf_lane/place_report.tcl $(LANE_FLOW_SDC)
 	mkdir -p $(LANE_BUILD)/place
 	LANE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" LANE_ODB=$(LANE_RESULTS)/3_place.odb \
-	LANE_SDC=constraints/tpf_lane_func.sdc LANE_RC=$(LANE_RC) LANE_DEF=$(LANE_BUILD)/place/tpf_lane_placed.def \
+	LANE_SDC=$(LANE_FUNC_SDC) LANE_RC=$(LANE_RC) LANE_DEF=$(LANE_BUILD)/place/tpf_lane_placed.def \
 	$(PNR_RUN) flow/tpf_lane/place_report.tcl > $@ 2>&1 || { tail -n 30 $@; exit 1; }
 	grep -E "^(wns|tns|worst slack|Design area)" $@
 
@@ -163,7 +172,7 @@ lane-report: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/tpf_lane_placed.png
 lane-check-floorplan: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/place/tpf_lane_floorplan.def
 	$(PYTHON) scripts/check_floorplan.py --config flow/tpf_lane/config.mk \
 	  --floorplan $(LANE_BUILD)/place/tpf_lane_floorplan.def --placed $(LANE_BUILD)/place/tpf_lane_placed.def \
-	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) --utilisation 52 --tolerance 1 \
+	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) $(LANE_CHECK_UTILISATION) \
 	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit 923
 
 lane-check-memory: $(LANE_BUILD)/memory_views.mk
@@ -181,7 +190,7 @@ lane-check-scan: $(LANE_FINAL)/tpf_lane.def flow/common/scan_check.tcl
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL with scan_en held low.
 # LANE_EQUIV_STAGE=6_final takes the routed netlist instead.
-LANE_EQUIV := $(realpath build)/tpf_lane/equiv
+LANE_EQUIV := $(realpath build)/$(patsubst build/%,%,$(LANE_BUILD))/equiv
 LANE_EQUIV_STAGE ?= 3_place
 
 lane-equivalence: $(LANE_RESULTS)/$(LANE_EQUIV_STAGE).odb flow/common/write_netlist.tcl tools/equiv_lane.yaml
@@ -208,7 +217,7 @@ $(LANE_FINAL_SPEF): $(LANE_FINAL)/tpf_lane.def flow/common/extract.tcl
 	LAYOUT_RCX_RULES=$(LANE_KIT)/rcx_patterns.rules LAYOUT_SPEF=$@ \
 	$(EXTRACT_RUN) flow/common/extract.tcl > $(LANE_FINAL)/extract.log 2>&1 || { tail -n 20 $(LANE_FINAL)/extract.log; exit 1; }
 
-$(LANE_VIEWS)/tpf_lane_views.sdc: constraints/tpf_lane_flow.sdc
+$(LANE_VIEWS)/tpf_lane_views.sdc: $(LANE_FLOW_SDC)
 	mkdir -p $(LANE_VIEWS)
 	grep -v set_driving_cell $< > $@
 

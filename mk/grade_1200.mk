@@ -1,0 +1,53 @@
+# SPEED GRADE 1.2 GHZ: TPF_LANE_1200 AND BOBBIN_TPF_1200
+# Each grade level is built by the rules of its release 1.0 level in a make of its own, with
+# the grade's build folder, constraints and flow configuration on the command line. No input
+# of release 1.0's or 1.1's builds changes.
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+
+GRADE_CONSTRAINTS := constraints/grade_1200
+GRADE_LANE_BUILD := build/tpf_lane_1200
+GRADE_TOP_BUILD := build/bobbin_tpf_1200
+
+# LANE
+GRADE_LANE_MAKE = $(MAKE) --no-print-directory LANE_BUILD=$(GRADE_LANE_BUILD) \
+  LANE_FLOW_SDC=$(CURDIR)/$(GRADE_CONSTRAINTS)/tpf_lane_flow.sdc \
+  LANE_FUNC_SDC=$(CURDIR)/$(GRADE_CONSTRAINTS)/tpf_lane_func.sdc \
+  LANE_CONFIG=flow/tpf_lane_1200/config.mk LANE_CHECK_UTILISATION= \
+  LANE_EXTRA_HOOKS='flow/tpf_lane_1200/pins.tcl flow/tpf_lane_1200/release_1_0_pins.csv'
+
+.PHONY: grade-lane-synth grade-lane-place grade-lane-cts grade-lane-route grade-lane-final grade-lane-views \
+  grade-lane-handoff grade-lane-report grade-lane-check-floorplan grade-lane-check-scan grade-lane-equivalence \
+  grade-lane-image
+
+grade-lane-synth grade-lane-place grade-lane-cts grade-lane-route grade-lane-final grade-lane-views \
+grade-lane-handoff grade-lane-report grade-lane-check-floorplan grade-lane-check-scan grade-lane-equivalence \
+grade-lane-image:
+	$(GRADE_LANE_MAKE) $(patsubst grade-%,%,$@)
+
+# TOP SOURCES
+# Release 1.1's RTL and benches: the frozen sources with every patch in eco/, copied under
+# the grade's build folder by the ECO level's own rule. A timing patch of the grade alone would
+# go in grade_1200/ and be applied after them.
+GRADE_SRC := $(GRADE_TOP_BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade_1200/*.patch))
+GRADE_TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(wildcard rtl/*.sv)))
+
+grade-src:
+	$(MAKE) --no-print-directory -f mk/bobbin_tpf_eco1.mk eco-src ECO_SRC=$(GRADE_SRC) ECO_PATCHES='$(GRADE_PATCHES)'
+
+# TOP
+GRADE_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(GRADE_TOP_BUILD) \
+  TOP_SDC=$(GRADE_CONSTRAINTS)/bobbin_tpf.sdc TOP_CONFIG=flow/bobbin_tpf_1200/config.mk \
+  TOP_RTL='$(GRADE_TOP_RTL)' TOP_LANE_VIEWS=$(GRADE_LANE_BUILD)/views \
+  TOP_LANE_GDS_SOURCE=$(GRADE_LANE_BUILD)/final/tpf_lane.gds TOP_LANE_DEF=$(GRADE_LANE_BUILD)/final/tpf_lane.def \
+  ABSTRACT_BUILD=$(GRADE_TOP_BUILD)/abstract
+
+GRADE_TOP_TARGETS := grade-top-synth grade-top-floorplan grade-top-place grade-top-cts grade-top-route \
+  grade-top-final grade-top-image grade-top-handoff grade-top-check-floorplan
+
+.PHONY: grade-src $(GRADE_TOP_TARGETS)
+
+$(GRADE_TOP_TARGETS): grade-src
+	$(GRADE_TOP_MAKE) $(patsubst grade-%,%,$@)
