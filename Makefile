@@ -117,3 +117,17 @@ bench-eco1: eco-src
 	  --out $(SIGNOFF_OUT)/bobbin_tpf_eco1.bench
 
 model: eco-model
+
+# RELEASE 2.0: SPEED GRADE AT 1.2 GHZ
+# The grade's levels after release 1.1's, and the check that release 1.0 and 1.1 rebuilt
+# unchanged.
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
+test: bench-grade-lane bench-grade-top
+signoff: signoff-2.0 check-release-layouts
+cases: check-release-layouts-case
+
+# Per-release targets, each with its own checks
+signoff-1.0: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing lane-check-floorplan \
+  lane-check-memory top-check-floorplan check-views top-check-abstract top-abstract-readback
+signoff-1.1: signoff-eco1 eco-checks check-release-layouts
+signoff-2.0: signoff-grade-top

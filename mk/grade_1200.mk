@@ -51,3 +51,43 @@ GRADE_TOP_TARGETS := grade-top-synth grade-top-floorplan grade-top-place grade-t
 
 $(GRADE_TOP_TARGETS): grade-src
 	$(GRADE_TOP_MAKE) $(patsubst grade-%,%,$@)
+
+# SIGN-OFF OF THE GRADE
+# The lane first, since the top reads its views and its sign-off report.
+.PHONY: signoff-grade-lane signoff-grade-top bench-grade-lane bench-grade-top
+
+signoff-grade-lane: grade-lane-final grade-lane-handoff grade-lane-check-scan
+	$(SIGNOFF) run signoff/tpf_lane_1200.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tpf_lane_1200_full
+
+signoff-grade-top: signoff-grade-lane grade-top-final grade-top-handoff
+	$(SIGNOFF) run signoff/bobbin_tpf_1200.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_1200_full
+
+# The sign-off bench groups of both grade levels, as CI runs them
+bench-grade-lane:
+	$(SIGNOFF) run signoff/tpf_lane_1200.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane_1200.bench
+
+bench-grade-top: grade-src
+	$(SIGNOFF) run signoff/bobbin_tpf_1200.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200.bench
+
+# RELEASE 1.0 AND 1.1 KEPT
+# The rebuilt release 1.0 lane and top and the ECO layout must equal release 1.1's by the
+# hashes kept with its record.
+RELEASE_HASHES := runs/release_1_1.sha256
+
+.PHONY: check-release-layouts check-release-layouts-case
+
+check-release-layouts: lane-final top-final eco-final
+	sha256sum --check $(RELEASE_HASHES)
+
+# A hash list with one changed digit must fail.
+check-release-layouts-case:
+	@mkdir -p build/checks/cases
+	@if sha256sum --check tests/cases/grade_1200/release_1_1_changed.sha256 > build/checks/cases/release_layouts.log 2>&1; then \
+	  echo "CASE FAIL release_layouts: the changed hash passed"; exit 1; \
+	elif ! grep -q "bobbin_tpf_eco1/final/bobbin_tpf.def: FAILED" build/checks/cases/release_layouts.log; then \
+	  echo "CASE FAIL release_layouts: failed without the expected miss"; cat build/checks/cases/release_layouts.log; exit 1; \
+	else \
+	  echo "CASE PASS release_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_layouts.log)"; \
+	fi
