@@ -24,8 +24,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
-# Lane boundary budgets of the 1.2 GHz grade, derived in doc/lane_budgets.rst. The write
-# port takes 250 ps and the other inputs 400 ps or more.
+# Lane boundary budgets of the 1.2 GHz grade, derived in doc/lane_budgets.rst
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -37,27 +36,37 @@ load_ff = 4
 [[timing.port]]
 name = "rst_phy_n"
 modes = ["func", "shift"]
-input_ns = [0.02, 0.4]
+input_ns = [0.02, 0.5]
 
 [[timing.port]]
 name = "bond_*"
 modes = ["func", "shift"]
-input_ns = [0.02, 0.4]
+input_ns = [0.02, 0.5]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func", "shift"]
-input_ns = [0.02, 0.4]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.01, 0.65]
 
 [[timing.port]]
 name = "phy_ready"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "phy_tx_data*"
 modes = ["func"]
-output_ns = [0.01, 0.45]
+output_ns = [0.01, 0.55]
 
 # Clock domain crossings of the lane buffer
 [[crossing]]

@@ -57,8 +57,9 @@ set write_inputs [get_ports {rst_core_n wr_en wr_data[*] wr_frame_end wr_desc[*]
 # write input is its short drop into the lane, not the 400 ps of a wire across the top.
 set_input_delay {*}$core_clock -max 250 $write_inputs
 set_input_delay {*}$core_clock -min 20 $write_inputs
+# Every output must hold past the top register's hold time, so its minimum is negative.
 set_output_delay {*}$core_clock -max 400 [get_ports wr_space]
-set_output_delay {*}$core_clock -min 10 [get_ports wr_space]
+set_output_delay {*}$core_clock -min -10 [get_ports wr_space]
 
 # CLK_PHY: BONDING PORT
 # bond_lane_id is tied off at the top and is read by the clk_phy block encoder.
@@ -66,31 +67,39 @@ set phy_clock [at_mean_arrival clk_phy]
 set bond_inputs [get_ports {rst_phy_n bond_lane_id[*] bond_cmd[*]}]
 set bond_outputs [get_ports {bond_stripe_ready bond_phy_ready}]
 
-set_input_delay {*}$phy_clock -max 400 $bond_inputs
+set_input_delay {*}$phy_clock -max 500 $bond_inputs
 set_input_delay {*}$phy_clock -min 20 $bond_inputs
 set_output_delay {*}$phy_clock -max 400 $bond_outputs
-set_output_delay {*}$phy_clock -min 10 $bond_outputs
+set_output_delay {*}$phy_clock -min -10 $bond_outputs
 
 # CLK_PHY: PHY PORT
-set_input_delay {*}$phy_clock -max 500 [get_ports phy_ready]
+set_input_delay {*}$phy_clock -max 525 [get_ports phy_ready]
 # phy_ready reaches the lane from the die pin through the top's port buffer, which earns no
 # credit, so the minimum is the die pin's own 0 ps.
 set_input_delay {*}$phy_clock -min 0 [get_ports phy_ready]
-set_output_delay {*}$phy_clock -max 450 [get_ports {phy_tx_data[*]}]
-set_output_delay {*}$phy_clock -min 10 [get_ports {phy_tx_data[*]}]
+set_output_delay {*}$phy_clock -max 550 [get_ports {phy_tx_data[*]}]
+set_output_delay {*}$phy_clock -min -10 [get_ports {phy_tx_data[*]}]
 
 # SCAN PORTS
 # Chain 0 shifts on clk_core and chain 1 on clk_phy. scan_en reaches both domains.
-set_input_delay {*}$core_clock -max 400 [get_ports {scan_en scan_in[0]}]
-set_input_delay {*}$core_clock -min 20 [get_ports {scan_en scan_in[0]}]
+# The scan inputs come from die pins through the top's port buffers, which earn no credit,
+# so their minimum is the die pin's own 0 ps. scan_en is held in both modes, so its budget
+# serves only the flow's repair.
+set_input_delay {*}$core_clock -max 400 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$phy_clock -max 400 -add_delay [get_ports scan_en]
-set_input_delay {*}$phy_clock -min 20 -add_delay [get_ports scan_en]
-set_input_delay {*}$phy_clock -max 400 [get_ports {scan_in[1]}]
-set_input_delay {*}$phy_clock -min 20 [get_ports {scan_in[1]}]
-set_output_delay {*}$core_clock -max 400 [get_ports {scan_out[0]}]
-set_output_delay {*}$core_clock -min 10 [get_ports {scan_out[0]}]
-set_output_delay {*}$phy_clock -max 400 [get_ports {scan_out[1]}]
-set_output_delay {*}$phy_clock -min 10 [get_ports {scan_out[1]}]
+set_input_delay {*}$phy_clock -min 0 -add_delay [get_ports scan_en]
+
+# A chain's input and output cross the top to a die pin with a budget of its own, so the
+# top's share is that budget plus its wire and the lane's clock offset from the top's mean.
+set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$phy_clock -max 650 [get_ports {scan_in[1]}]
+set_input_delay {*}$phy_clock -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min -10 [get_ports {scan_out[0]}]
+set_output_delay {*}$phy_clock -max 650 [get_ports {scan_out[1]}]
+set_output_delay {*}$phy_clock -min -10 [get_ports {scan_out[1]}]
 
 # DATA FIFO POINTERS
 set write_gray [get_pins {u_buffer.write_gray*/CLK}]
