@@ -17,6 +17,8 @@ include mk/handoff.mk
 include mk/integration.mk
 include mk/bench_seeds.mk
 include mk/grade_1200.mk
+include mk/grade_1200_edge.mk
+include mk/grade_1200_checks.mk
 include mk/formal.mk
 
 SIGNOFF ?= signoff
@@ -89,7 +91,7 @@ flat-timing: $(LANE_FINAL_SPEF) $(TOP_FINAL_SPEF)
 # Each own check against the inputs that it must reject.
 .PHONY: cases
 cases: checks-cases scan-flush-case scan-flush-top-case flat-timing-case top-check-floorplan-case check-views-case \
-  integration-cases top-check-abstract-case
+  integration-cases top-check-abstract-case grade-checks-cases
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -130,4 +132,4 @@ cases: check-release-layouts-case
 signoff-1.0: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing lane-check-floorplan \
   lane-check-memory top-check-floorplan check-views top-check-abstract top-abstract-readback
 signoff-1.1: signoff-eco1 eco-checks check-release-layouts
-signoff-2.0: signoff-grade-top
+signoff-2.0: signoff-grade-top grade-checks

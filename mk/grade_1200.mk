@@ -56,7 +56,7 @@ $(GRADE_TOP_TARGETS): grade-src
 # The lane first, since the top reads its views and its sign-off report.
 .PHONY: signoff-grade-lane signoff-grade-top bench-grade-lane bench-grade-top
 
-signoff-grade-lane: grade-lane-final grade-lane-handoff grade-lane-check-scan
+signoff-grade-lane: grade-lane-report grade-lane-final grade-lane-handoff grade-lane-check-scan
 	$(SIGNOFF) run signoff/tpf_lane_1200.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tpf_lane_1200_full
 
 signoff-grade-top: signoff-grade-lane grade-top-final grade-top-handoff

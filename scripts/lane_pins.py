@@ -42,11 +42,57 @@ def read_pins(path):
     return pins
 
 
+def read_table(path):
+    table = {}
+    with open(path, newline="") as handle:
+        rows = csv.reader(line for line in handle if not line.startswith("#"))
+        if next(rows, None) != ["pin", "layer", "x_um", "y_um", "width_um", "height_um"]:
+            sys.exit(f"PINS FAIL: {path} has no pin table header")
+        for row in rows:
+            if len(row) != 6:
+                sys.exit(f"PINS FAIL: {path}: row {','.join(row)} not understood")
+            table[row[0]] = (row[1], *(float(value) for value in row[2:]))
+    return table
+
+
+# Places agree when they print alike to the table's 1 nm.
+def describe(place):
+    layer, x, y, width, height = place
+    return f"({x:.3f}, {y:.3f}) on {layer}, {width:.3f} x {height:.3f} um"
+
+
+def compare(def_file, table_file):
+    pins = {pin[0]: pin[1:] for pin in read_pins(def_file)}
+    table = read_table(table_file)
+    differences = 0
+    for name in sorted(set(pins) | set(table)):
+        if name not in pins:
+            print(f"PINS FAIL: {name} of the table is not a signal pin of {def_file}")
+        elif name not in table:
+            print(f"PINS FAIL: {name} is not in the table")
+        elif describe(pins[name]) != describe(table[name]):
+            print(f"PINS FAIL: {name} stands at {describe(pins[name])}, the table has {describe(table[name])}")
+        else:
+            continue
+        differences += 1
+    if differences or not pins:
+        print(f"PINS FAIL: {differences} of {len(set(pins) | set(table))} signal pins differ from {table_file}")
+        return 1
+    print(f"PINS PASS: {len(pins)} signal pins of {def_file} stand as in {table_file}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("output")
+    parser.add_argument("output", nargs="?")
+    parser.add_argument("--compare", metavar="TABLE",
+                        help="hold the DEF's signal pins to a table written before, and write nothing")
     args = parser.parse_args()
+    if (args.output is None) == (args.compare is None):
+        parser.error("give either an output table or --compare TABLE")
+    if args.compare:
+        return compare(args.def_file, args.compare)
     pins = read_pins(args.def_file)
     if not pins:
         sys.exit(f"no signal pins in {args.def_file}")
@@ -57,7 +103,8 @@ def main():
         for pin in sorted(pins):
             writer.writerow([pin[0], pin[1]] + [f"{value:.3f}" for value in pin[2:]])
     print(f"{len(pins)} signal pins written to {args.output}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
