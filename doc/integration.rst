@@ -5,10 +5,13 @@ Integration notes
 carries one instance. These notes give what chip integration needs beyond
 the ports and formats of ``interface.rst``.
 
-These notes are for release 1.1, whose top level is release 1.0's layout
-with ECO 1 (``plan.rst``, ECO 1). The ECO kept every port, pin and the
-outline, so the notes of release 1.0 still hold except where a section says
-otherwise.
+These notes are for release 2.0, the 1.2 GHz speed grade, and for release
+1.1. Release 1.1's top level is release 1.0's layout with ECO 1
+(``plan.rst``, ECO 1), which kept every port, pin and the outline. Release
+2.0 lays out both levels again with release 1.1's function and keeps release
+1.0's ports, pins and outline. The notes of release 1.0 therefore still hold
+except where a section says otherwise, and the grade's changes are collected
+under Release 2.0.
 
 The pin and clock tables are generated from the final layouts and stand in
 ``pins.rst`` and ``clocks.rst``. The committed ones come from the layouts of
@@ -16,16 +19,27 @@ run ``release_1_1``, with the top taken from the ECO layout (``make
 eco-integration-tables DOC_UPDATE=1``). ``make integration-tables
 DOC_UPDATE=1`` writes them from release 1.0's layouts. Without
 ``DOC_UPDATE`` both targets write under the build folder, so a layout can
-be compared with the committed tables first.
+be compared with the committed tables first. The grade's tables are
+``pins_1200.rst`` and ``clocks_1200.rst`` (Release 2.0).
 
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from the final layouts,
-the top from the ECO layout, into ``build/handoff`` and lists each file
-with its size and hash, and the commit it was built from, in
-``build/handoff/handoff.txt``. ``make handoff-1.0`` writes release 1.0's
-views the same way into ``build/handoff_1_0``.
+``make handoff`` gathers every view of release 2.0 into ``build/handoff``
+and lists each file with its size and hash in ``build/handoff/handoff.txt``,
+with the commit it was built from and any tracked file that differed from
+that commit. The grade's levels are built in makes of their own, so the
+views are taken as the grade's build folders hold them. ``make
+grade-lane-handoff`` writes the lane's into ``build/tpf_lane_1200/views``,
+and ``make grade-top-handoff`` the top's into ``build/bobbin_tpf_1200/views``
+and its abstract into ``build/bobbin_tpf_1200/abstract``. ``make handoff``
+stops if one of them is missing or older than the final layout it was
+written from, or if the top's layout is older than the lane's.
+
+``make handoff-1.1`` writes release 1.1's views the same way into
+``build/handoff_1_1``, the top from the ECO layout, and ``make handoff-1.0``
+writes release 1.0's into ``build/handoff_1_0``. A folder that last held
+another release is written anew. The paths below hold in all three.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +189,9 @@ notch edges, and routes the 73 register port nets between them.
 Clocks
 ------
 
-- ``clk_core`` and ``clk_phy`` are 1.0 GHz and ``clk_reg`` 100 MHz, all
-  mutually asynchronous. No clock is generated inside the block.
+- ``clk_core`` and ``clk_phy`` are 1.0 GHz (1.2 GHz in release 2.0) and
+  ``clk_reg`` 100 MHz, all mutually asynchronous. No clock is generated
+  inside the block.
 - Each clock port drives one tree that reaches the top's flip-flops and,
   for ``clk_core`` and ``clk_phy``, those inside all eight lanes.
 - ``clocks.rst`` gives the insertion delay at each clock port per corner,
@@ -257,6 +272,87 @@ Timing budgets
 Budgets count from the mean clock arrival at the block's port registers. At
 ``INPUT_DEPTH`` 1, ``trace_tready`` is one gate from flip-flops, and at 2 and
 3 it is a flip-flop output.
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade of the block. Its two levels,
+``tpf_lane_1200`` and ``bobbin_tpf_1200``, are laid out again from release
+1.1's function (the frozen RTL with the patches in ``eco/``) under the
+constraints in ``constraints/grade_1200``. The ports, pins, pin order and
+outline are release 1.0's, the abstract is made as release 1.0's with the
+notch free, and scan has release 1.1's 23 chains on the same ports (see
+Test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk_core``
+     - 0.8333 ns (833.3 ps, 1.2 GHz)
+     - 10 ns
+   * - ``clk_phy``
+     - 0.8333 ns (833.3 ps, 1.2 GHz)
+     - 10 ns
+   * - ``clk_reg``
+     - 10 ns
+     - 10 ns
+
+The three clocks stay mutually asynchronous. Every bound on a crossing,
+and the bound from each reset pin to its first synchroniser stage, is one
+fast-clock period (833.3 ps) where release 1.0's is 1,000 ps. The top's
+port budgets under Timing budgets are kept in ps, so the chip's side of
+each interface is unchanged.
+
+The Liberty views of both grade levels are written as release 1.0's: each
+corner in a session of its own with only that corner loaded, from the
+grade's constraints without ``set_driving_cell``, and for the top with
+``constraints/bobbin_tpf_model.sdc`` read after them, so the reset ports
+carry no check. The SDC of each mode in the hand-off is written back from
+``constraints/grade_1200/bobbin_tpf_func.sdc`` and ``_shift.sdc`` (the
+lane's from ``tpf_lane_func.sdc`` and ``tpf_lane_shift.sdc``) on the
+grade's final layouts.
+
+Two of the lane's budgets differ from release 1.0's
+(``constraints/grade_1200/tpf_lane_flow.sdc``). Every other one is as in
+``lane_budgets.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay max / min (ps)
+     - Release 1.0
+   * - ``rst_core_n``, ``wr_en``, ``wr_data``, ``wr_frame_end``, ``wr_desc``
+     - clk_core
+     - 250 / 20
+     - 400 / 20
+   * - ``phy_ready``
+     - clk_phy
+     - 500 / 0
+     - 500 / 20
+
+The stripe bus registers sit in the band right above each lane, so a write
+input crosses only a short drop from the band, and the lane keeps the rest
+of the shorter cycle. ``phy_ready`` reaches the lane from the die pin through
+the top's port buffer, which is given no credit, so its minimum is the die
+pin's own 0 ps.
+
+``make grade-integration-tables DOC_UPDATE=1`` writes the grade's pin and
+clock tables, ``pins_1200.rst`` and ``clocks_1200.rst``, from the grade's
+final layouts, with the clock report under the grade's functional
+constraints. Without ``DOC_UPDATE`` they go under
+``build/bobbin_tpf_1200/integration``. The target also reads release 1.0's
+final layouts and stops unless the die outline of each level and every pin
+shape, supply straps included, equal release 1.0's in layer, position and
+size.
+
+The figures under Resets, Power and Test and in the last section were
+measured on releases 1.0 and 1.1 at 1.0 GHz. The grade's own figures come
+from its sign-off and are not in these notes.
 
 Power
 -----

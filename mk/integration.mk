@@ -29,6 +29,14 @@ CLOCK_TOP_SPEF ?= $(TOP_FINAL_SPEF)
 CLOCK_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 CLOCK_LANE_SPEF ?= $(LANE_FINAL_SPEF)
 
+# Generated files, and the title and make command that they quote
+PIN_TABLE_FILE ?= pins.rst
+CLOCK_TABLE_FILE ?= clocks.rst
+PIN_TABLE_TITLE ?=
+CLOCK_TABLE_TITLE ?=
+INTEGRATION_COMMAND ?=
+table_text = $(if $(1),--title '$(1)') $(if $(INTEGRATION_COMMAND),--command '$(INTEGRATION_COMMAND)')
+
 .PHONY: pin-table clock-report integration-tables integration-cases
 
 integration-tables: pin-table clock-report
@@ -37,6 +45,13 @@ integration-tables: pin-table clock-report
 PIN_OUT = $(INTEGRATION_BUILD)/pins
 PIN_EDGE_TOLERANCE ?= 0.5
 
+# Layouts whose pins and outline those under test must repeat, none unless given
+PIN_REFERENCE_TOP_ODB ?=
+PIN_REFERENCE_LANE_ODB ?=
+PIN_REFERENCE_NAME ?= the reference
+PIN_REFERENCE_OPTIONS = $(if $(PIN_REFERENCE_TOP_ODB),--reference $(PIN_OUT)/reference/bobbin_tpf.csv \
+  --reference $(PIN_OUT)/reference/tpf_lane.csv --reference-name '$(PIN_REFERENCE_NAME)')
+
 # $(call pin_report,ODB,CSV[,TOLERANCE]): one layout's pin report, failing as the script does
 pin_report = ( PIN_ODB=$(strip $(1)) PIN_CSV=$(strip $(2)) \
   PIN_EDGE_TOLERANCE=$(or $(strip $(3)),$(PIN_EDGE_TOLERANCE)) \
@@ -44,12 +59,27 @@ pin_report = ( PIN_ODB=$(strip $(1)) PIN_CSV=$(strip $(2)) \
   code=$$?; grep -h "^PIN" $(basename $(strip $(2))).log; \
   [ $$code -eq 0 ] && grep -q "^PIN PASS" $(basename $(strip $(2))).log )
 
+# $(call same_outline,DEF,REFERENCE_DEF): the DEF units and die polygons must be equal.
+same_outline = ( outline=$$(grep -m2 -e '^UNITS DISTANCE' -e '^DIEAREA' $(strip $(1)) | tr '\n' ' '); \
+  reference=$$(grep -m2 -e '^UNITS DISTANCE' -e '^DIEAREA' $(strip $(2)) | tr '\n' ' '); \
+  if [ -z "$$outline" ] || [ "$$outline" != "$$reference" ]; then \
+    echo "OUTLINE FAIL: $(strip $(1)) has '$$outline', $(strip $(2)) has '$$reference'"; exit 1; \
+  fi; \
+  echo "OUTLINE PASS: $(strip $(1)) as $(strip $(2))" )
+
 pin-table: $(PIN_TOP_ODB) $(PIN_LANE_ODB) flow/common/pin_report.tcl scripts/pin_table.py
 	mkdir -p $(PIN_OUT) $(INTEGRATION_DOC)
 	@$(call pin_report,$(PIN_TOP_ODB),$(PIN_OUT)/bobbin_tpf.csv)
 	@$(call pin_report,$(PIN_LANE_ODB),$(PIN_OUT)/tpf_lane.csv)
-	$(PYTHON) scripts/pin_table.py --out $(INTEGRATION_DOC)/pins.rst --run '$(INTEGRATION_RUN)' \
-	  $(PIN_OUT)/bobbin_tpf.csv $(PIN_OUT)/tpf_lane.csv
+ifneq ($(PIN_REFERENCE_TOP_ODB),)
+	mkdir -p $(PIN_OUT)/reference
+	@$(call pin_report,$(PIN_REFERENCE_TOP_ODB),$(PIN_OUT)/reference/bobbin_tpf.csv)
+	@$(call pin_report,$(PIN_REFERENCE_LANE_ODB),$(PIN_OUT)/reference/tpf_lane.csv)
+	@$(call same_outline,$(basename $(PIN_TOP_ODB)).def,$(basename $(PIN_REFERENCE_TOP_ODB)).def)
+	@$(call same_outline,$(basename $(PIN_LANE_ODB)).def,$(basename $(PIN_REFERENCE_LANE_ODB)).def)
+endif
+	$(PYTHON) scripts/pin_table.py --out $(INTEGRATION_DOC)/$(PIN_TABLE_FILE) --run '$(INTEGRATION_RUN)' \
+	  $(call table_text,$(PIN_TABLE_TITLE)) $(PIN_REFERENCE_OPTIONS) $(PIN_OUT)/bobbin_tpf.csv $(PIN_OUT)/tpf_lane.csv
 
 # CLOCK INSERTION
 # One corner a session on the flat layout. Every session runs, and the target fails if any
@@ -84,8 +114,31 @@ clock-report: $(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK_LANE_NETLIST) $(CLO
 	echo "clock report: $$failed failed sessions"; \
 	[ $$failed -eq 0 ]
 	mkdir -p $(INTEGRATION_DOC)
-	$(PYTHON) scripts/clock_table.py --out $(INTEGRATION_DOC)/clocks.rst --run '$(INTEGRATION_RUN)' \
-	  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(corner).csv)
+	$(PYTHON) scripts/clock_table.py --out $(INTEGRATION_DOC)/$(CLOCK_TABLE_FILE) --run '$(INTEGRATION_RUN)' \
+	  $(call table_text,$(CLOCK_TABLE_TITLE)) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(corner).csv)
+
+# RELEASE 2.0
+# The grade's tables, from its own final layouts and functional constraints. Its pins and
+# outline must be release 1.0's, so release 1.0's final layouts are read for comparison.
+GRADE_TABLES_BUILD ?= $(GRADE_TOP_BUILD)/integration
+GRADE_TABLES_TOP_RESULTS = $(GRADE_TOP_BUILD)/flow/results/asap7/bobbin_tpf/base
+GRADE_TABLES_LANE_RESULTS = $(GRADE_LANE_BUILD)/flow/results/asap7/tpf_lane/base
+GRADE_TABLES_TOP_SPEF ?= $(GRADE_TOP_BUILD)/final/bobbin_tpf.spef
+GRADE_TABLES_LANE_SPEF ?= $(GRADE_LANE_BUILD)/final/tpf_lane.spef
+
+.PHONY: grade-integration-tables grade-integration-cases
+
+grade-integration-tables:
+	$(MAKE) --no-print-directory integration-tables INTEGRATION_BUILD=$(GRADE_TABLES_BUILD) \
+	  PIN_TOP_ODB=$(GRADE_TABLES_TOP_RESULTS)/6_final.odb PIN_LANE_ODB=$(GRADE_TABLES_LANE_RESULTS)/6_final.odb \
+	  PIN_REFERENCE_TOP_ODB=$(TOP_FINAL_ODB) PIN_REFERENCE_LANE_ODB=$(LANE_FINAL_ODB) \
+	  PIN_REFERENCE_NAME='release 1.0' \
+	  CLOCK_TOP_NETLIST=$(GRADE_TABLES_TOP_RESULTS)/6_final.v CLOCK_TOP_SPEF=$(GRADE_TABLES_TOP_SPEF) \
+	  CLOCK_LANE_NETLIST=$(GRADE_TABLES_LANE_RESULTS)/6_final.v CLOCK_LANE_SPEF=$(GRADE_TABLES_LANE_SPEF) \
+	  CLOCK_SDC=$(GRADE_CONSTRAINTS)/bobbin_tpf_func.sdc \
+	  PIN_TABLE_FILE=pins_1200.rst CLOCK_TABLE_FILE=clocks_1200.rst \
+	  PIN_TABLE_TITLE="Pin tables of the 1.2 GHz grade" CLOCK_TABLE_TITLE="Clock insertion of the 1.2 GHz grade" \
+	  INTEGRATION_COMMAND="make grade-integration-tables DOC_UPDATE=1"
 
 # BAD INPUTS
 # Each one is derived from the layouts under test in the build folder: a pin tolerance
@@ -140,3 +193,22 @@ integration-cases: $(PIN_TOP_ODB) $(CLOCK_TOP_NETLIST) $(CLOCK_TOP_SPEF) $(CLOCK
 	$(call integration_expect_fail,clock_table_missing,$(PYTHON) scripts/clock_table.py \
 	  --out $(INTEGRATION_CASE)/no_reg.rst $(INTEGRATION_CASE)/good/SS.csv $(INTEGRATION_CASE)/no_reg.csv,\
 	  CLOCKS FAIL: FF clk_reg: no all registers)
+
+# One pin of release 1.0's lane moved along its edge, and a wider lane die
+GRADE_TABLES_CASE = $(INTEGRATION_CASE)/grade_1200
+GRADE_TABLES_CASE_DEF = $(basename $(LANE_FINAL_ODB)).def
+
+integration-cases: grade-integration-cases
+
+grade-integration-cases:
+	mkdir -p $(GRADE_TABLES_CASE)
+	@$(call pin_report,$(LANE_FINAL_ODB),$(GRADE_TABLES_CASE)/tpf_lane.csv) > /dev/null
+	awk -F, -v OFS=, '$$2 == "wr_en" && !moved { $$8 = sprintf("%.3f", $$8 + 0.144); moved = 1 } 1' \
+	  $(GRADE_TABLES_CASE)/tpf_lane.csv > $(GRADE_TABLES_CASE)/moved_pin.csv
+	$(call integration_expect_fail,pin_table_moved_pin,$(PYTHON) scripts/pin_table.py \
+	  --out $(GRADE_TABLES_CASE)/moved_pin.rst --reference $(GRADE_TABLES_CASE)/tpf_lane.csv \
+	  --reference-name 'release 1.0' $(GRADE_TABLES_CASE)/moved_pin.csv,PINS FAIL: tpf_lane: 1 pin shapes not in release 1.0)
+	grep -m2 -e '^UNITS DISTANCE' -e '^DIEAREA' $(GRADE_TABLES_CASE_DEF) | sed 's/62370 62370/62424 62370/' \
+	  > $(GRADE_TABLES_CASE)/wider.def
+	$(call integration_expect_fail,outline_wider,$(call same_outline,$(GRADE_TABLES_CASE)/wider.def,\
+	  $(GRADE_TABLES_CASE_DEF)),OUTLINE FAIL: $(GRADE_TABLES_CASE)/wider.def has)
