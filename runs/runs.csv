@@ -45,3 +45,9 @@ release_1_1,2026-12-26,tpf_lane,signoff,0.159,0.0,0.014,,0,1107.5,9ffb17a,"fresh
 release_1_1,2026-12-26,bobbin_tpf,signoff,0.1204,0.0,0.0093,,0,4327.9,9ffb17a,"fresh clone: release 1.0 rebuilt, final DEF equal to release_1_0's; SIGNOFF PASS"
 release_1_1,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,9ffb17a,"fresh clone: make signoff --record SIGNOFF PASS at all three levels, 3,567 s, every own check on the ECO layout passes; then signoff --release SIGNOFF PASS (1,567 s); flat hold +2.1 ps at FF; make cases 56 of 56"
 bench_fixes,2026-12-26,bobbin_tpf_eco1,signoff,0.1204,0.0,0.0093,,0,4328.6,a1115bf,"fresh clone after the bench fixes: make signoff --record SIGNOFF PASS at all three levels, 3,804 s, then signoff --release SIGNOFF PASS (1,527 s); final DEFs equal to release_1_1, views equal but for time stamps; bench 910/909/875/1024; make cases 56 of 56; seed sweep 2,107 runs pass"
+grade_round_1,2026-12-26,bobbin_tpf_1200,global route,,,,3935,,,7ee5a30,"lane pins placed by the flow in another order; PHY wires overflow the bottom strip (10392 tracks); lane ECO setup +0.122"
+grade_round_2,2026-12-26,bobbin_tpf_1200,signoff timing,0.0425,0.0,0.0140,6,,,7ee5a30,"lane pins as release 1.0's; top +42.5 ps with the lanes' views, flat +0.5 ps at scan_out[7] from lane 3; lane sign-off +0.117/+0.0135"
+grade_round_3,2026-12-26,tpf_lane_1200,detail route,0.0761,0.0,,,,,be6ec1d-draft,"lane scan_out budget 625 ps; flat +39.6 ps at SS, hold +2.3 ps at FF on lane 6 scan_in"
+grade_round_4,2026-12-26,tpf_lane_1200,detail route,0.0766,0.0,0.0147,,,,be6ec1d-draft,"lane scan_in minimum 0 ps; flat +44.3 ps at SS, hold +8.7 ps at FF"
+grade_round_5,2026-12-26,tpf_lane_1200,detail route,-0.0254,,0.0089,,,,be6ec1d-draft,"budgets from the top's shares with scan_en at 650 ps: scan_en to SE fails in the flow's repair"
+grade_round_6,2026-12-26,bobbin_tpf_1200,signoff,0.0525,0.0,0.0126,1,0,4265.2,03b9908,"scan_en back to 400 ps: SIGNOFF PASS at tpf_lane_1200 (+0.0219/+0.0139) and bobbin_tpf_1200; flat +52.5 ps SS, +12.6 ps hold FF; IR 0.85%/0.76%"
