@@ -42,6 +42,7 @@ input_ns = [0.02, 0.5]
 name = "bond_*"
 modes = ["func", "shift"]
 input_ns = [0.02, 0.5]
+output_ns = [0.01, 0.5]
 
 [[timing.port]]
 name = "scan_en"
@@ -56,7 +57,7 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "shift"]
-output_ns = [0.01, 0.65]
+output_ns = [0.01, 0.675]
 
 [[timing.port]]
 name = "phy_ready"
@@ -66,7 +67,7 @@ input_ns = [0.0, 0.525]
 [[timing.port]]
 name = "phy_tx_data*"
 modes = ["func"]
-output_ns = [0.01, 0.55]
+output_ns = [0.01, 0.575]
 
 # Clock domain crossings of the lane buffer
 [[crossing]]

@@ -69,7 +69,7 @@ set bond_outputs [get_ports {bond_stripe_ready bond_phy_ready}]
 
 set_input_delay {*}$phy_clock -max 500 $bond_inputs
 set_input_delay {*}$phy_clock -min 20 $bond_inputs
-set_output_delay {*}$phy_clock -max 400 $bond_outputs
+set_output_delay {*}$phy_clock -max 500 $bond_outputs
 set_output_delay {*}$phy_clock -min -10 $bond_outputs
 
 # CLK_PHY: PHY PORT
@@ -77,7 +77,7 @@ set_input_delay {*}$phy_clock -max 525 [get_ports phy_ready]
 # phy_ready reaches the lane from the die pin through the top's port buffer, which earns no
 # credit, so the minimum is the die pin's own 0 ps.
 set_input_delay {*}$phy_clock -min 0 [get_ports phy_ready]
-set_output_delay {*}$phy_clock -max 550 [get_ports {phy_tx_data[*]}]
+set_output_delay {*}$phy_clock -max 575 [get_ports {phy_tx_data[*]}]
 set_output_delay {*}$phy_clock -min -10 [get_ports {phy_tx_data[*]}]
 
 # SCAN PORTS
@@ -96,9 +96,9 @@ set_input_delay {*}$core_clock -max 650 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
 set_input_delay {*}$phy_clock -max 650 [get_ports {scan_in[1]}]
 set_input_delay {*}$phy_clock -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$core_clock -max 650 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -max 675 [get_ports {scan_out[0]}]
 set_output_delay {*}$core_clock -min -10 [get_ports {scan_out[0]}]
-set_output_delay {*}$phy_clock -max 650 [get_ports {scan_out[1]}]
+set_output_delay {*}$phy_clock -max 675 [get_ports {scan_out[1]}]
 set_output_delay {*}$phy_clock -min -10 [get_ports {scan_out[1]}]
 
 # DATA FIFO POINTERS
