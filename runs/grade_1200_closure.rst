@@ -2,11 +2,11 @@ Speed grade 1.2 GHz, first layouts to sign-off
 ==============================================
 
 We took the grade's two levels from release 1.1's sources to signed-off
-layouts at 833.3 ps in six rounds, each a full rebuild of the lane and the top
+layouts at 833.3 ps in eight rounds, each a full rebuild of the lane and the top
 by ``make grade-lane-handoff grade-top-handoff THREADS=8``. A round of both
 levels takes about five minutes to the final GDS, so each idea was judged on
-a routed layout and on flat timing rather than at placement alone. The last
-round gave SIGNOFF PASS at ``tpf_lane_1200`` and ``bobbin_tpf_1200``.
+a routed layout and on flat timing rather than at placement alone. Round 7
+is the released design.
 
 .. image:: bobbin_tpf_1200_routed.png
 
@@ -112,28 +112,70 @@ worst setup rose to +52.5 ps.
      - +52.5 / +12.6
      - +52.5 / +12.6
      - 1 edge
+   * - 7
+     - bonding outputs 500 ps, ``phy_tx_data`` 575 ps, ``scan_out`` 675 ps
+     - +17.5 / +14.2
+     - see ``release_2_0``
+     - +36.9 / +4.1
+     - 2 edges
+   * - 8
+     - bonding inputs 600 ps, outputs 550 ps, ``scan_in`` minimum -10 ps
+     - +11.2 / +9.2
+     - -
+     - -30.8 / -6.8
+     - 3 edges
 
 Figures in ps. Lane and top figures of rounds 2 and 6 are the sign-off's;
-those of rounds 1, 3, 4 and 5 are the lane ECO stage's extracted slack before
-its repair, or after it in round 5. Flat figures come from
+those of rounds 1, 3, 4, 5, 7 and 8 are the lane ECO stage's extracted slack
+before its repair, or after it in round 5. Flat figures come from
 ``make grade-flat-timing``.
+
+Rounds 7 and 8: the shares move with the layout
+-----------------------------------------------
+
+Measured on round 6's layouts, the top still took more than three budgets:
+472 ps of ``bond_phy_ready``'s 400 ps (lane 6 to the controller above lane 2),
+533 ps of ``phy_tx_data``'s 550 ps and 642 ps of ``scan_out``'s 650 ps. Round
+7 gave the bonding outputs 500 ps, ``phy_tx_data`` 575 ps and ``scan_out``
+675 ps (commit 32ce672). Its own layouts then moved the shares again:
+``bond_cmd`` rose from 455 to 520 ps against its 500 ps, because the
+controller's command register was placed elsewhere, and lane 3's
+``scan_in[1]`` arrived 2.6 ps before the lane's mean clock at FF. Flat
+timing still passed, +36.9 ps at SS and +4.1 ps hold at FF.
+
+Round 8 raised the bonding inputs to 600 ps and the outputs to 550 ps and
+gave the scan inputs a -10 ps minimum. Its flat timing failed::
+
+   FLAT SS func: setup WNS -30.8 ps, TNS -40.4 ps; hold WNS 22.2 ps, TNS 0.0 ps
+   FLAT FF func: setup WNS 152.0 ps, TNS 0.0 ps; hold WNS -6.8 ps, TNS -6.8 ps
+
+   u_lane0/scan_out_1_buffer/Y (BUFx6f_ASAP7_75t_SL)   28.3  409.4
+   output1212/Y (BUFx2_ASAP7_75t_L)                    27.1  436.5
+   hold9976/Y ... hold18098/Y (ten hold buffers)               675.4
+   scan_out[1] (out)                                           675.8
+
+The lane had sized its chain output faster, and the top, timing the lane by
+its view, found hold short at the die pin ``scan_out[1]`` and added ten hold
+buffers there. The top's run counts the die pins' budgets from the mean
+clock of its own registers and of the lanes' clock pins, and the flat run
+from the mean of the registers themselves, which include the lanes' own. In
+the grade these references stand 30 to 50 ps apart, so a path that one run
+holds can fail in the other (``doc/design_review.rst``, G8). The top's repair
+sees only its own run, so each rebuild moves the lane ports' shares by up to
+about 70 ps.
+
+We went back to round 7, which rebuilds to the same layouts byte for byte
+(flat +36.9 and +4.1 ps again). Its two overruns are left in the budget
+table as measured, with the flat slack that the chip keeps on those paths.
 
 Result
 ------
 
-Round 6 is the design of commit 03b9908:
-
-::
-
-   SIGNOFF PASS tpf_lane_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS bobbin_tpf_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The top's IR drop was 0.85% on VDD and 0.76% on VSS of 1.2% (438.3 mW with
-each lane at 51.8 mW), the lane's 0.48% of 0.8%. ``make grade-checks`` passed
-every own check on these layouts, and ``make grade-checks-cases`` rejected
-its 36 bad inputs. No RTL change was needed: the packer's compaction closed at
-+52.5 ps by sizing and Vt.
+Round 6 gave SIGNOFF PASS at both grade levels (lane +21.9 / +13.9 ps, top
++52.5 / +12.6 ps, top IR drop 0.85% on VDD and 0.76% on VSS). Round 7 is the
+design of commit 32ce672, which the fresh clone's run ``release_2_0`` signs
+off (``runs/release_2_0.rst``). No RTL change was needed: the packer's
+compaction closes by sizing and Vt.
 
 Not checked here: the first whole sign-off of the top (round 2) read
-layouts that round 3 rebuilt while it ran, so its verdict is not counted. The
-release figures come from the fresh clone's run ``release_2_0``.
+layouts that round 3 rebuilt while it ran, so its verdict is not counted.
