@@ -250,3 +250,152 @@ and its findings are tabled below.
        (``tests/cases/eco1/bobbin_tpf_chains_1_0.csv``) is rejected on the
        ECO netlist, and so is the release 1.1 table with chain 21 marked
        inverting (``make eco-checks-cases``).
+
+Speed grade 1.2 GHz (release 2.0)
+---------------------------------
+
+The grade's plan (``plan.rst``, Speed grade 1.2 GHz) was reviewed in the same
+way. G1 to G4 came with the request. G5 to G8 were found by working the
+grade's first layouts through the lane budgets (``lane_budgets.rst``). The
+lane budgets of commits be6ec1d and 32ce672 fix G5 and G6 and set G7's
+budgets from measured shares. Two shares still exceed their budgets on the
+released layouts and are left to the flat timing, for the reason that G8
+gives. The figures under "Covered by" come from run ``release_2_0`` (commit
+32ce672) and from ``make grade-edge-timing`` on its layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1's top bench made ``clk_reg`` ten ``clk_core`` periods. A
+       run at ``+period_ns=0.8333`` drove it at 8.33 ns, so the grade's
+       runs never ran the register side at its own 10 ns.
+     - high
+     - The benches keep ``clk_reg`` at 10 ns whatever the core period, and
+       ``+reg_period_ns`` alone changes it (``tb/bobbin_tpf_tb.sv``,
+       run ``bench_fixes``).
+     - The grade's bench group (``make bench-grade-top``) runs every top run
+       at 0.8333 ns, and the sign-off requires a run at each clock's
+       period. In ``release_2_0`` the top's power step found its workload
+       run with ``clk_core`` at 0.833 ns and ``clk_reg`` at 10 ns. Run
+       ``bench_fixes`` passed all runs of both benches and the patched top
+       bench at 0.8333 ns with ``clk_reg`` at 10.00 ns.
+   * - G2
+     - The grade shares release 1.0's rules, flow scripts and sign-off
+       command. A grade change made in a shared file would rebuild release
+       1.0's or 1.1's layouts differently, and ``make signoff`` would sign
+       the changed layouts off again against their own limits.
+     - high
+     - The grade has its own constraints, configurations and build folders,
+       and runs release 1.0's rules in a make of its own. No input of
+       release 1.0 or 1.1 changes.
+     - ``make signoff`` compares the rebuilt release 1.0 lane and top final
+       DEFs and the ECO layout with the hashes kept in
+       ``runs/release_1_1.sha256`` (``check-release-layouts``), as in run
+       ``release_2_0``. ``make cases`` rejects a hash list with one changed
+       digit.
+   * - G3
+     - Sized on its own netlist, as release 1.0's floorplan sizes it, the
+       grade lane would take a new outline. The top's L, lane pitch,
+       channels and pin tracks all follow from the lane's abstract, and the
+       released pin table would no longer hold.
+     - medium
+     - The grade lane keeps release 1.0's 62.37 um square and its pins
+       (``flow/tpf_lane_1200/config.mk``, ``release_1_0_pins.csv``). The
+       floorplan check reports the starting utilisation instead of holding
+       it to 52%.
+     - In ``make grade-checks`` the floorplan check reports 52.31% of the
+       60.21 um core, and ``scripts/lane_pins.py --compare`` finds all 173
+       signal pins of the final lane where release 1.0's table has them.
+       The lane's sign-off reports 57.1% after routing.
+   * - G4
+     - ``phy_ready`` reaches the lane from a die pin with a 0 ps minimum,
+       through the top's port buffer, but the lane took a 20 ps minimum. On
+       release 1.0's layouts the top delivered it 4.9 ps after the lanes'
+       clock at FF, so the lane's hold check was 15.1 ps optimistic and the
+       flat hold margin was 2.0 ps (lanes 3 and 4).
+     - high
+     - 0 ps minimum on ``phy_ready``, with no credit for the port buffer
+       (``constraints/grade_1200/tpf_lane_flow.sdc``,
+       ``signoff/tpf_lane_1200.toml``). The lane repairs its own hold.
+     - Hold at FF in the lane's sign-off (``phy_ready`` to
+       ``bond_phy_ready`` +16.2 ps) and in the flat timing (+25.6 ps,
+       lane 0), where the top delivers ``phy_ready`` 9.4 ps after the
+       lanes' clock.
+   * - G5
+     - ``scan_in[0]`` and ``scan_in[1]`` of every lane also come straight
+       from die pins with a 0 ps minimum through port buffers, yet kept
+       20 ps. On the first layouts the top delivered them 12.9 ps (lane 7)
+       and 16.4 ps (lane 5) after the lanes' clock at FF, so the lane's hold
+       check there was up to 7.1 ps optimistic. The chip's worst flat hold,
+       10.4 ps, was on this path.
+     - medium
+     - 0 ps minimum on the lane's ``scan_in``, as on ``phy_ready``, and on
+       ``scan_en`` (be6ec1d). The lane repairs the hold this exposes.
+     - Hold at FF in the lane's sign-off (+15.6 ps at ``scan_in[1]``,
+       +19.2 ps at ``scan_in[0]``). ``make grade-edge-timing``: the top
+       delivers lane 7's ``scan_in[1]`` 2.6 ps before the lane's mean clock,
+       2.6 ps short of the minimum (G7), and the flat hold there is
+       +13.0 ps. ``scan_in[0]`` keeps 11.0 ps above it.
+   * - G6
+     - A 10 ps minimum output delay credits the top with 10 ps before its
+       register's hold. ``lane_budgets.rst`` meant it as that hold, which
+       is -10 ps in SDC. On the first layouts the top gave -3.2 ps at
+       ``wr_space``, -1.5 ps at ``bond_phy_ready`` and under 10 ps at every
+       output, so the lane's own hold check at its outputs was up to
+       13.2 ps optimistic. Release 1.0's layouts show the same (-0.2 ps at
+       ``wr_space``).
+     - low
+     - -10 ps minimum output delay on every output (be6ec1d).
+     - Hold at FF in the lane's sign-off (outputs +24.8 ps or more).
+       ``make grade-edge-timing``: every output keeps a margin at FF, the
+       smallest 12.1 ps at ``wr_space``, where the top's equivalent
+       minimum is 2.1 ps (lane 5).
+   * - G7
+     - The lane's sign-off holds each port to its budget, but on the first
+       layouts the top took more at ``bond_cmd`` (454 ps, lane 7),
+       ``rst_phy_n`` (477 ps, lane 7), ``phy_tx_data`` (522 of 450 ps) and
+       the scan ports (607 to 632 ps). A lane change that used its whole
+       400 ps at ``bond_cmd`` would fail the chip by 54 ps. The scan budgets
+       were no larger than the die's own 400 ps in and 450 ps out, so no
+       layout could meet them.
+     - medium
+     - Budgets set from measured shares with margin (be6ec1d, 32ce672):
+       500 ps on the bonding inputs and outputs, 525 ps on ``phy_ready``,
+       575 ps on ``phy_tx_data``, 650 ps on ``scan_in`` and 675 ps on
+       ``scan_out``. The shares move with the top's layout (G8), and two are
+       left over on the released layouts. ``bond_cmd`` at lane 7 takes
+       520.0 of its 500 ps (margin -20.0 ps, flat slack +187.1 ps), and the
+       top delivers lane 7's ``scan_in[1]`` 2.6 ps before the lane's mean
+       clock against a 0 ps minimum (flat hold +13.0 ps). They stay as
+       measured, and the flat timing holds the chip. Placing the
+       controller's command register and the scan input buffers by a
+       placement hook, or a top repair that sees flat timing, would remove
+       them and is not made.
+     - ``make grade-edge-timing`` (table in ``lane_budgets.rst``): every
+       other port keeps a margin, the smallest 8.3 ps at ``bond_phy_ready``
+       (lane 6) and 1.6 ps above the minimum of ``wr_desc`` (lane 4). The
+       flat timing of ``make grade-checks`` passes at +36.9 ps setup and
+       +4.1 ps hold.
+   * - G8
+     - The top's sign-off counts the die pins' budgets from the mean clock
+       arrival of its own registers and of the lanes' clock pins, since the
+       lanes are macros there. The flat timing counts them from the mean of
+       the registers themselves, lanes' own included. On the first layouts
+       ``scan_out[7]`` from lane 3 held by +52.3 ps in the top's run and by
+       +0.5 ps flat. The top's repair sees only its own run, so each rebuild
+       of the top moves the lane ports' shares by up to about 70 ps.
+     - medium
+     - Close the die-pin paths of the lane ports on the flat figure, the
+       smaller, and keep flat timing in the grade's sign-off.
+     - Flat timing in ``make grade-checks``, which ``make signoff`` runs:
+       setup +36.9 ps at SS func, from lane 3's ``scan_out[1]`` to
+       ``scan_out[7]`` (+90.0 ps in the top's run), and hold +4.1 ps at FF,
+       from ``scan_in[21]`` to the top's ``lane_phy_rst_n[0]`` (+18.3 ps in
+       the top's run). ``plan.rst`` tables both runs.

@@ -555,3 +555,301 @@ touches:
        ``eco1_link_enable_gate``
    * - ``u_bond_ctrl.stripe_started$_DFF_P_``
      - scan link, its scan input now comes from the flag
+
+Speed grade 1.2 GHz (release 2.0)
+---------------------------------
+
+Release 2.0 is a faster grade of release 1.1's design. ``clk_core`` and
+``clk_phy`` run at 833.3 ps (1.2 GHz), and ``clk_reg`` and scan shift stay
+at 100 MHz. Function, ports, pins, outlines, register map and every other
+requirement are release 1.1's. The grade is built as two levels of its own,
+``tpf_lane_1200`` and ``bobbin_tpf_1200``, by release 1.0's rules in a make
+of their own, with the constraints in ``constraints/grade_1200`` and the
+configurations in ``flow/tpf_lane_1200`` and ``flow/bobbin_tpf_1200``. No
+build input of release 1.0 or 1.1 changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+   * - ``clk_core``
+     - 833.3 ps
+     - 10.0 ns
+   * - ``clk_phy``
+     - 833.3 ps
+     - 10.0 ns
+   * - ``clk_reg``
+     - 10.0 ns
+     - 10.0 ns
+
+Every ``set_max_delay`` on a crossing follows the fast clocks to 833.3 ps.
+The benches keep ``clk_reg`` at 10 ns at any core period
+(``design_review.rst``, G1).
+
+The grade's figures in this section come from run ``release_2_0`` (commit
+32ce672), which builds both levels from an empty ``build/`` and signs them
+off with ``make signoff``. Release 1.0's figures come from its own signed-off
+reports.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The shorter period takes 166.7 ps from every path whose delays stay as they
+are. In release 1.0's sign-off (SS, func) 573 endpoints of the top have less
+slack than that. All of them are packer registers but one stripe-bus data
+register, and in the lane only the ``wr_en`` path has less. The table gives
+each path group's worst slack at 1.0 GHz, the same less 166.7 ps, and the
+grade's released layouts at 833.3 ps. Top paths come from the top's
+sign-off, which times the lanes by their views, and lane paths from the
+lane's.
+
+.. list-table:: Worst setup slack at SS, func (ps)
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0 at 1.0 GHz
+     - Less 166.7 ps
+     - Grade, released layouts
+   * - Packer byte compaction, from ``a_nulls`` to ``b_data``,
+       ``last_end`` and ``b_desc`` (528 of the 573 endpoints)
+     - +120.4
+     - -46.3
+     - +61.4
+   * - Packer ``a_data`` from ``skid_valid`` and the input buffer's ``full``
+     - +148.9
+     - -17.8
+     - +87.5
+   * - ``trace_tvalid`` to the packer's ``idle_count``
+     - +156.7
+     - -10.0
+     - +67.5
+   * - Packer ``out_data`` to the stripe bus's ``data_q``
+     - +160.1
+     - -6.6
+     - +138.7
+   * - Controller ``since_marker`` from ``stripe_ready_q``
+     - +180.3
+     - +13.6
+     - +228.6
+   * - 32-bit frame counter
+     - +180.4
+     - +13.7
+     - +98.0
+   * - Scan ports into the lanes
+     - +182.9
+     - +16.2
+     - +83.6
+   * - Lanes' ``scan_out`` to the scan ports
+     - +186.2
+     - +19.5
+     - +90.0 (flat +36.9)
+   * - 32-bit stripe counter
+     - +191.7
+     - +25.0
+     - +123.0
+   * - Lane, ``wr_en`` to ``word_count``
+     - +159.0
+     - -7.7
+     - +102.7 at 250 ps
+   * - Lane, ``wr_frame_end`` to ``desc_count``
+     - +210.7
+     - +44.0
+     - +185.7 at 250 ps
+   * - Lane, ``bond_lane_id`` to the scrambler
+     - +269.2
+     - +102.5
+     - +50.4 at 500 ps
+   * - Lane, into the CRC register
+     - +295.2
+     - +128.5
+     - +139.0
+
+With release 1.0's delays the packer, its stripe-bus stage and the lane's
+``wr_en`` path would fail. The controller, both counters and the scan ports
+would come within 14 to 25 ps of zero, and the lane's ``wr_frame_end`` path
+would keep 44 ps. The released layouts close every path. Repair to the
+tighter target leaves the top with 33,346 standard cells against 33,882,
+9.9% of them SLVT against 2.8%, and puts the packer's compaction 108 ps above
+what release 1.0's delays would give. The lane's two write paths close on the
+250 ps write budget. Its own worst path is a scan path, ``scan_in[0]`` to the
+scan input of ``u_buffer.in_data[58]`` at +15.6 ps, which the 650 ps scan
+budget leaves.
+
+.. list-table:: Worst slack of each analysis on the released layouts (ps)
+   :header-rows: 1
+
+   * - Analysis
+     - Setup, SS func
+     - Hold, FF
+     - Source
+   * - Lane
+     - +15.6
+     - +13.8
+     - ``tpf_lane_1200`` sign-off
+   * - Top with the lanes' views
+     - +61.4
+     - +13.6
+     - ``bobbin_tpf_1200`` sign-off
+   * - Flat, top and eight lanes
+     - +36.9
+     - +4.1
+     - flat timing of ``make grade-checks``
+
+On paths inside the top the two runs agree. The compaction path from
+``a_nulls[0]`` to ``b_data[116]`` has +61.4 ps in the top's run and +61.1 ps
+flat, and the packer's scan link from ``skid_beat[376]`` to
+``skid_beat[560]`` holds by +13.6 ps in both. Through the die pins they
+differ, since they count the die pins' budgets from different reference
+registers (``design_review.rst``, G8). The flat run's worst setup path runs
+from lane 3's ``scan_out[1]`` to the die pin ``scan_out[7]`` with +36.9 ps,
+where the top's run gives +90.0 ps. Its worst hold path is the top's own
+scan input from ``scan_in[21]`` to ``lane_phy_rst_n[0]``, whose die-pin
+reference in the flat run is a lane register, with +4.1 ps against +18.3 ps.
+These paths are closed on the flat figure.
+
+Levers
+~~~~~~
+
+We close each path by placement, sizing, Vt and budgets, in that order. An
+RTL change needs a report showing that the path cannot close by these, and
+no path of the released layouts needs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Levers
+   * - Packer compaction, packer input
+     - Sizing and SLVT by repair, which gives +61.4 ps. Then SLVT on the
+       compaction cone up to the 28% limit. A further pipeline stage in the
+       compaction network only with a report showing that these fail.
+   * - Stripe bus from the packer
+     - Placement: the band strips hold each lane's stage.
+   * - Controller, frame and stripe counters
+     - Sizing and Vt by repair. They close with 98.0 ps or more.
+   * - ``bond_cmd`` and ``rst_phy_n`` into the far lanes
+     - Budget: 500 ps (G7). The command register is placed above lane 3,
+       and lane 7's ``bond_cmd`` takes 520 ps of the budget, which the flat
+       timing covers. A placement hook for the register is not made.
+   * - Scan ports and ``phy_tx_data``
+     - Budgets of 650 ps on ``scan_in``, 675 ps on ``scan_out`` and 575 ps
+       on ``phy_tx_data``, from the die pins' own budgets (G7). The scan
+       ports matter in shift only, at 10 ns, but are timed in func as well.
+   * - ``bond_phy_ready`` from the far lanes
+     - Budget: 500 ps like the bonding inputs (G7).
+   * - Lane's ``bond_lane_id`` to the scrambler
+     - Budget: the top ties each lane's id off, so the path is static. It
+       closes at +50.4 ps on the 500 ps bonding budget and is left timed.
+   * - Lane's write port
+     - Budget: 250 ps (``lane_budgets.rst``).
+   * - Hold at the lanes' ``scan_in`` and outputs
+     - Budgets: 0 ps minimum on inputs from die pins, repaired in the lane
+       (G5), and -10 ps on every output (G6).
+
+Port budgets
+~~~~~~~~~~~~
+
+The lane's budgets at 833.3 ps are derived in ``lane_budgets.rst`` (Speed
+grade 1.2 GHz), which also tables the top's measured share of each port on
+the released layouts (``make grade-edge-timing``):
+
+- The write port and ``rst_core_n`` take 250 ps and keep 106 to 151 ps of
+  it.
+- The bonding ports take 500 ps, ``phy_ready`` 525 ps, ``phy_tx_data``
+  575 ps, ``scan_in`` 650 ps and ``scan_out`` 675 ps. ``wr_space`` and
+  ``scan_en`` keep release 1.0's 400 ps.
+- Inputs from die pins (``phy_ready``, ``scan_in``, ``scan_en``) take a 0 ps
+  minimum and every output -10 ps.
+- Two shares exceed their budgets on the released layouts. ``bond_cmd`` at
+  lane 7 takes 520.0 of its 500 ps, and the top delivers lane 7's
+  ``scan_in[1]`` 2.6 ps before the lane's mean clock. Both are left as
+  measured, and the flat timing keeps +187.1 ps and +13.0 ps hold on them
+  (G7). Every other port keeps a margin, the smallest 8.3 ps at
+  ``bond_phy_ready`` and 1.6 ps above the minimum of ``wr_desc``.
+
+Vt
+~~
+
+Release 1.0 kept SLVT to 0.34% of the lane's and 2.29% of the top's standard
+cells after placement, against a limit of 28%. The grade keeps the limit and
+an LVT clock tree, and lets repair use SLVT wherever timing needs it,
+flip-flops included. The table gives ``scripts/check_vt_mix.py`` on the
+grade's layouts (``make grade-checks``) and on release 1.0's.
+
+.. list-table:: SLVT share of standard cells
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0 placed
+     - Release 1.0 final
+     - Grade placed
+     - Grade final
+   * - Lane
+     - 0.34%
+     - 0.50%
+     - 0.70%
+     - 0.57%
+   * - Top
+     - 2.29%
+     - 2.82%
+     - 4.82%
+     - 9.94%
+
+The top's final layout holds 156 SLVT flip-flops of 4,528, and all of its
+395 clock buffers, 6 clock inverters and 22 clock gates are LVT. Leakage is
+0.08 mW of the top's own 23.6 mW (0.05 mW of 20.0 mW in release 1.0) and
+0.53 mW of the lane's 51.9 mW, so the SLVT share is judged by its limit and
+by hold at FF, not by power.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The sign-off adds a fixed 5 mW for
+each register file (``power.macro_mw``), which does not, and counts each
+lane at the top with its own run's power. The lane draws 51.9 mW against
+46.6 mW, 11% more, and its IR drop is 0.48% (3.35 mV) against 0.43%, of
+0.8%.
+
+We estimated the top from release 1.0's figures. The top's own cells drew
+20.0 mW at 1.0 GHz, so about 24 mW at 1.2 GHz, and with eight lanes at
+51.9 mW the top would draw about 439 mW against 392.8 mW. With the drop in
+proportion to the current, the top's IR drop would be about 0.75% on VDD and
+0.67% on VSS.
+
+The power came as estimated, but the drop rose faster than the current,
+by about 20% on VDD and 19% on VSS where the current rose by 12%. The worst
+nodes are repair buffers at the bottom edge, in the channels between lanes
+2 and 3 (VDD), where release 1.0's worst VDD cell also stood, and between
+lanes 4 and 5 (VSS). We have not traced why the drop grew faster than the
+current, so both rails are judged on the released layout's sign-off, which
+leaves 0.40 and 0.49 points to the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Grade, estimate
+     - Grade, measured
+   * - Lane power
+     - 46.6 mW
+     -
+     - 51.9 mW
+   * - Lane IR drop (limit 0.8%)
+     - 0.43%
+     -
+     - 0.48%
+   * - Top's own cells
+     - 20.0 mW
+     - about 24 mW
+     - 23.6 mW
+   * - Top with eight lanes
+     - 392.8 mW
+     - about 439 mW
+     - 438.6 mW
+   * - Top IR drop, VDD / VSS (limit 1.2%)
+     - 0.67% / 0.60%
+     - about 0.75% / 0.67%
+     - 0.80% / 0.71%
