@@ -1,3 +1,85 @@
+Release 2.0
+===========
+
+Release 2.0 of Bobbin-TPF is a speed grade of release 1.1: the same block,
+laid out again so that ``clk_core`` and ``clk_phy`` run at 1.2 GHz
+(0.8333 ns), as the levels ``tpf_lane_1200`` and ``bobbin_tpf_1200``.
+``clk_reg`` and scan shift stay at 100 MHz. The function is release 1.1's,
+with the held ``phy_ready`` drop, and the ports, pins, pin order, outlines,
+register map, scan chains and every frame and block format are unchanged.
+Its design and figures come from commit 32ce672; the commits after it add
+only recorded figures, generated tables, run records and documents.
+
+Grade
+-----
+
+The grade's RTL is the frozen ``rtl/`` with the patches in ``eco/``, and no
+RTL change was needed for timing. The lane keeps release 1.0's 62.37 um
+square, power grid and the exact place of each of its 173 signal pins, so the
+top's floorplan, pins, band and stripe bus stand as in release 1.0. The
+grade's constraints (``constraints/grade_1200``) set both fast clocks and
+every crossing bound to 833.3 ps. The lane's port budgets follow the top's
+measured share of each port (``lane_budgets.rst``, Speed grade 1.2 GHz), so
+they differ from release 1.0's. Repair closed the packer's byte compaction,
+which release 1.0's delays would miss by 46 ps, by sizing and SLVT, with
++61 ps to spare at SS. The run
+records are ``runs/grade_1200_closure.rst`` and ``runs/release_2_0.rst``.
+
+Runs
+----
+
+All runs were made in a fresh clone of 32ce672 with an empty ``build/``, at
+eight threads (run ``release_2_0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at ``tpf_lane``, ``bobbin_tpf``, ``bobbin_tpf_eco1``,
+       ``tpf_lane_1200`` and ``bobbin_tpf_1200``, every own check passes on
+       each release's layouts, and the rebuilt release 1.0 and 1.1 layouts
+       equal release 1.1's, RELEASE_SIGNOFF_TIME
+   * - ``make handoff``, ``handoff-1.1``, ``handoff-1.0``
+     - every view of each release written, with its list
+   * - ``make cases``
+     - RELEASE_CASES bad inputs rejected
+   * - ``signoff run signoff/tpf_lane_1200.toml --release``
+     - SIGNOFF PASS, on the same build after the record was committed
+   * - ``signoff run signoff/bobbin_tpf_1200.toml --release``
+     - SIGNOFF PASS, on the same build after the record was committed
+
+Views
+-----
+
+``make handoff`` writes release 2.0's views into ``build/handoff``, for both
+grade levels, of the same kinds as release 1.0's: GDS (the top's with the
+lanes merged), LEF (the top's with the notch free), Liberty at SS, TT and FF
+written one corner a session without checks on the reset ports, netlist,
+SPEF, and the SDC of ``func`` and ``shift``. ``make handoff-1.1`` and
+``make handoff-1.0`` write the earlier releases' views into folders of their
+own. The grade's clocks, views and lane budgets are in ``integration.rst``
+(Release 2.0).
+
+Known limits
+------------
+
+Release 1.1's limits below hold, except for its timing margins. In addition:
+
+- The chip must drive ``clk_core`` and ``clk_phy`` at no more than 1.2 GHz
+  with 30 ps of setup uncertainty, as the grade was signed off.
+- The grade's thinnest margins are flat hold at FF (+4.1 ps, on the die
+  pin ``scan_in[21]``), the lane's own setup (+15.6 ps, on a ``scan_in``
+  path) and flat setup at SS (+36.9 ps, on the die pin ``scan_out[7]``).
+- On the released layouts the top takes 520 ps of ``bond_cmd``'s 500 ps
+  budget and brings lane 7's ``scan_in[1]`` 2.6 ps before its 0 ps minimum,
+  so a lane rebuilt to its full budgets there could fail the chip. The
+  flat timing of these layouts passes both (``design_review.rst``, G7).
+- The top draws about 439 mW at 1.2 GHz in the bench workload against 393 mW
+  at 1.0 GHz, with an IR drop of 0.80% on VDD and 0.71% on VSS. Both rest on
+  the register file's typical-only model and are estimates.
+
 Release 1.1
 ===========
 

@@ -748,6 +748,55 @@ eco-checks``), and ``make eco-checks-cases`` rejects 12 bad inputs.
      - 2,288 tables, 0 misses; notch free, 73 of 73 nets routed
      - the same
 
+Release 2.0
+-----------
+
+The grade's levels run release 1.1's benches and bench lists unchanged, on
+the grade's copy of the sources (``build/bobbin_tpf_1200/src``, the frozen
+sources with the patches in ``eco/``). The sign-off passes the grade's
+period, 0.8333 ns, as ``+period_ns``, and the benches keep ``clk_reg`` at
+10 ns and count their limits in periods of their own clocks, as the bench
+fixes after release 1.1 made them. The seed sweep of those fixes already ran
+every run of both benches at 0.8333 ns on the RTL (see Seed sweep), and was
+not run again on the grade's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tpf_lane_1200``
+     - ``bobbin_tpf_1200``
+   * - Input beats per 1,000 ``clk_core`` cycles (random ``tlast``, every
+       beat, bursts)
+     -
+     - 909, 909, 875
+   * - Burst after idle, peak lane words
+     -
+     - 1,024, 142
+   * - Buffer words
+     - 256
+     -
+   * - Lines and branches covered
+     - 100%, 100%
+     - 100%, 99.6%
+   * - Mutants caught, sign-off draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Bench runs on the synthesized and final netlists
+     - 24 of 24
+     - 24 of 24
+
+The figures come from run ``release_2_0`` of commit 32ce672.
+``make grade-checks`` runs every own check on the grade's layouts: the
+four-state check on the grade's RTL (nine runs), synthesized netlists and
+final netlists (seven runs each), the bonding loop, the scan flush of both
+lane chains and all 23 top chains against release 1.1's chain table, flat
+timing at 833.3 ps, the Liberty views, the abstract with its read-back, and
+the layout targets. The lane netlist runs of the four-state check take the
+lane's commands from the controller in ``rtl/``, which is release 1.0's, so
+those runs drive the lane as release 1.0's controller does. ``make cases``
+rejects a bad input of the grade for each of these checks.
+
 Open points
 -----------
 

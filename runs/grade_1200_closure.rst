@@ -139,7 +139,7 @@ Measured on round 6's layouts, the top still took more than three budgets:
 7 gave the bonding outputs 500 ps, ``phy_tx_data`` 575 ps and ``scan_out``
 675 ps (commit 32ce672). Its own layouts then moved the shares again:
 ``bond_cmd`` rose from 455 to 520 ps against its 500 ps, because the
-controller's command register was placed elsewhere, and lane 3's
+controller's command register was placed elsewhere, and lane 7's
 ``scan_in[1]`` arrived 2.6 ps before the lane's mean clock at FF. Flat
 timing still passed, +36.9 ps at SS and +4.1 ps hold at FF.
 

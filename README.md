@@ -3,11 +3,58 @@
 Bobbin-TPF is the trace port formatter of a server processor's debug
 subsystem. It takes trace on a 512-bit AXI4-Stream, packs it into 2 KB frames
 and stripes each frame over eight bonded 64-bit PHY lanes with 64b/66b
-encoding, scrambling and alignment markers. It is built in ASAP7 at 1.0 GHz
-as the top level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each
-holding its 256-word lane buffer on four `fakeregfile_64x64` macros.
+encoding, scrambling and alignment markers. It is built in ASAP7 as the top
+level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each holding its
+256-word lane buffer on four `fakeregfile_64x64` macros. Releases 1.0 and 1.1
+run `clk_core` and `clk_phy` at 1.0 GHz, and release 2.0 is the same block
+as a 1.2 GHz speed grade.
 
-![routed top level of release 1.1](runs/bobbin_tpf_eco1_routed.png)
+![routed top level of release 2.0](runs/bobbin_tpf_1200_routed.png)
+
+## Release 2.0: speed grade at 1.2 GHz
+
+Release 2.0 is release 1.1's design laid out again for `clk_core` and
+`clk_phy` at 0.8333 ns, as the levels `tpf_lane_1200` and `bobbin_tpf_1200`.
+`clk_reg` and scan shift stay at 100 MHz, and the function, ports, pins, pin
+order, outlines, register map, scan structure and every other requirement are
+release 1.1's. The grade's RTL is the frozen `rtl/` with release 1.1's patches
+in `eco/`, and its benches and bench lists are release 1.1's. No RTL change
+was needed. The grade has its own constraints (`constraints/grade_1200`) and
+flow configurations (`flow/tpf_lane_1200`, `flow/bobbin_tpf_1200`), and release
+1.0's make rules build it in a make of its own (`mk/grade_1200.mk`), so no
+input of release 1.0's or 1.1's builds changed.
+
+Both grade levels are **signed off**. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of 32ce672 with an empty `build/` gave SIGNOFF PASS at
+all five levels (`tpf_lane`, `bobbin_tpf`, `bobbin_tpf_eco1`, `tpf_lane_1200`,
+`bobbin_tpf_1200`) with every own check passing, the rebuilt release 1.0 and
+1.1 layouts equal to release 1.1's by the hashes in `runs/release_1_1.sha256`,
+and `signoff run --release` then gave SIGNOFF PASS at both grade levels (run
+`release_2_0`, [runs/release_2_0.rst](runs/release_2_0.rst); closure rounds in
+[runs/grade_1200_closure.rst](runs/grade_1200_closure.rst)). Its design and
+figures come from commit 32ce672; later commits add only records, generated
+tables and documents. The release notes are in [doc/release.rst](doc/release.rst)
+and the grade's plan in `doc/plan.rst` (Speed grade 1.2 GHz).
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.016 ns at SS, hold +0.014 ns, IR drop 0.48% of 0.8% | `release_2_0`, 32ce672 |
+| Top sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.061 ns at SS, hold +0.014 ns, port skew 6.9 ps, clock slew 23.8 ps, DRC and LVS pass | `release_2_0`, 32ce672 |
+| Top static IR drop | 1.2% per rail | 0.80% VDD, 0.71% VSS with every lane at 51.9 mW (438.6 mW in all) | `release_2_0`, 32ce672 |
+| Input throughput | at least 875 beats in 1,000 `clk_core` cycles | 909, 909 (`tlast` on every beat), 875 (bursts) | top bench, `release_2_0`, 32ce672 |
+| Burst after idle | 1,024 beats | 1,024 | top bench `burst`, `release_2_0`, 32ce672 |
+| Lane buffer depth | 256 words | 256 | lane bench `depth`, `release_2_0`, 32ce672 |
+| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561, release 1.0's outlines and pins | `release_2_0`, 32ce672 |
+| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +36.9 ps at SS (func), hold +4.1 ps at FF | `make grade-checks`, `release_2_0`, 32ce672 |
+| Scan shift through every chain | every chain flushes at 100 MHz | 2 lane chains and all 23 top chains, release 1.1's chain table | `make grade-checks`, `release_2_0`, 32ce672 |
+| Four-state check | no control output unknown after a reset | 23 runs pass, grade RTL, synthesized and final netlists | `make grade-checks`, `release_2_0`, 32ce672 |
+| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs | `make grade-checks`, `release_2_0`, 32ce672 |
+| SLVT share | at most 28% | lane 0.70%, top 4.82% after placement (top 9.94% final) | `make grade-checks`, `release_2_0`, 32ce672 |
+| Channels between lanes | at most 12 um | 10.21 um | `make grade-checks`, `release_2_0`, 32ce672 |
+| Coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.6% | sign-off `coverage`, `release_2_0`, 32ce672 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both grade levels | sign-off `mutants`, `release_2_0`, 32ce672 |
+| Lane pins and outline | release 1.0's | all 173 signal pins in place; starting utilisation 52.3% in the 62.37 um square | `make grade-checks`, `release_2_0`, 32ce672 |
+| Releases 1.0 and 1.1 kept | rebuilt layouts equal to release 1.1's | lane, release 1.0 top and ECO final DEFs equal by hash | `make signoff`, `release_2_0`, 32ce672 |
 
 ## Release 1.1
 
@@ -124,9 +171,32 @@ notes are in [doc/release.rst](doc/release.rst) and the integration notes in
 ## What is open
 
 `signoff/pending` has no rows, and no target is open. The known limits of
-both releases are in [doc/release.rst](doc/release.rst). These weaknesses of
-verification are listed in `doc/verification.rst` (Open points). Release
-1.1 adds:
+every release are in [doc/release.rst](doc/release.rst). Release 2.0 adds:
+
+- The grade's thinnest margins are flat hold at FF (+4.1 ps, the die pin
+  `scan_in[21]` into the top's `lane_phy_rst_n[0]`), the lane's own setup
+  (+15.6 ps, a `scan_in` into its first chain flop at its 650 ps budget) and
+  flat setup at SS (+36.9 ps, lane 3's `scan_out[1]` to the die pin
+  `scan_out[7]`).
+- The top's own sign-off and the flat timing count the die pins' budgets
+  from different reference registers (the lanes' registers are inside the
+  lanes in the flat run), so they disagree by up to about 50 ps on paths
+  through the lanes' scan ports, and the top's repair sees only its own
+  figure. Each rebuild of the top therefore moves the top's share of the
+  lane ports. On the released layouts two shares exceed the lane's budgets:
+  `bond_cmd` takes 520 ps of 500 (flat slack +187 ps) and lane 7's
+  `scan_in[1]` arrives 2.6 ps before the lane's mean clock against a 0 ps
+  minimum (flat hold +13 ps). `doc/design_review.rst` (G7, G8) gives the
+  cases; placing the controller's command register by a hook is not done.
+- The grade's benches, unit tests and mutant draws are release 1.1's, run at
+  0.8333 ns. The open points of the bench fixes below stand as listed, and
+  the seed sweep was not run again for the grade.
+- The top's power and IR drop come from the bench workload with a fixed
+  5 mW for each register file, whose model is typical only, so both are
+  estimates.
+
+These weaknesses of verification are listed in `doc/verification.rst` (Open
+points). Release 1.1 adds:
 
 - A controller that keeps the drop through a data-path reset cannot be told
   apart at the ports, so that broken copy is left out of the unit bench, and
@@ -220,7 +290,7 @@ floorplan and scan targets, the memory release, the timing views and the
 top's abstract with its read-back. It stops with a non-zero exit at the
 first level or check that fails. `signoff run signoff/NAME.toml --release`
 then applies the release bars to the same build, against the recorded
-figures. `make handoff` gathers every view of both levels into
+figures. `make handoff` gathers every view of the newest release into
 `build/handoff` with a list (see `doc/integration.rst`), and
 `make integration-tables` writes the pin and clock tables from the final
 layouts. `make cases` runs every own check against the bad inputs it must
@@ -232,14 +302,31 @@ models of the bonding protocol (outside CI), release 1.1's included.
 `make formal-survivors` runs the proofs of mutant survivors; all four run
 outside CI.
 
+Release 2.0 runs from the same commands. `make signoff` builds and signs
+off the grade after release 1.1 (`signoff-grade-lane`, `signoff-grade-top`),
+runs every own check on the grade's layouts (`grade-checks`) and compares the
+rebuilt release 1.0 and 1.1 layouts with `runs/release_1_1.sha256`
+(`check-release-layouts`). Each release also has a target of its own:
+`make signoff-1.0`, `signoff-1.1` and `signoff-2.0`. In the run
+`release_2_0` on eight threads the whole `make signoff` took RELEASE_SIGNOFF_TIME.
+The grade's stages are `grade-lane-synth`, `grade-lane-place`,
+`grade-lane-final`, `grade-lane-handoff`, `grade-top-synth`,
+`grade-top-place`, `grade-top-cts`, `grade-top-route`, `grade-top-final` and
+`grade-top-handoff`, which run release 1.0's rules with the grade's folders,
+constraints and configurations. `make handoff` writes release 2.0's views,
+`make handoff-1.1` release 1.1's into `build/handoff_1_1` and
+`make handoff-1.0` release 1.0's, and `make grade-integration-tables` the
+grade's pin and clock tables. `make grade-edge-timing` measures the top's
+share of each lane port budget. `make test` also runs the bench groups of
+both grade levels.
+
 Release 1.1 runs from the same commands. `make signoff` goes on from
 release 1.0's top to the ECO: `eco-src` applies the patches in `eco/` to a
 copy of the sources under `build/bobbin_tpf_eco1/src`, `eco-synth`
 synthesises it, `eco-stage` runs the ECO on release 1.0's routed top,
 `eco-final` and `eco-handoff` write its layout and views, the sign-off
 command runs at `bobbin_tpf_eco1`, and `eco-checks` runs every own check on
-the ECO layout. `make handoff` writes release 1.1's views, and
-`make handoff-1.0` release 1.0's into `build/handoff_1_0`. `make test` also
+the ECO layout. `make handoff-1.1` writes release 1.1's views. `make test` also
 runs the patched model tests, the controller's unit bench (`eco-unit`) and
 the ECO level's bench group. Stage targets are `lane-synth`,
 `lane-place`, `lane-views`, `top-synth`, `top-floorplan`, `top-place`,
@@ -263,6 +350,7 @@ the ECO level's bench group. Stage targets are `lane-synth`,
 | `rtl/`, `models/` | RTL, one module per file; models of the macro and the clock-gate cell |
 | `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, formal proofs of mutant survivors, check inputs |
 | `eco/` | release 1.1's patches of the RTL, benches, unit test and models |
+| `constraints/grade_1200/`, `flow/*_1200/` | the 1.2 GHz grade's constraints, flow configurations and release 1.0's lane pin table |
 | `model/` | Python reference model and the Murphi models |
 | `constraints/`, `flow/`, `mk/` | SDC by level and mode, floorplan, power and hook scripts, make rules |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
