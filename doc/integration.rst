@@ -315,9 +315,10 @@ carry no check. The SDC of each mode in the hand-off is written back from
 lane's from ``tpf_lane_func.sdc`` and ``tpf_lane_shift.sdc``) on the
 grade's final layouts.
 
-Two of the lane's budgets differ from release 1.0's
-(``constraints/grade_1200/tpf_lane_flow.sdc``). Every other one is as in
-``lane_budgets.rst``.
+The lane's budgets follow the top's measured share of each port at the
+grade's period (``constraints/grade_1200/tpf_lane_flow.sdc``, derived in
+``lane_budgets.rst``, Speed grade 1.2 GHz). A block that replaces the lane
+must meet these.
 
 .. list-table::
    :header-rows: 1
@@ -325,21 +326,45 @@ Two of the lane's budgets differ from release 1.0's
    * - Ports
      - Clock
      - Input delay max / min (ps)
-     - Release 1.0
+     - Output delay max / min (ps)
    * - ``rst_core_n``, ``wr_en``, ``wr_data``, ``wr_frame_end``, ``wr_desc``
      - clk_core
      - 250 / 20
-     - 400 / 20
+     -
+   * - ``wr_space``
+     - clk_core
+     -
+     - 400 / -10
+   * - ``rst_phy_n``, ``bond_lane_id``, ``bond_cmd``
+     - clk_phy
+     - 500 / 20
+     -
+   * - ``bond_stripe_ready``, ``bond_phy_ready``
+     - clk_phy
+     -
+     - 500 / -10
    * - ``phy_ready``
      - clk_phy
-     - 500 / 0
-     - 500 / 20
+     - 525 / 0
+     -
+   * - ``phy_tx_data``
+     - clk_phy
+     -
+     - 575 / -10
+   * - ``scan_en``
+     - both
+     - 400 / 0
+     -
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 650 / 0
+     - 675 / -10
 
-The stripe bus registers sit in the band right above each lane, so a write
-input crosses only a short drop from the band, and the lane keeps the rest
-of the shorter cycle. ``phy_ready`` reaches the lane from the die pin through
-the top's port buffer, which is given no credit, so its minimum is the die
-pin's own 0 ps.
+The write port's registers sit in the band right above each lane, so a
+write input crosses only a short drop from the band. Inputs from die pins
+(``phy_ready``, ``scan_in``, ``scan_en``) get no credit for the top's port
+buffer, so their minimum is the die pin's own 0 ps, and every output holds
+10 ps past the edge for the top register's hold time.
 
 ``make grade-integration-tables DOC_UPDATE=1`` writes the grade's pin and
 clock tables, ``pins_1200.rst`` and ``clocks_1200.rst``, from the grade's
@@ -351,8 +376,10 @@ shape, supply straps included, equal release 1.0's in layer, position and
 size.
 
 The figures under Resets, Power and Test and in the last section were
-measured on releases 1.0 and 1.1 at 1.0 GHz. The grade's own figures come
-from its sign-off and are not in these notes.
+measured on releases 1.0 and 1.1 at 1.0 GHz. At the grade's clocks the top
+draws 438.6 mW at the bench workload, with each lane at 51.9 mW, and its
+static IR drop is 0.80% on VDD and 0.71% on VSS of 1.2%, the lane's 0.48% of
+0.8% (run ``release_2_0``). The chain table under Test holds for the grade.
 
 Power
 -----
