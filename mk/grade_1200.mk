@@ -91,3 +91,21 @@ check-release-layouts-case:
 	else \
 	  echo "CASE PASS release_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_layouts.log)"; \
 	fi
+
+# The grade lane's chains traced with the write counters named as synchroniser first
+# stages, which no chain follows by the flop they feed, must fail.
+.PHONY: grade-lane-check-scan-case
+cases: grade-lane-check-scan-case
+
+grade-lane-check-scan-case:
+	@mkdir -p $(GRADE_LANE_BUILD)/cases
+	@if LAYOUT_ODB=$(GRADE_LANE_BUILD)/flow/results/asap7/tpf_lane/base/6_final.odb SCAN_CHAIN_CLOCKS="clk_core clk_phy" \
+	  SCAN_FIRST_STAGES='*u_buffer.word_count*' $(PNR_RUN) flow/common/scan_check.tcl \
+	  > $(GRADE_LANE_BUILD)/cases/scan_check.log 2>&1; then \
+	  echo "CASE FAIL lane_scan_first_stage: the bad input passed"; exit 1; \
+	elif ! grep -q "FAIL: first stage u_buffer.word_count" $(GRADE_LANE_BUILD)/cases/scan_check.log; then \
+	  echo "CASE FAIL lane_scan_first_stage: failed without the expected miss"; \
+	  tail -n 5 $(GRADE_LANE_BUILD)/cases/scan_check.log; exit 1; \
+	else \
+	  echo "CASE PASS lane_scan_first_stage: rejected, $$(grep -m1 'FAIL: first stage' $(GRADE_LANE_BUILD)/cases/scan_check.log)"; \
+	fi

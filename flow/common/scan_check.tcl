@@ -80,24 +80,31 @@ proc check_clock_port {net} {
   return ""
 }
 
-# First stage and the flop whose D it feeds, directly or through one gate
+# First stage and the flop whose D it feeds, directly or through one gate. Hold repair can
+# put buffers on either side of that gate, so buffers and inverters are followed too.
 proc check_feeds {inst flop} {
-  set own [[$inst findITerm QN] getNet]
-  foreach load [$own getITerms] {
-    set other [$load getInst]
-    if {$other eq $flop && [[$load getMTerm] getName] eq "D"} {
-      return 1
-    }
-    if {[check_is_flop $other] || ![$load isInputSignal]} {
-      continue
-    }
-    set out [check_output $other]
-    if {$out eq "" || [$out getNet] eq "NULL"} {
-      continue
-    }
-    foreach second [[$out getNet] getITerms] {
-      if {[$second getInst] eq $flop && [[$second getMTerm] getName] eq "D"} {
+  set nets [list [list [[$inst findITerm QN] getNet] 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net gates
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $flop && [[$load getMTerm] getName] eq "D"} {
         return 1
+      }
+      if {[check_is_flop $other] || ![$load isInputSignal]} {
+        continue
+      }
+      set out [check_output $other]
+      if {$out eq "" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      set count $gates
+      if {[check_single_input $other] eq "NULL"} {
+        incr count
+      }
+      if {$count <= 1} {
+        lappend nets [list [$out getNet] $count]
       }
     }
   }
