@@ -261,7 +261,7 @@ lane budgets of commits be6ec1d and 32ce672 fix G5 and G6 and set G7's
 budgets from measured shares. Two shares still exceed their budgets on the
 released layouts and are left to the flat timing, for the reason that G8
 gives. The figures under "Covered by" come from run ``release_2_0`` (commit
-32ce672) and from ``make grade-edge-timing`` on its layouts.
+9ee3689) and from ``make grade-edge-timing`` on its layouts.
 
 .. list-table::
    :header-rows: 1

@@ -260,8 +260,8 @@ assumed an input arriving later, or a hold requirement at the top ending
 earlier, than the top's layout gives. The script reads the budgets from the
 lane's SDC, so the table follows any change to them.
 
-The table comes from ``make grade-edge-timing`` on the layouts of commit
-32ce672, those signed off in run ``release_2_0``, with setup at SS and hold
+The table comes from ``make grade-edge-timing`` on the layouts of run
+``release_2_0`` (commit 9ee3689, whose layouts are those of 32ce672), with setup at SS and hold
 at FF in func. Each figure is the worst pin over all eight lanes. The last
 column is the same script on release 1.0's final layouts with release 1.0's
 constraints. A share does not depend on the budget, so the columns compare

@@ -589,7 +589,7 @@ The benches keep ``clk_reg`` at 10 ns at any core period
 (``design_review.rst``, G1).
 
 The grade's figures in this section come from run ``release_2_0`` (commit
-32ce672), which builds both levels from an empty ``build/`` and signs them
+9ee3689), which builds both levels from an empty ``build/`` and signs them
 off with ``make signoff``. Release 1.0's figures come from its own signed-off
 reports.
 

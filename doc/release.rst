@@ -7,7 +7,7 @@ laid out again so that ``clk_core`` and ``clk_phy`` run at 1.2 GHz
 ``clk_reg`` and scan shift stay at 100 MHz. The function is release 1.1's,
 with the held ``phy_ready`` drop, and the ports, pins, pin order, outlines,
 register map, scan chains and every frame and block format are unchanged.
-Its design and figures come from commit 32ce672; the commits after it add
+Its design and figures come from commit 9ee3689; the commits after it add
 only recorded figures, generated tables, run records and documents.
 
 Grade
@@ -28,7 +28,7 @@ records are ``runs/grade_1200_closure.rst`` and ``runs/release_2_0.rst``.
 Runs
 ----
 
-All runs were made in a fresh clone of 32ce672 with an empty ``build/``, at
+All runs were made in a fresh clone of 9ee3689 with an empty ``build/``, at
 eight threads (run ``release_2_0``).
 
 .. list-table::

@@ -786,7 +786,7 @@ not run again on the grade's netlists.
      - 24 of 24
      - 24 of 24
 
-The figures come from run ``release_2_0`` of commit 32ce672.
+The figures come from run ``release_2_0`` of commit 9ee3689.
 ``make grade-checks`` runs every own check on the grade's layouts: the
 four-state check on the grade's RTL (nine runs), synthesized netlists and
 final netlists (seven runs each), the bonding loop, the scan flush of both

@@ -173,8 +173,9 @@ Result
 
 Round 6 gave SIGNOFF PASS at both grade levels (lane +21.9 / +13.9 ps, top
 +52.5 / +12.6 ps, top IR drop 0.85% on VDD and 0.76% on VSS). Round 7 is the
-design of commit 32ce672, which the fresh clone's run ``release_2_0`` signs
-off (``runs/release_2_0.rst``). No RTL change was needed: the packer's
+design of commit 32ce672. The fresh clone's run ``release_2_0`` signs it off
+at commit 9ee3689, which changes only the scan chain trace of the own checks
+(``runs/release_2_0.rst``). No RTL change was needed: the packer's
 compaction closes by sizing and Vt.
 
 Not checked here: the first whole sign-off of the top (round 2) read

@@ -25,36 +25,36 @@ flow configurations (`flow/tpf_lane_1200`, `flow/bobbin_tpf_1200`), and release
 input of release 1.0's or 1.1's builds changed.
 
 Both grade levels are **signed off**. One `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of 32ce672 with an empty `build/` gave SIGNOFF PASS at
+from a fresh clone of 9ee3689 with an empty `build/` gave SIGNOFF PASS at
 all five levels (`tpf_lane`, `bobbin_tpf`, `bobbin_tpf_eco1`, `tpf_lane_1200`,
 `bobbin_tpf_1200`) with every own check passing, the rebuilt release 1.0 and
 1.1 layouts equal to release 1.1's by the hashes in `runs/release_1_1.sha256`,
 and `signoff run --release` then gave SIGNOFF PASS at both grade levels (run
 `release_2_0`, [runs/release_2_0.rst](runs/release_2_0.rst); closure rounds in
 [runs/grade_1200_closure.rst](runs/grade_1200_closure.rst)). Its design and
-figures come from commit 32ce672; later commits add only records, generated
+figures come from commit 9ee3689; later commits add only records, generated
 tables and documents. The release notes are in [doc/release.rst](doc/release.rst)
 and the grade's plan in `doc/plan.rst` (Speed grade 1.2 GHz).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.016 ns at SS, hold +0.014 ns, IR drop 0.48% of 0.8% | `release_2_0`, 32ce672 |
-| Top sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.061 ns at SS, hold +0.014 ns, port skew 6.9 ps, clock slew 23.8 ps, DRC and LVS pass | `release_2_0`, 32ce672 |
-| Top static IR drop | 1.2% per rail | 0.80% VDD, 0.71% VSS with every lane at 51.9 mW (438.6 mW in all) | `release_2_0`, 32ce672 |
-| Input throughput | at least 875 beats in 1,000 `clk_core` cycles | 909, 909 (`tlast` on every beat), 875 (bursts) | top bench, `release_2_0`, 32ce672 |
-| Burst after idle | 1,024 beats | 1,024 | top bench `burst`, `release_2_0`, 32ce672 |
-| Lane buffer depth | 256 words | 256 | lane bench `depth`, `release_2_0`, 32ce672 |
-| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561, release 1.0's outlines and pins | `release_2_0`, 32ce672 |
-| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +36.9 ps at SS (func), hold +4.1 ps at FF | `make grade-checks`, `release_2_0`, 32ce672 |
-| Scan shift through every chain | every chain flushes at 100 MHz | 2 lane chains and all 23 top chains, release 1.1's chain table | `make grade-checks`, `release_2_0`, 32ce672 |
-| Four-state check | no control output unknown after a reset | 23 runs pass, grade RTL, synthesized and final netlists | `make grade-checks`, `release_2_0`, 32ce672 |
-| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs | `make grade-checks`, `release_2_0`, 32ce672 |
-| SLVT share | at most 28% | lane 0.70%, top 4.82% after placement (top 9.94% final) | `make grade-checks`, `release_2_0`, 32ce672 |
-| Channels between lanes | at most 12 um | 10.21 um | `make grade-checks`, `release_2_0`, 32ce672 |
-| Coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.6% | sign-off `coverage`, `release_2_0`, 32ce672 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both grade levels | sign-off `mutants`, `release_2_0`, 32ce672 |
-| Lane pins and outline | release 1.0's | all 173 signal pins in place; starting utilisation 52.3% in the 62.37 um square | `make grade-checks`, `release_2_0`, 32ce672 |
-| Releases 1.0 and 1.1 kept | rebuilt layouts equal to release 1.1's | lane, release 1.0 top and ECO final DEFs equal by hash | `make signoff`, `release_2_0`, 32ce672 |
+| Lane sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.016 ns at SS, hold +0.014 ns, IR drop 0.48% of 0.8% | `release_2_0`, 9ee3689 |
+| Top sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.061 ns at SS, hold +0.014 ns, port skew 6.9 ps, clock slew 23.8 ps, DRC and LVS pass | `release_2_0`, 9ee3689 |
+| Top static IR drop | 1.2% per rail | 0.80% VDD, 0.71% VSS with every lane at 51.9 mW (438.6 mW in all) | `release_2_0`, 9ee3689 |
+| Input throughput | at least 875 beats in 1,000 `clk_core` cycles | 909, 909 (`tlast` on every beat), 875 (bursts) | top bench, `release_2_0`, 9ee3689 |
+| Burst after idle | 1,024 beats | 1,024 | top bench `burst`, `release_2_0`, 9ee3689 |
+| Lane buffer depth | 256 words | 256 | lane bench `depth`, `release_2_0`, 9ee3689 |
+| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561, release 1.0's outlines and pins | `release_2_0`, 9ee3689 |
+| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +36.9 ps at SS (func), hold +4.1 ps at FF | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Scan shift through every chain | every chain flushes at 100 MHz | 2 lane chains and all 23 top chains, release 1.1's chain table | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Four-state check | no control output unknown after a reset | 23 runs pass, grade RTL, synthesized and final netlists | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs | `make grade-checks`, `release_2_0`, 9ee3689 |
+| SLVT share | at most 28% | lane 0.70%, top 4.82% after placement (top 9.94% final) | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Channels between lanes | at most 12 um | 10.21 um | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Coverage | 90% lines and branches | lane 100% / 100%, top 100% / 99.6% | sign-off `coverage`, `release_2_0`, 9ee3689 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both grade levels | sign-off `mutants`, `release_2_0`, 9ee3689 |
+| Lane pins and outline | release 1.0's | all 173 signal pins in place; starting utilisation 52.3% in the 62.37 um square | `make grade-checks`, `release_2_0`, 9ee3689 |
+| Releases 1.0 and 1.1 kept | rebuilt layouts equal to release 1.1's | lane, release 1.0 top and ECO final DEFs equal by hash | `make signoff`, `release_2_0`, 9ee3689 |
 
 ## Release 1.1
 
