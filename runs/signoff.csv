@@ -55,3 +55,17 @@ tpf_lane,setup_slack_ns,0.158986
 tpf_lane,synth_cells,5002
 tpf_lane,timed_endpoints,7288
 tpf_lane,wire_length_um,40696.5
+tpf_lane_1200,bench_buffer_words,256
+tpf_lane_1200,cell_area_um2,1117.6
+tpf_lane_1200,core_area_um2,3625.24
+tpf_lane_1200,die_area_um2,3890.02
+tpf_lane_1200,excepted_endpoints,256
+tpf_lane_1200,exceptions,12
+tpf_lane_1200,hold_slack_ns,0.013845
+tpf_lane_1200,max_delays_ns,0.8333
+tpf_lane_1200,period_ns,0.8333
+tpf_lane_1200,power_mw,51.8739
+tpf_lane_1200,setup_slack_ns,0.01556
+tpf_lane_1200,synth_cells,4977
+tpf_lane_1200,timed_endpoints,7288
+tpf_lane_1200,wire_length_um,41332.9
