@@ -20,6 +20,27 @@ bobbin_tpf,setup_slack_ns,0.120417
 bobbin_tpf,synth_cells,17536
 bobbin_tpf,timed_endpoints,20855
 bobbin_tpf,wire_length_um,325783
+bobbin_tpf_1200,bench_burst_beats_accepted,1024
+bobbin_tpf_1200,bench_burst_peak_lane_words,142
+bobbin_tpf_1200,bench_bursty_beats_per_1000_cycles,875
+bobbin_tpf_1200,bench_hold_peak_lane_words,257
+bobbin_tpf_1200,bench_input_beats_per_1000_cycles,909
+bobbin_tpf_1200,bench_tlast_beats_per_1000_cycles,909
+bobbin_tpf_1200,bench_window_end_ns,9233
+bobbin_tpf_1200,bench_window_start_ns,2569
+bobbin_tpf_1200,cell_area_um2,4257.71
+bobbin_tpf_1200,core_area_um2,97930
+bobbin_tpf_1200,die_area_um2,99561.1
+bobbin_tpf_1200,excepted_endpoints,410
+bobbin_tpf_1200,exceptions,15
+bobbin_tpf_1200,hold_slack_ns,0.013556
+bobbin_tpf_1200,max_delays_ns,0.8333
+bobbin_tpf_1200,period_ns,0.8333
+bobbin_tpf_1200,power_mw,438.57
+bobbin_tpf_1200,setup_slack_ns,0.06143
+bobbin_tpf_1200,synth_cells,17842
+bobbin_tpf_1200,timed_endpoints,20859
+bobbin_tpf_1200,wire_length_um,323772
 bobbin_tpf_eco1,bench_burst_beats_accepted,1024
 bobbin_tpf_eco1,bench_burst_peak_lane_words,143
 bobbin_tpf_eco1,bench_bursty_beats_per_1000_cycles,875
