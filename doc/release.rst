@@ -40,11 +40,11 @@ eight threads (run ``release_2_0``).
      - SIGNOFF PASS at ``tpf_lane``, ``bobbin_tpf``, ``bobbin_tpf_eco1``,
        ``tpf_lane_1200`` and ``bobbin_tpf_1200``, every own check passes on
        each release's layouts, and the rebuilt release 1.0 and 1.1 layouts
-       equal release 1.1's, RELEASE_SIGNOFF_TIME
+       equal release 1.1's, 7,008 s
    * - ``make handoff``, ``handoff-1.1``, ``handoff-1.0``
      - every view of each release written, with its list
    * - ``make cases``
-     - RELEASE_CASES bad inputs rejected
+     - 98 of 98 bad inputs rejected
    * - ``signoff run signoff/tpf_lane_1200.toml --release``
      - SIGNOFF PASS, on the same build after the record was committed
    * - ``signoff run signoff/bobbin_tpf_1200.toml --release``

@@ -53,3 +53,5 @@ grade_round_5,2026-12-26,tpf_lane_1200,detail route,-0.0254,,0.0089,,,,be6ec1d-d
 grade_round_6,2026-12-26,bobbin_tpf_1200,signoff,0.0525,0.0,0.0126,1,0,4265.2,03b9908,"scan_en back to 400 ps: SIGNOFF PASS at tpf_lane_1200 (+0.0219/+0.0139) and bobbin_tpf_1200; flat +52.5 ps SS, +12.6 ps hold FF; IR 0.85%/0.76%"
 grade_round_7,2026-12-26,bobbin_tpf_1200,detail route,,,,2,,,32ce672,"bonding outputs 500 ps, phy_tx_data 575 ps, scan_out 675 ps; flat +36.9 ps SS, +4.1 ps hold FF; bond_cmd share 520 of 500 ps; released design"
 grade_round_8,2026-12-26,bobbin_tpf_1200,detail route,-0.0308,-0.0404,-0.0068,3,,,32ce672-draft,"bonding inputs 600 ps, outputs 550 ps, scan_in minimum -10 ps: top adds ten hold buffers on scan_out[1], flat fails; reverted to round 7"
+release_2_0,2026-12-26,tpf_lane_1200,signoff,0.0156,0.0,0.0138,,0,1117.6,9ee3689,"fresh clone: SIGNOFF PASS, then --release SIGNOFF PASS (29 passed, record 16 of 16); IR 0.48%; final DEF equal to the tree's round 7"
+release_2_0,2026-12-26,bobbin_tpf_1200,signoff,0.0614,0.0,0.0136,,0,4257.7,9ee3689,"fresh clone: make signoff --record SIGNOFF PASS at all five levels in 7,008 s, every own check passes, release 1.0/1.1 DEFs equal runs/release_1_1.sha256; flat +36.9 ps SS, +4.1 ps hold FF; IR 0.80%/0.71%, 438.6 mW"

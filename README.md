@@ -29,7 +29,8 @@ from a fresh clone of 9ee3689 with an empty `build/` gave SIGNOFF PASS at
 all five levels (`tpf_lane`, `bobbin_tpf`, `bobbin_tpf_eco1`, `tpf_lane_1200`,
 `bobbin_tpf_1200`) with every own check passing, the rebuilt release 1.0 and
 1.1 layouts equal to release 1.1's by the hashes in `runs/release_1_1.sha256`,
-and `signoff run --release` then gave SIGNOFF PASS at both grade levels (run
+`make cases` rejected all 98 bad inputs, and `signoff run --release` then gave
+SIGNOFF PASS at both grade levels (run
 `release_2_0`, [runs/release_2_0.rst](runs/release_2_0.rst); closure rounds in
 [runs/grade_1200_closure.rst](runs/grade_1200_closure.rst)). Its design and
 figures come from commit 9ee3689; later commits add only records, generated
@@ -308,7 +309,8 @@ runs every own check on the grade's layouts (`grade-checks`) and compares the
 rebuilt release 1.0 and 1.1 layouts with `runs/release_1_1.sha256`
 (`check-release-layouts`). Each release also has a target of its own:
 `make signoff-1.0`, `signoff-1.1` and `signoff-2.0`. In the run
-`release_2_0` on eight threads the whole `make signoff` took RELEASE_SIGNOFF_TIME.
+`release_2_0` on eight threads the whole `make signoff` took 7,008 s (1 h 57 min), of which releases 1.0 and 1.1
+took about 80 minutes and the grade about 36, as seen from the run's progress.
 The grade's stages are `grade-lane-synth`, `grade-lane-place`,
 `grade-lane-final`, `grade-lane-handoff`, `grade-top-synth`,
 `grade-top-place`, `grade-top-cts`, `grade-top-route`, `grade-top-final` and
