@@ -20,6 +20,7 @@ include mk/grade_1200.mk
 include mk/grade_1200_edge.mk
 include mk/grade_1200_checks.mk
 include mk/formal.mk
+include mk/spares_2_1.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4

@@ -108,8 +108,10 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global and detailed placement with the flow's repair, saved as 3_place.odb and .def.
+# A level built by these rules with hooks of its own names them in TOP_EXTRA_PLACE_HOOKS.
+TOP_EXTRA_PLACE_HOOKS ?=
 TOP_PLACE_HOOKS := flow/bobbin_tpf/band_regions.tcl flow/bobbin_tpf/scan_chains.tcl \
-  flow/bobbin_tpf/post_detail_place.tcl flow/bobbin_tpf/layer_rc.tcl
+  flow/bobbin_tpf/post_detail_place.tcl flow/bobbin_tpf/layer_rc.tcl $(TOP_EXTRA_PLACE_HOOKS)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) clean_place place

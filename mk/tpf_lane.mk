@@ -11,6 +11,8 @@ LANE_CONFIG := flow/tpf_lane/config.mk
 LANE_EXTRA_HOOKS :=
 # The starting utilisation that the floorplan check holds the sized core to
 LANE_CHECK_UTILISATION := --utilisation 52 --tolerance 1
+# The most flops on a chain that the floorplan check allows
+LANE_CHECK_CHAIN_LIMIT := 923
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth
 LANE_FLOW := $(LANE_BUILD)/flow
 LANE_RESULTS := $(LANE_FLOW)/results/asap7/tpf_lane/base
@@ -173,7 +175,7 @@ lane-check-floorplan: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/place/tpf_lan
 	$(PYTHON) scripts/check_floorplan.py --config flow/tpf_lane/config.mk \
 	  --floorplan $(LANE_BUILD)/place/tpf_lane_floorplan.def --placed $(LANE_BUILD)/place/tpf_lane_placed.def \
 	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) $(LANE_CHECK_UTILISATION) \
-	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit 923
+	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit $(LANE_CHECK_CHAIN_LIMIT)
 
 lane-check-memory: $(LANE_BUILD)/memory_views.mk
 	$(PYTHON) scripts/check_memory_release.py rtl models constraints designs flow mk scripts signoff tools \

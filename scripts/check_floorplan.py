@@ -277,6 +277,9 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--utilisation", type=float, help="starting utilisation, percent")
+    parser.add_argument("--add-placed", metavar="PATTERN",
+                        help="count the placed design's cells of these names (fnmatch) into the starting "
+                             "utilisation, for cells inserted after the floorplan")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed difference, percent points")
     parser.add_argument("--macro-rule", choices=["core-sides", "upright"], default="core-sides",
                         help="macros flush with the left or right core edge, or only upright")
@@ -317,6 +320,14 @@ def main():
             used += macro["size"][0] * macro["size"][1]
     start = 100.0 * used / core_area
     print(f"starting utilisation {start:.2f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core")
+    if args.add_placed:
+        added = [part for part in placed["components"] if fnmatch.fnmatchcase(part["name"], args.add_placed)]
+        if not added:
+            misses.append(f"no placed cell matches {args.add_placed}")
+        extra = sum(macros[part["master"]]["size"][0] * macros[part["master"]]["size"][1] for part in added)
+        start += 100.0 * extra / core_area
+        print(f"starting utilisation {start:.2f}% with {len(added)} placed cells named {args.add_placed} "
+              f"({extra:.3f} um2)")
     if args.utilisation is not None and abs(start - args.utilisation) > args.tolerance:
         misses.append(f"starting utilisation {start:.2f}% is not {args.utilisation}% +- {args.tolerance}")
 
