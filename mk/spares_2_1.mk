@@ -88,3 +88,24 @@ signoff-base-lane: base-lane-report base-lane-final base-lane-handoff base-lane-
 
 signoff-base-top: signoff-base-lane base-budget-views base-top-final base-top-handoff
 	$(SIGNOFF) run signoff/bobbin_tpf_1200_spares.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_1200_spares_full
+
+# RELEASE 2.0 KEPT
+# The rebuilt grade lane and top must equal release 2.0's layouts by the hashes taken from the
+# rebuild of its release commit (runs/release_2_0.rst).
+RELEASE_2_0_HASHES := runs/release_2_0.sha256
+
+.PHONY: check-release-2-0-layouts check-release-2-0-layouts-case
+
+check-release-2-0-layouts: grade-lane-final grade-top-final
+	sha256sum --check $(RELEASE_2_0_HASHES)
+
+# A hash list with one changed digit must fail.
+check-release-2-0-layouts-case:
+	@mkdir -p build/checks/cases
+	@if sha256sum --check tests/cases/spares_2_1/release_2_0_changed.sha256 > build/checks/cases/release_2_0_layouts.log 2>&1; then \
+	  echo "CASE FAIL release_2_0_layouts: the changed hash passed"; exit 1; \
+	elif ! grep -q "bobbin_tpf_1200/final/bobbin_tpf.def: FAILED" build/checks/cases/release_2_0_layouts.log; then \
+	  echo "CASE FAIL release_2_0_layouts: failed without the expected miss"; cat build/checks/cases/release_2_0_layouts.log; exit 1; \
+	else \
+	  echo "CASE PASS release_2_0_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_2_0_layouts.log)"; \
+	fi

@@ -124,10 +124,15 @@ foreach {name kind clock x y} $plan {
   puts [format "top spares: %s (%s) on %s at (%.2f, %.2f) um" $name $kind $clock $cx $cy]
 }
 
-# Further small groups, each where it brings the most cells and flops back within reach
+# Further small groups, each where it brings the most cells and flops back within reach. A cell
+# that global placement left where no row has room for a group (under a lane's halo) is passed
+# over, since legalisation moves it into a row.
 set extra 0
+set passed {}
 while {1} {
-  set far [spares::uncovered $cells [expr {$reach - $margin}] [expr {$flop_reach - $margin}]]
+  set far [lmap cell [spares::uncovered $cells [expr {$reach - $margin}] [expr {$flop_reach - $margin}]] {
+    expr {[lindex $cell 0] in $passed ? [continue] : $cell}
+  }]
   if {![llength $far]} {
     break
   }
@@ -164,10 +169,18 @@ while {1} {
       set most $count_of
     }
   }
-  lassign [spares::place_group $block spare_extra$extra small $clock $clock_net($clock) $x $y] cx cy
+  if {[catch {spares::place_group $block spare_extra$extra small $clock $clock_net($clock) $x $y} centre]} {
+    puts [format "top spares: no room for a group at (%.2f, %.2f) um by %s, passed over" $x $y $name]
+    lappend passed $name
+    continue
+  }
+  lassign $centre cx cy
   puts [format "top spares: spare_extra%d (small) on %s at (%.2f, %.2f) um for %d cells out of reach" \
     $extra $clock $cx $cy $best_count]
   incr extra
+}
+if {[llength $passed]} {
+  puts "top spares: [llength $passed] cells out of reach at global placement where no row has room"
 }
 spares::report $::env(REPORTS_DIR)/spares.csv $cells
 

@@ -203,6 +203,29 @@ proc spares::fit_in_row {row x width reach} {
   return ""
 }
 
+# The nearest row within 10 um up or down, and the start in it, that holds a free run of the
+# width within 15 um of x, as {row start}, or ""
+proc spares::find_run {block x y width} {
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend candidates [list [expr {abs($middle - $y)}] $row]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance row
+    if {$distance > 10 * $dbu} {
+      break
+    }
+    set start [spares::fit_in_row $row $x $width [expr {15 * $dbu}]]
+    if {$start ne ""} {
+      return [list $row $start]
+    }
+  }
+  return ""
+}
+
 # GROUP
 # Creates group NAME of KIND with its flops on CLOCK_NET, centred as near to (x, y) in um as the
 # rows allow, and returns its centre in um.
@@ -222,77 +245,104 @@ proc spares::place_group {block name kind clock_port clock_net x y} {
     incr width [$master getWidth]
   }
 
-  # Rows by distance from the target, within 10 um up or down
+  # One run in the row nearest the target, or, where no row has room for it (the side margins
+  # of the lane row), the flops with the tie cell and the gates as two runs in nearby rows
+  set scan_enable [spares::scan_enable_near $block $x $y]
   set target_x [expr {round($x * $dbu)}]
   set target_y [expr {round($y * $dbu)}]
-  set candidates {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend candidates [list [expr {abs($middle - $target_y)}] $row]
-  }
-  set scan_enable [spares::scan_enable_near $block $x $y]
-  set placed_row ""
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance row
-    if {$distance > 10 * $dbu} {
-      break
-    }
-    set start [spares::fit_in_row $row $target_x $width [expr {15 * $dbu}]]
-    if {$start ne ""} {
-      set placed_row $row
-      break
+  set flops {}
+  set gates {}
+  foreach {suffix master_name} $cells {
+    if {[string match ff* $suffix] || $suffix eq "tie"} {
+      lappend flops $suffix
+    } else {
+      lappend gates $suffix
     }
   }
-  if {$placed_row eq ""} {
-    error "spares: no free run of [expr {double($width) / $dbu}] um near ($x, $y) for $name"
+  set runs {}
+  foreach parts [list [list [concat $flops $gates]] [list $flops $gates]] {
+    set runs {}
+    foreach part $parts {
+      set run_width 0
+      foreach suffix $part {
+        incr run_width [$masters($suffix) getWidth]
+      }
+      set found [spares::find_run $block $target_x $target_y $run_width]
+      if {$found eq ""} {
+        set runs {}
+        break
+      }
+      lassign $found row start
+      lappend runs [list $row $start $part]
+      lappend occupied([[$row getBBox] yMin]) [list $start [expr {$start + $run_width}]]
+    }
+    if {[llength $runs]} {
+      break
+    }
+  }
+  if {![llength $runs]} {
+    error "spares: no free run of [expr {double($width) / $dbu}] um, nor of its flops and gates apart, near ($x, $y) for $name"
   }
 
   # Nets: the tie output holds every input; each flop output has a net of its own for the stitch.
   set tie_net [odb::dbNet_create $block ${name}_low]
   set q0_net [odb::dbNet_create $block ${name}_q0]
   set q1_net [odb::dbNet_create $block ${name}_q1]
-  set orient [$placed_row getOrient]
-  set row_y [lindex [$placed_row getOrigin] 1]
-  set here $start
-  foreach {suffix master_name} $cells {
-    set inst [odb::dbInst_create $block $masters($suffix) ${name}_$suffix]
-    $inst setOrient $orient
-    $inst setLocation $here $row_y
-    set here [expr {$here + [$masters($suffix) getWidth]}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {[string match ff* $suffix]} {
-        switch -- $pin {
-          CLK { $iterm connect $clock_net }
-          SE { $iterm connect $scan_enable }
-          SI - D { $iterm connect $tie_net }
-          QN { $iterm connect [expr {$suffix eq "ff0" ? $q0_net : $q1_net}] }
+  set box_cells {}
+  foreach run $runs {
+    lassign $run placed_row start part
+    set orient [$placed_row getOrient]
+    set row_y [lindex [$placed_row getOrigin] 1]
+    set here $start
+    foreach suffix $part {
+      set inst [odb::dbInst_create $block $masters($suffix) ${name}_$suffix]
+      $inst setOrient $orient
+      $inst setLocation $here $row_y
+      set here [expr {$here + [$masters($suffix) getWidth]}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
         }
-      } elseif {$suffix eq "tie"} {
-        if {[$iterm isOutputSignal]} {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match ff* $suffix]} {
+          switch -- $pin {
+            CLK { $iterm connect $clock_net }
+            SE { $iterm connect $scan_enable }
+            SI - D { $iterm connect $tie_net }
+            QN { $iterm connect [expr {$suffix eq "ff0" ? $q0_net : $q1_net}] }
+          }
+        } elseif {$suffix eq "tie"} {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $tie_net
+          }
+        } elseif {[$iterm isInputSignal]} {
           $iterm connect $tie_net
         }
-      } elseif {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
       }
-    }
-    if {[string match ff* $suffix]} {
-      $inst setPlacementStatus PLACED
-    } else {
-      $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
+      if {[string match ff* $suffix]} {
+        $inst setPlacementStatus PLACED
+      } else {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+      }
+      lappend box_cells $inst
     }
   }
-  set end $here
 
-  # The run now blocks its row for later groups.
-  lappend occupied([[$placed_row getBBox] yMin]) [list $start $end]
-  set center_x [expr {double($start + $end) / 2 / $dbu}]
-  set center_y [expr {double($row_y) / $dbu + 0.135}]
+  # The group's centre is the middle of its cells' bounding box.
+  set x0 ""
+  foreach inst $box_cells {
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set center_x [expr {double($x0 + $x1) / 2 / $dbu}]
+  set center_y [expr {double($y0 + $y1) / 2 / $dbu}]
   lappend groups [list $name $kind $clock_port $center_x $center_y]
   return [list $center_x $center_y]
 }
@@ -348,10 +398,33 @@ proc spares::center {inst} {
 
 # Logic cells of the design (no taps, fill, tie or spares), each with its clock port if a flop
 proc spares::design_cells {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+
+    # Global placement may leave a cell over a macro, which legalisation moves out.
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
       continue
     }
     set master_name [$master getName]
