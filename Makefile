@@ -134,3 +134,14 @@ signoff-1.0: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat
   lane-check-memory top-check-floorplan check-views top-check-abstract top-abstract-readback
 signoff-1.1: signoff-eco1 eco-checks check-release-layouts
 signoff-2.0: signoff-grade-top grade-checks
+
+# RELEASE 2.1: THE GRADE'S BASE WITH SPARE CELLS
+# The base's levels after release 2.0's, with the checks that releases 1.0, 1.1 and 2.0 rebuilt
+# unchanged.
+.PHONY: signoff-2.1
+test: bench-base-lane bench-base-top
+signoff: signoff-2.1 check-release-2-0-layouts
+cases: check-release-2-0-layouts-case base-check-spares-cases base-checks-cases base-edge-timing-case
+
+signoff-2.1: signoff-base-top base-checks base-check-spares base-edge-timing check-release-layouts \
+  check-release-2-0-layouts

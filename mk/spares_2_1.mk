@@ -30,9 +30,9 @@ $(BASE_LANE_TARGETS):
 	$(BASE_LANE_MAKE) $(patsubst base-%,%,$@)
 
 # BUDGET VIEWS OF THE LANE
-# The top's repair sees each lane port through a view whose arc is moved by the lane's own
-# slack through that port with its ports at their budgets (scripts/budget_views.py), so that
-# the top holds its share of every port within the lane's budget: setup at SS, hold at FF.
+# The top's repair sees each lane port through a view whose arcs are moved by the lane's own
+# slacks through that port with its ports at their budgets (scripts/budget_views.py), so that
+# the top holds its share of every port within the lane's budget at SS and FF.
 # The lane's slacks come from the lane level of the edge timing on the base lane's final
 # layout. Sign-off, the flat timing and the hand-off read the lane's real views.
 ifndef SCAN_FLAT_MK
@@ -53,10 +53,10 @@ $(BASE_BUDGET)/%/lane_slacks.tsv: $(BASE_LANE_FINAL_SPEF) $(GRADE_CONSTRAINTS)/t
 	grep "^EDGE" $(dir $@)/lane.log
 
 $(BASE_BUDGET)/tpf_lane_SS.lib: $(BASE_LANE_BUILD)/views/tpf_lane_SS.lib $(BASE_BUDGET)/SS/lane_slacks.tsv scripts/budget_views.py
-	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/SS/lane_slacks.tsv --check setup --output $@
+	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/SS/lane_slacks.tsv --view slow --output $@
 
 $(BASE_BUDGET)/tpf_lane_FF.lib: $(BASE_LANE_BUILD)/views/tpf_lane_FF.lib $(BASE_BUDGET)/FF/lane_slacks.tsv scripts/budget_views.py
-	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/FF/lane_slacks.tsv --check hold --output $@
+	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/FF/lane_slacks.tsv --view fast --output $@
 
 .PHONY: base-budget-views
 base-budget-views: $(BASE_BUDGET)/tpf_lane_SS.lib $(BASE_BUDGET)/tpf_lane_FF.lib
@@ -109,3 +109,15 @@ check-release-2-0-layouts-case:
 	else \
 	  echo "CASE PASS release_2_0_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_2_0_layouts.log)"; \
 	fi
+
+# The sign-off groups that CI runs: lock, design and bench of both base levels
+bench-base-lane:
+	$(SIGNOFF) run signoff/tpf_lane_1200_spares.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane_1200_spares.bench
+
+bench-base-top: grade-src
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_spares.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200_spares.bench
+
+# OWN CHECKS OF THE BASE
+include mk/spares_2_1_checks.mk

@@ -3,14 +3,14 @@
 
 The partition's timing view (from write_timing_model) gives the top the partition's real
 delays, so the top's repair sees the flat slack through each port and may use any part of the
-port's budget that the partition leaves free. The budget view moves each port's arc by the
-partition's own slack through that port with its ports at their budgets (the 'lane' table of
-flow/common/lane_edge_timing.tcl):
+port's budget that the partition leaves free. The budget view of a corner moves each port's arc
+by the partition's own slack at that corner through that port with its ports at their budgets
+(the 'lane' table of flow/common/lane_edge_timing.tcl):
 
-- setup: each input's setup constraint and each output's clock-to-output delay grow by the
-  partition's setup slack through the port;
-- hold: each input's hold constraint grows by the partition's hold slack through the port, and
-  each output's clock-to-output delay shrinks by it.
+- each input's setup constraint grows by the setup slack, and its hold constraint by the hold
+  slack;
+- each output's clock-to-output delay, one table for both checks, grows by the setup slack in
+  the slow view and shrinks by the hold slack in the fast view.
 
 A top that meets timing with the budget views then holds its own share of every port within the
 partition's budget. Transition tables, capacitances and the clock pins' arcs stay as they are.
@@ -20,28 +20,38 @@ import csv
 import re
 import sys
 
-TABLES = {
-    "setup": {"input": ("setup_rising", ("rise_constraint", "fall_constraint"), 1),
-              "output": ("rising_edge", ("cell_rise", "cell_fall"), 1)},
-    "hold": {"input": ("hold_rising", ("rise_constraint", "fall_constraint"), 1),
-             "output": ("rising_edge", ("cell_rise", "cell_fall"), -1)},
+CONSTRAINTS = ("rise_constraint", "fall_constraint")
+DELAYS = ("cell_rise", "cell_fall")
+
+# (direction, timing type) -> (tables, check whose slack moves it, sign), by view
+MOVES = {
+    "slow": {("input", "setup_rising"): (CONSTRAINTS, "setup", 1),
+             ("input", "hold_rising"): (CONSTRAINTS, "hold", 1),
+             ("output", "rising_edge"): (DELAYS, "setup", 1)},
+    "fast": {("input", "setup_rising"): (CONSTRAINTS, "setup", 1),
+             ("input", "hold_rising"): (CONSTRAINTS, "hold", 1),
+             ("output", "rising_edge"): (DELAYS, "hold", -1)},
 }
 
 
-def read_slacks(path, check):
-    """{(port, clock): (direction, slack)} from the partition's slack table"""
-    column = f"{check}_slack"
+def read_slacks(path):
+    """{(port, clock): (direction, {check: slack})} from the partition's slack table"""
     slacks = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            if column not in row or "port" not in row:
-                raise SystemExit(f"FAIL: {path} has no {column} column")
-            # A port held constant by the mode, or without a path of this check, keeps its arc.
-            if row[column] in ("", None, "constant"):
-                continue
-            slacks[(row["port"], row["clock"])] = (row["direction"], float(row[column]))
+            for column in ("port", "clock", "direction", "setup_slack", "hold_slack"):
+                if column not in row:
+                    raise SystemExit(f"FAIL: {path} has no {column} column")
+            # A port held constant by the mode, or without a path of a check, keeps that arc.
+            values = {}
+            for check in ("setup", "hold"):
+                value = row[f"{check}_slack"]
+                if value not in ("", None, "constant"):
+                    values[check] = float(value)
+            if values:
+                slacks[(row["port"], row["clock"])] = (row["direction"], values)
     if not slacks:
-        raise SystemExit(f"FAIL: no {check} slack in {path}")
+        raise SystemExit(f"FAIL: no slack in {path}")
     return slacks
 
 
@@ -53,7 +63,7 @@ def shift_values(line, offset):
     return re.sub(r'"([-0-9.eE+,\s]+)"', shift, line)
 
 
-def rewrite(lines, slacks, check):
+def rewrite(lines, slacks, view):
     out = []
     pin = None
     pin_depth = None
@@ -86,11 +96,11 @@ def rewrite(lines, slacks, check):
                 timing is not None and table is not None and stripped.startswith('"')):
             key = (pin, timing["related"])
             if key in slacks:
-                direction, slack = slacks[key]
-                timing_type, tables, sign = TABLES[check][direction]
-                if timing["type"] == timing_type and table in tables:
-                    offset = sign * slack
-                    moved[key] = slack
+                direction, values = slacks[key]
+                move = MOVES[view].get((direction, timing["type"]))
+                if move and table in move[0] and move[1] in values:
+                    offset = move[2] * values[move[1]]
+                    moved[(key, timing["type"])] = values[move[1]]
         out.append(shift_values(line, offset) if offset else line)
 
         depth += line.count("{") - line.count("}")
@@ -108,25 +118,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", required=True, help="the partition's timing view")
     parser.add_argument("--slacks", required=True, help="the partition's slack table (lane_slacks.tsv)")
-    parser.add_argument("--check", required=True, choices=sorted(TABLES), help="setup for the slow view, hold for the fast")
+    parser.add_argument("--view", required=True, choices=sorted(MOVES), help="slow or fast view")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    slacks = read_slacks(args.slacks, args.check)
+    slacks = read_slacks(args.slacks)
     with open(args.liberty) as handle:
         lines = handle.readlines()
-    out, moved = rewrite(lines, slacks, args.check)
-    missing = sorted(f"{port} ({clock})" for port, clock in slacks if (port, clock) not in moved)
+    out, moved = rewrite(lines, slacks, args.view)
+    missing = []
+    for (port, clock), (direction, values) in sorted(slacks.items()):
+        for (kind, timing_type), (tables, check, sign) in MOVES[args.view].items():
+            if kind == direction and check in values and ((port, clock), timing_type) not in moved:
+                missing.append(f"{port} ({clock}, {timing_type})")
     if missing:
-        print(f"FAIL: {len(missing)} ports of the table have no {args.check} arc in {args.liberty}: "
-              f"{' '.join(missing[:8])}")
+        print(f"FAIL: {len(missing)} arcs of the table's ports are not in {args.liberty}: {' '.join(missing[:8])}")
         return 1
     with open(args.output, "w") as handle:
         handle.write(f"/* Budget view for the top's repair, written by scripts/budget_views.py from\n"
-                     f"   {args.liberty} and {args.slacks} ({args.check}). Not for sign-off. */\n")
+                     f"   {args.liberty} and {args.slacks} ({args.view} view). Not for sign-off. */\n")
         handle.writelines(out)
     values = [moved[key] for key in moved]
-    print(f"budget view: {len(moved)} {args.check} arcs moved, by {min(values):.1f} to {max(values):.1f} ps, "
+    print(f"budget view: {len(moved)} arcs moved, by {min(values):.1f} to {max(values):.1f} ps, "
           f"written to {args.output}")
     return 0
 

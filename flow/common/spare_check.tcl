@@ -300,7 +300,7 @@ foreach group $groups {
   lassign [dict get $plan $group] kind clock
   set present [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
   if {![dict size $present]} {
-    finding "group $group ($kind) is missing: none of its [llength $kinds($kind)] cells is in the layout"
+    finding "group $group is missing, with none of the [llength $kinds($kind)] cells of a $kind group in the layout"
     continue
   }
 
@@ -466,9 +466,10 @@ foreach group $groups {
     lassign $pair_box x0 y0 x1 y1
     dict lappend pair_points $pair_clock [list $group [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
     set pair_text "pair on $pair_clock"
-    if {[dict exists $chain_of ${group}_ff0]} {
-      lassign [dict get $chain_of ${group}_ff0] chain position
-      append pair_text ", chain $chain positions $position and [expr {$position + 1}]"
+    if {[dict exists $chain_of ${group}_ff0] && [dict exists $chain_of ${group}_ff1]} {
+      lassign [dict get $chain_of ${group}_ff0] chain0 position0
+      lassign [dict get $chain_of ${group}_ff1] chain1 position1
+      append pair_text ", chain $chain0 position $position0 and chain $chain1 position $position1"
     }
   }
   puts [format "Group %s (%s): %d of %d cells, centre (%.2f, %.2f) um, %s" $group $kind [dict size $present] \

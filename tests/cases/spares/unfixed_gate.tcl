@@ -1,0 +1,1 @@
+[$block findInst $::env(SPARE_CASE_GROUP)_xor0] setPlacementStatus PLACED
