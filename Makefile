@@ -77,8 +77,10 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # Every level from its sources to GDS, the sign-off command at each level,
 # and the project's own checks. Runs outside CI; one whole sign-off run at a
 # time, since a run takes most of the machine's memory at the top.
+# Release 2.1's levels go first, so that its layouts are judged before the older releases are
+# rebuilt and compared with their records.
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
+signoff: signoff-2.1 signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
   lane-check-floorplan lane-check-memory top-check-floorplan check-views top-check-abstract \
   top-abstract-readback
 
@@ -140,8 +142,7 @@ signoff-2.0: signoff-grade-top grade-checks
 # unchanged.
 .PHONY: signoff-2.1
 test: bench-base-lane bench-base-top
-signoff: signoff-2.1 check-release-2-0-layouts
+signoff: check-release-2-0-layouts
 cases: check-release-2-0-layouts-case base-check-spares-cases base-checks-cases base-edge-timing-case
 
-signoff-2.1: signoff-base-top base-checks base-check-spares base-edge-timing check-release-layouts \
-  check-release-2-0-layouts
+signoff-2.1: signoff-base-top base-checks base-check-spares base-edge-timing

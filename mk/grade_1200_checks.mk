@@ -158,9 +158,12 @@ $(GRADE_LANE_FLOORPLAN_DEF): $(GRADE_LANE_RESULTS)/2_floorplan.odb flow/common/w
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $(@D)/lane_floorplan_def.log 2>&1 \
 	  || { tail -n 20 $(@D)/lane_floorplan_def.log; exit 1; }
 
+# The lane's chain limit. A level that adds cells after its floorplan counts them in with
+# --add-placed.
+GRADE_LANE_FLOORPLAN_LIMITS ?= --chain-limit 923
 GRADE_LANE_FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/tpf_lane/config.mk \
   --floorplan $(GRADE_LANE_FLOORPLAN_DEF) --lef $(GRADE_TECH_LEF) $(GRADE_CELL_LEFS) $(GRADE_MACRO_LEF) \
-  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit 923
+  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 $(GRADE_LANE_FLOORPLAN_LIMITS)
 
 grade-check-lane-floorplan: $(GRADE_LANE_FLOORPLAN_DEF)
 	$(call grade_current,$(GRADE_LANE_RESULTS)/3_place.odb,$(GRADE_LANE_PLACED_DEF))
@@ -340,19 +343,20 @@ grade-check-memory-case:
 # Release 1.0's broken chains in the grade lane and top, the top's with the chain table set,
 # release 1.0's table and the table with chain 21 marked as inverting
 GRADE_FLUSH_CASE = $(GRADE_CASES)/flush
+GRADE_CHAIN21_FLOPS ?= 160
 GRADE_SCAN_FLUSH_RUN = SEEDS=1 THREADS=$(THREADS) CELL_LIB_DIR=$(SCAN_FLAT_KIT)/lib/NLDM tests/scan/run_flush.sh
 
 grade-scan-flush-case:
 	$(GRADE_SCAN_FLAT_MAKE) scan-flush-case
 	CHAIN_TABLE=$(GRADE_CHAIN_TABLE) $(GRADE_SCAN_FLAT_MAKE) scan-flush-top-case
 	mkdir -p $(GRADE_FLUSH_CASE)
-	sed 's/^21,\(``clk_phy``\),160,no,/21,\1,160,yes,/' $(GRADE_CHAIN_TABLE) > $(GRADE_FLUSH_CASE)/chains_inverting.csv
+	sed 's/^21,\(``clk_phy``\),$(GRADE_CHAIN21_FLOPS),no,/21,\1,$(GRADE_CHAIN21_FLOPS),yes,/' $(GRADE_CHAIN_TABLE) > $(GRADE_FLUSH_CASE)/chains_inverting.csv
 	$(call grade_expect_fail,flush_table_1_0,CHAIN_TABLE=tests/cases/eco1/bobbin_tpf_chains_1_0.csv \
 	  $(GRADE_SCAN_FLUSH_RUN) bobbin_tpf $(GRADE_FLUSH_CASE)/table_1_0 $(GRADE_TOP_FINAL_NETLIST) \
-	  $(GRADE_LANE_FINAL_NETLIST),TABLE FAIL: chain 21 (clk_phy) holds 160 scan flops$(grade_comma) the table gives 159)
+	  $(GRADE_LANE_FINAL_NETLIST),TABLE FAIL: chain 21 (clk_phy) holds $(GRADE_CHAIN21_FLOPS) scan flops$(grade_comma) the table gives 159)
 	$(call grade_expect_fail,flush_table_inverting,CHAIN_TABLE=$(GRADE_FLUSH_CASE)/chains_inverting.csv \
 	  $(GRADE_SCAN_FLUSH_RUN) bobbin_tpf $(GRADE_FLUSH_CASE)/table_inverting $(GRADE_TOP_FINAL_NETLIST) \
-	  $(GRADE_LANE_FINAL_NETLIST),TABLE FAIL: chain 21 (clk_phy) of 160 scan flops does not invert)
+	  $(GRADE_LANE_FINAL_NETLIST),TABLE FAIL: chain 21 (clk_phy) of $(GRADE_CHAIN21_FLOPS) scan flops does not invert)
 
 # Flat timing of the grade layouts with the fast clocks at 500 ps
 GRADE_FLAT_CASE = $(GRADE_CASES)/flat

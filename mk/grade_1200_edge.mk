@@ -14,6 +14,7 @@ GRADE_EDGE_LANE_SPEF ?= $(GRADE_LANE_BUILD)/final/tpf_lane.spef
 GRADE_EDGE_TOP_NETLIST ?= $(GRADE_TOP_BUILD)/flow/results/asap7/bobbin_tpf/base/6_final.v
 GRADE_EDGE_TOP_SPEF ?= $(GRADE_TOP_BUILD)/final/bobbin_tpf.spef
 GRADE_EDGE_OUT ?= build/grade_1200_edge
+GRADE_EDGE_LANE_CONSTRAINTS ?= $(GRADE_CONSTRAINTS)
 
 # Setup at SS and hold at FF. The shift mode gives the same hold paths, and scan_en is held by
 # case analysis in both modes.
@@ -34,7 +35,7 @@ grade-edge-timing:
 	    EDGE_LEVEL=$$level EDGE_CORNER=$$corner EDGE_MODE=$$mode EDGE_REPORT_DIR=$$out EDGE_LIBERTY="$$libs" \
 	    EDGE_LANES="$(FLAT_LANES)" EDGE_LANE_NETLIST=$(GRADE_EDGE_LANE_NETLIST) EDGE_LANE_SPEF=$(GRADE_EDGE_LANE_SPEF) \
 	    EDGE_TOP_NETLIST=$(GRADE_EDGE_TOP_NETLIST) EDGE_TOP_SPEF=$(GRADE_EDGE_TOP_SPEF) \
-	    EDGE_LANE_SDC=$(GRADE_CONSTRAINTS)/tpf_lane_$$mode.sdc EDGE_SDC=$(GRADE_CONSTRAINTS)/bobbin_tpf_$$mode.sdc \
+	    EDGE_LANE_SDC=$(GRADE_EDGE_LANE_CONSTRAINTS)/tpf_lane_$$mode.sdc EDGE_SDC=$(GRADE_CONSTRAINTS)/bobbin_tpf_$$mode.sdc \
 	    $(FLAT_TIMING_RUN) flow/common/lane_edge_timing.tcl > $$out/$$level.log 2>&1; \
 	    code=$$?; \
 	    grep -h "^EDGE" $$out/$$level.log; \

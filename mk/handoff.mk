@@ -6,16 +6,29 @@ include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/bobbin_tpf_handoff.
 endif
 
 # RELEASES
-# Release 2.0 is the 1.2 GHz grade. Its levels are built in makes of their own
-# (mk/grade_1200.mk), so its views are taken as the grade's build folders hold them, and
-# make grade-lane-handoff and grade-top-handoff write them. Release 1.1 takes the top from
-# the ECO layout. Releases 1.1 and 1.0 stay buildable with make handoff-1.1 and handoff-1.0.
-HANDOFF_RELEASE ?= 2.0
+# Release 2.1 is the 1.2 GHz grade's base with spare cells and release 2.0 the grade. Their
+# levels are built in makes of their own (mk/spares_2_1.mk, mk/grade_1200.mk), so their views
+# are taken as those build folders hold them, and make base-lane-handoff, base-top-handoff,
+# grade-lane-handoff and grade-top-handoff write them. Release 2.1 adds each level's spare
+# list. Release 1.1 takes the top from the ECO layout. Releases 2.0, 1.1 and 1.0 stay
+# buildable with make handoff-2.0, handoff-1.1 and handoff-1.0.
+HANDOFF_RELEASE ?= 2.1
 
-ifeq ($(HANDOFF_RELEASE),2.0)
+ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF := build/handoff
+HANDOFF_GRADE_LANE := build/tpf_lane_1200_spares
+HANDOFF_GRADE_TOP := build/bobbin_tpf_1200_spares
+HANDOFF_LANE_TARGET := base-lane-handoff
+HANDOFF_TOP_TARGET := base-top-handoff
+else ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF := build/handoff_2_0
 HANDOFF_GRADE_LANE := build/tpf_lane_1200
 HANDOFF_GRADE_TOP := build/bobbin_tpf_1200
+HANDOFF_LANE_TARGET := grade-lane-handoff
+HANDOFF_TOP_TARGET := grade-top-handoff
+endif
+
+ifneq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
 HANDOFF_CONSTRAINTS := constraints/grade_1200
 HANDOFF_LANE_VIEWS := $(HANDOFF_GRADE_LANE)/views
 HANDOFF_LANE_ODB := $(HANDOFF_GRADE_LANE)/flow/results/asap7/tpf_lane/base/6_final.odb
@@ -31,10 +44,10 @@ HANDOFF := build/handoff_1_0
 HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
 HANDOFF_TOP_ODB := $(TOP_FINAL_ODB)
 else
-$(error Releases 2.0, 1.1 and 1.0 have a hand-off, $(HANDOFF_RELEASE) has none)
+$(error Releases 2.1, 2.0, 1.1 and 1.0 have a hand-off, $(HANDOFF_RELEASE) has none)
 endif
 
-ifneq ($(HANDOFF_RELEASE),2.0)
+ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_LANE_VIEWS := $(LANE_VIEWS)
 HANDOFF_LANE_ODB := $(LANE_FINAL_ODB)
@@ -55,6 +68,21 @@ HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/bobbin_tpf,.gds .v .spef $(HAND
 HANDOFF_TOP_SDC := $(HANDOFF_MODES:%=$(HANDOFF_TOP)/bobbin_tpf_%.sdc)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP)/bobbin_tpf.gds $(HANDOFF_TOP)/bobbin_tpf.lef \
   $(filter-out %.gds,$(HANDOFF_TOP_COPIES)) $(HANDOFF_TOP_SDC)
+
+# Spare lists of release 2.1, written from each level's final layout by the spare check
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_LANE_FILES += $(HANDOFF_LANE)/tpf_lane_spares.csv
+HANDOFF_TOP_FILES += $(HANDOFF_TOP)/bobbin_tpf_spares.csv
+HANDOFF_SPARE_LISTS := base-spare-lists
+
+$(HANDOFF_LANE)/tpf_lane_spares.csv: $(HANDOFF_GRADE_LANE)/spares/spare_list.csv
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_TOP)/bobbin_tpf_spares.csv: $(HANDOFF_GRADE_TOP)/spares/spare_list.csv
+	mkdir -p $(dir $@)
+	cp $< $@
+endif
 
 HANDOFF_LANE_SOURCES := $(HANDOFF_LANE_COPIES:$(HANDOFF_LANE)/%=$(HANDOFF_LANE_VIEWS)/%)
 HANDOFF_TOP_SOURCES := $(HANDOFF_TOP_COPIES:$(HANDOFF_TOP)/%=$(HANDOFF_TOP_VIEWS)/%) $(HANDOFF_TOP_LEF)
@@ -119,11 +147,11 @@ handoff_current = for file in $(1) $(2); do \
   done
 
 handoff-check:
-ifeq ($(HANDOFF_RELEASE),2.0)
-	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_LANE_SOURCES),grade-lane-handoff)
-	@$(call handoff_current,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SOURCES),grade-top-handoff)
-	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_TOP_ODB),grade-top-handoff)
-	@echo "HANDOFF release 2.0: every view of the grade is current"
+ifneq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
+	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_LANE_SOURCES),$(HANDOFF_LANE_TARGET))
+	@$(call handoff_current,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SOURCES),$(HANDOFF_TOP_TARGET))
+	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_TARGET))
+	@echo "HANDOFF release $(HANDOFF_RELEASE): every view of both levels is current"
 endif
 
 # LIST
@@ -140,9 +168,9 @@ $(HANDOFF)/handoff.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) | handoff-che
 	} > handoff.txt
 	cat $@
 
-handoff: handoff-check $(HANDOFF)/handoff.txt
+handoff: $(HANDOFF_SPARE_LISTS) handoff-check $(HANDOFF)/handoff.txt
 
-handoff-1.1 handoff-1.0:
+handoff-2.0 handoff-1.1 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(patsubst handoff-%,%,$@)
 
 # BAD INPUTS
@@ -174,4 +202,4 @@ handoff-cases:
 
 cases: handoff-cases
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-check handoff-stamp handoff-cases
+.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-check handoff-stamp handoff-cases

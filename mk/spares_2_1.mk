@@ -32,7 +32,9 @@ $(BASE_LANE_TARGETS):
 # BUDGET VIEWS OF THE LANE
 # The top's repair sees each lane port through a view whose arcs are moved by the lane's own
 # slacks through that port with its ports at their budgets (scripts/budget_views.py), so that
-# the top holds its share of every port within the lane's budget at SS and FF.
+# the top holds its share of every port within the lane's budget at SS and FF. Hold moves carry
+# a margin for the hold that the flat chip reads worse than the top's run (doc/lane_budgets.rst).
+BASE_BUDGET_HOLD_MARGIN := 10
 # The lane's slacks come from the lane level of the edge timing on the base lane's final
 # layout. Sign-off, the flat timing and the hand-off read the lane's real views.
 ifndef SCAN_FLAT_MK
@@ -53,10 +55,10 @@ $(BASE_BUDGET)/%/lane_slacks.tsv: $(BASE_LANE_FINAL_SPEF) $(GRADE_CONSTRAINTS)/t
 	grep "^EDGE" $(dir $@)/lane.log
 
 $(BASE_BUDGET)/tpf_lane_SS.lib: $(BASE_LANE_BUILD)/views/tpf_lane_SS.lib $(BASE_BUDGET)/SS/lane_slacks.tsv scripts/budget_views.py
-	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/SS/lane_slacks.tsv --view slow --output $@
+	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/SS/lane_slacks.tsv --view slow --hold-margin $(BASE_BUDGET_HOLD_MARGIN) --output $@
 
 $(BASE_BUDGET)/tpf_lane_FF.lib: $(BASE_LANE_BUILD)/views/tpf_lane_FF.lib $(BASE_BUDGET)/FF/lane_slacks.tsv scripts/budget_views.py
-	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/FF/lane_slacks.tsv --view fast --output $@
+	$(PYTHON) scripts/budget_views.py --liberty $< --slacks $(BASE_BUDGET)/FF/lane_slacks.tsv --view fast --hold-margin $(BASE_BUDGET_HOLD_MARGIN) --output $@
 
 .PHONY: base-budget-views
 base-budget-views: $(BASE_BUDGET)/tpf_lane_SS.lib $(BASE_BUDGET)/tpf_lane_FF.lib
@@ -121,3 +123,5 @@ bench-base-top: grade-src
 
 # OWN CHECKS OF THE BASE
 include mk/spares_2_1_checks.mk
+include mk/spares_2_1_own.mk
+include mk/spares_2_1_docs.mk

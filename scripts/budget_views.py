@@ -12,6 +12,9 @@ by the partition's own slack at that corner through that port with its ports at 
 - each output's clock-to-output delay, one table for both checks, grows by the setup slack in
   the slow view and shrinks by the hold slack in the fast view.
 
+Every hold move is larger by --hold-margin, since hold through a port reads worse in the flat
+chip than in the top's run with the partition's view (12.7 ps at a lane's phy_ready at FF).
+
 A top that meets timing with the budget views then holds its own share of every port within the
 partition's budget. Transition tables, capacitances and the clock pins' arcs stay as they are.
 """
@@ -63,7 +66,7 @@ def shift_values(line, offset):
     return re.sub(r'"([-0-9.eE+,\s]+)"', shift, line)
 
 
-def rewrite(lines, slacks, view):
+def rewrite(lines, slacks, view, hold_margin):
     out = []
     pin = None
     pin_depth = None
@@ -99,8 +102,9 @@ def rewrite(lines, slacks, view):
                 direction, values = slacks[key]
                 move = MOVES[view].get((direction, timing["type"]))
                 if move and table in move[0] and move[1] in values:
-                    offset = move[2] * values[move[1]]
-                    moved[(key, timing["type"])] = values[move[1]]
+                    amount = values[move[1]] + (hold_margin if move[1] == "hold" else 0.0)
+                    offset = move[2] * amount
+                    moved[(key, timing["type"])] = amount
         out.append(shift_values(line, offset) if offset else line)
 
         depth += line.count("{") - line.count("}")
@@ -119,13 +123,14 @@ def main():
     parser.add_argument("--liberty", required=True, help="the partition's timing view")
     parser.add_argument("--slacks", required=True, help="the partition's slack table (lane_slacks.tsv)")
     parser.add_argument("--view", required=True, choices=sorted(MOVES), help="slow or fast view")
+    parser.add_argument("--hold-margin", type=float, default=0.0, help="ps added to every hold move")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     slacks = read_slacks(args.slacks)
     with open(args.liberty) as handle:
         lines = handle.readlines()
-    out, moved = rewrite(lines, slacks, args.view)
+    out, moved = rewrite(lines, slacks, args.view, args.hold_margin)
     missing = []
     for (port, clock), (direction, values) in sorted(slacks.items()):
         for (kind, timing_type), (tables, check, sign) in MOVES[args.view].items():

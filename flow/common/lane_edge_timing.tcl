@@ -29,6 +29,41 @@ foreach input $inputs {
   }
 }
 
+# STRICT MODE
+# With EDGE_STRICT=1 the flat run fails on a port group whose top share exceeds its budget or
+# falls below its minimum, at the session's corner, unless the file in EDGE_ALLOW names the
+# group with a reason.
+set strict [expr {[info exists ::env(EDGE_STRICT)] ? $::env(EDGE_STRICT) : ""}]
+if {$strict eq ""} {
+  set strict 0
+} elseif {$strict ni {0 1}} {
+  fail "EDGE_STRICT is '$strict', not 0 or 1"
+}
+set allowed {}
+if {$level eq "flat" && $strict} {
+  set allow_file [expr {[info exists ::env(EDGE_ALLOW)] ? $::env(EDGE_ALLOW) : ""}]
+  if {$allow_file ne ""} {
+    if {![file exists $allow_file]} {
+      fail "no file $allow_file"
+    }
+    set handle [open $allow_file]
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S.*)$} $line -> port clock reason]} {
+        fail "$allow_file line $number is not a port, a clock and a reason"
+      }
+      if {[dict exists $allowed "$port $clock"]} {
+        fail "$allow_file names $port $clock twice"
+      }
+      dict set allowed "$port $clock" $reason
+    }
+    close $handle
+  }
+}
+
 # BUDGETS
 # The lane's mode SDC is sourced in a child interpreter that keeps only its port delays, so the
 # table always carries the budgets that the lane was built and signed off with.
@@ -329,4 +364,43 @@ foreach family [lsort [dict keys $families]] {
   puts $summary [join $row "\t"]
 }
 close $summary
+
+# BUDGET CHECK
+if {$strict} {
+  set unknown 0
+  foreach family [dict keys $allowed] {
+    if {![dict exists $families $family]} {
+      puts "EDGE FAIL: $corner $mode: the allow list names $family, which is no timed port group"
+      incr unknown
+    }
+  }
+  set over 0
+  set held 0
+  foreach check {setup hold} {
+    foreach family [lsort [dict keys $families]] {
+      if {![dict exists $families $family $check]} continue
+      lassign [dict get $families $family $check] margin share budget slack where
+      set share [format %.1f $share]
+      if {$check eq "setup" && $share > $budget} {
+        set finding "top's share $share ps exceeds the $budget ps budget at $where"
+      } elseif {$check eq "hold" && $share < $budget} {
+        set finding "top's equivalent minimum $share ps is below the $budget ps minimum at $where"
+      } else {
+        incr held
+        continue
+      }
+      if {[dict exists $allowed $family]} {
+        puts "EDGE ALLOWED: $corner $mode: $family: $finding ([dict get $allowed $family])"
+      } else {
+        puts "EDGE FAIL: $corner $mode: $family: $finding"
+        incr over
+      }
+    }
+  }
+  if {$over || $unknown} {
+    fail "$over port group budgets of [dict size $families] groups missed,\
+      $unknown allow list entries without a port group"
+  }
+  puts "EDGE STRICT: $corner $mode: $held setup and hold budgets of [dict size $families] port groups held"
+}
 puts "EDGE DONE: $corner $mode, [dict size $families] port groups in $report_dir/edge_summary.tsv"
