@@ -399,3 +399,85 @@ gives. The figures under "Covered by" come from run ``release_2_0`` (commit
        ``scan_out[7]`` (+90.0 ps in the top's run), and hold +4.1 ps at FF,
        from ``scan_in[21]`` to the top's ``lane_phy_rst_n[0]`` (+18.3 ps in
        the top's run). ``plan.rst`` tables both runs.
+
+Production base with spare cells (release 2.1)
+----------------------------------------------
+
+The base's plan (``plan.rst``, Production base with spare cells) was reviewed
+in the same way, and S1 to S5 came with it. The figures under "Covered by"
+come from the base's development layouts, through ``make base-check-spares``,
+the spare check's cases in ``make cases`` and the scan flush, and the release
+run will replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A group's two flip-flops were stitched one by one, so they could
+       land on two chains or apart on one. Making the pair a synchroniser
+       would then need a restitch, and a chain could end on its first stage.
+     - high
+     - Each pair is stitched as one unit, ``ff0``'s QN on ``ff1``'s SI. The
+       stitch takes every ``spare_*_ff0`` for a synchroniser's first stage,
+       and ``ff1``'s D joins ``ff0``'s output for the stitch alone.
+     - The spare check finds each pair adjacent on one chain, ``ff1`` right
+       after ``ff0``, with ``ff0``'s QN reaching ``ff1``'s SI and nothing
+       else. Its case ``pair_split`` is rejected on both levels
+       ("``spare_channel3_ff1/SI`` is not reached from ``spare_channel3_ff0``
+       QN" at the top). The scan flush traces every chain against
+       ``tests/scan/bobbin_tpf_1200_spares_chains.csv``
+       (``make base-scan-flush-lane base-scan-flush-top``).
+   * - S2
+     - No group stood at the channel feet, where the PHY port's buffers and
+       the hold and repair buffers of the lane ports sit between the lanes,
+       so those cells were out of reach.
+     - medium
+     - A small clk_phy group at the foot of each of the seven channels and
+       in each side margin, and further small groups wherever the insertion
+       still finds a cell out of reach.
+     - The spare check holds every logic cell of the top within 40 um of a
+       group (33.4 um at most). Its case ``remove_group`` takes
+       ``spare_channel3`` out of the top, and the check then reports the
+       group missing and 394 cells out of reach, the farthest 71.9 um.
+   * - S3
+     - The flip-flops were to be dont_touch like the gates. dont_touch
+       flip-flops stop the tree builder, and the stitch and hold repair
+       cannot reach their scan links.
+     - medium
+     - Only gates and tie cells are FIRM and dont_touch. The flip-flops are
+       free, and the check accepts any scan flip-flop of the kit in their
+       place.
+     - The base's flow runs through clock tree synthesis and repair with
+       every spare flip-flop on an ungated leaf and on a chain, and repair
+       upsized 18 of the top's. The spare check's cases ``resized_gate``
+       (``nand0`` as NAND2x2), ``unfixed_gate`` (``xor0`` PLACED) and
+       ``dont_touch_cleared`` are rejected on both levels.
+   * - S4
+     - clk_phy spares stood only beside the controller, but the top's
+       clk_phy flip-flops spread along the whole band, so the far ones had
+       no pair of their own clock in reach.
+     - medium
+     - The band's row alternates clk_core and clk_phy groups about 30 um
+       apart, and the channel and side groups add clk_phy pairs along the
+       bottom edge.
+     - The spare check holds every flip-flop within 40 um of a pair of its
+       own clock (clk_phy 32.2 um at most). Its case ``clock_swap`` clocks
+       ``spare_channel3_ff0`` from clk_core and is rejected ("CLK comes from
+       clk_core, the plan gives clk_phy").
+   * - S5
+     - A chain table that counts one flip-flop a group gives the lane
+       chains 701 and 925 flip-flops, and patterns built from it shift two
+       bits short on all 16 lane chains.
+     - low
+     - The base's chain table gives 703 and 927, both odd, so both chains
+       still invert.
+     - The lane's scan check finds 703 and 927 flip-flops on the final
+       lane. The top's scan flush compares all 23 chains, the 16 lane chains
+       among them, with the base's chain table, and the flush shifted a
+       walking one through 703 and 927 flip-flops with the parity right.

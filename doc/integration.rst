@@ -381,6 +381,66 @@ draws 438.6 mW at the bench workload, with each lane at 51.9 mW, and its
 static IR drop is 0.80% on VDD and 0.71% on VSS of 1.2%, the lane's 0.48% of
 0.8% (run ``release_2_0``). The chain table under Test holds for the grade.
 
+Release 2.1
+-----------
+
+Release 2.1 is the production base of the 1.2 GHz grade. Its two levels,
+``tpf_lane_1200_spares`` and ``bobbin_tpf_1200_spares``, are release 2.0's
+design laid out again with spare cells for later fixes in the metal layers
+(``plan.rst``, Production base with spare cells). Ports, pins, pin order,
+outline, clocks, timing budgets and the kinds of view are release 2.0's, and
+the notes under Release 2.0 hold for it. The chip sees two changes: longer scan
+chains and the spare cells themselves. The figures here come from the base's
+development layouts.
+
+Scan chains of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. csv-table::
+   :file: ../tests/scan/bobbin_tpf_1200_spares_chains.csv
+   :header-rows: 1
+
+The table is ``tests/scan/bobbin_tpf_1200_spares_chains.csv``, which the
+base's scan flush compares with every chain it traces. Each lane chain gains
+four flip-flops, the top's clk_core chains seven or eight, chain 21 gains 36
+and chain 22 four. A full load takes 927 shifts (9.27 us at 100 MHz). Chains
+17 and 19 now hold an even number of flip-flops and pass their data true,
+where all of release 2.0's chains 16 to 20 invert. Patterns made for release
+2.0 therefore do not fit release 2.1.
+
+Spare cells
+~~~~~~~~~~~
+
+- Each lane holds four full groups, two with a clk_core pair and two with a
+  clk_phy pair. The top holds 39 groups, 30 full and 9 small, with pairs on
+  all three clocks. ``plan.rst`` tables a group's cells and where the groups
+  stand, and ``make base-top-spare-image`` draws them on the routed top.
+- Every cell is named ``spare_<group>_<cell>``. The net
+  ``spare_<group>_low`` from the group's tie cell holds every gate input and
+  both flip-flops' D, and the gate outputs are open.
+- Gates and tie cells are FIXED in the DEF and dont_touch, and a fix clears
+  dont_touch on the cells it takes. The flip-flops are free, and repair may
+  have resized them or changed their Vt, so the spare list gives each
+  cell's master.
+- The spare flip-flops hang on ungated clock leaves and shift with the
+  chains. They add 70 sinks to ``clk_core``, 68 to ``clk_phy`` and 4 to
+  ``clk_reg`` across the top and the eight lanes.
+- ``make base-spare-lists`` writes each level's spare list from its final
+  layout, and only when the spare check passes, into
+  ``build/tpf_lane_1200_spares/spares/spare_list.csv`` and
+  ``build/bobbin_tpf_1200_spares/spares/spare_list.csv``. A row gives the
+  instance, its master, its centre in um and, for a flip-flop, its clock,
+  chain and position on the chain. The hand-off carries the lists as
+  ``tpf_lane/tpf_lane_spares.csv`` and ``bobbin_tpf/bobbin_tpf_spares.csv``.
+- A lane's groups lie inside the lane's abstract. A fix that uses them is a
+  lane change, made in all eight copies, and every view of the lane is
+  written again. A fix in the top's groups changes the top alone.
+- A fix that uses a spare flip-flop leaves its scan link in place, so the
+  chain table still holds. A pair used as a two-flop synchroniser takes the
+  crossing exceptions of the block's other synchronisers (``set_max_delay``
+  of one fast-clock period with ``-ignore_clock_latency`` and a false hold
+  path), and its first stage is followed on its chain by the second.
+
 Power
 -----
 

@@ -853,3 +853,485 @@ leaves 0.40 and 0.49 points to the limit.
      - 0.67% / 0.60%
      - about 0.75% / 0.67%
      - 0.80% / 0.71%
+
+Production base with spare cells (release 2.1)
+----------------------------------------------
+
+Release 2.1 lays the 1.2 GHz grade out again as a production base with spare
+cells, so that a later fix in the metal layers finds gates and flip-flops
+near every part of the design. The two levels are ``tpf_lane_1200_spares``
+and ``bobbin_tpf_1200_spares``. RTL, benches, constraints, outlines and pins
+are the grade's. The levels are built by release 1.0's rules in a make of
+their own (``mk/spares_2_1.mk``), with the configurations in
+``flow/tpf_lane_1200_spares`` and ``flow/bobbin_tpf_1200_spares``. A hook
+after global placement inserts the groups (``flow/common/spares.tcl``) and
+then runs the normal scan stitch. No build input of releases 1.0, 1.1 or 2.0
+changes.
+
+The figures in this section come from the base's development layouts, as the
+build folders held them when the section was written, and each table names
+the target or check that made them. The release run will replace them.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is a compact run of cells in one row, or two runs in nearby rows
+where no row has room for the whole group (the side margins). A full group
+holds the cells below. A small group, used at the channel feet, in the side
+margins and for further groups, keeps the two flip-flops and one gate of
+each kind.
+
+.. list-table:: Cells of a group (widths from the kit's LEF, 0.27 um rows)
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Width (um)
+     - Full group
+     - Small group
+   * - ``ff0``, ``ff1``
+     - SDFHx1
+     - 1.350
+     - 2
+     - 2
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 0.216
+     - 2
+     - 1
+   * - ``nand0``, ``nand1``
+     - NAND2x1
+     - 0.324
+     - 2
+     - 1
+   * - ``nor0``, ``nor1``
+     - NOR2x1
+     - 0.324
+     - 2
+     - 1
+   * - ``aoi0``
+     - AOI22x1
+     - 0.540
+     - 1
+     - 1
+   * - ``oai0``
+     - OAI22x1
+     - 0.540
+     - 1
+     - 1
+   * - ``xor0``
+     - XOR2x1
+     - 0.648
+     - 1
+     - 1
+   * - ``buf0``
+     - BUFx4
+     - 0.378
+     - 1
+     - 1
+   * - ``tie``
+     - TIELOx1
+     - 0.162
+     - 1
+     - 1
+   * - Group
+     -
+     -
+     - 13 cells, 6.696 um, 1.808 um2
+     - 10 cells, 5.832 um, 1.575 um2
+
+Every cell is named ``spare_<group>_<cell>``. The tie cell's output net,
+``spare_<group>_low``, holds every gate input and the D input of both
+flip-flops, and the gate outputs are left open. The flip-flops are clocked
+from an ungated leaf of their clock and take ``scan_en`` on SE. Each pair is
+stitched as one unit, ``ff0``'s QN on ``ff1``'s SI, so a later fix can make
+the pair a two-flop synchroniser by moving the two D pins alone, and no chain
+can end on its first stage.
+
+Gates and tie cells are placed FIRM (FIXED in the DEF) and dont_touch, which
+keeps repair, legalisation and the router off them. The flip-flops stay free,
+because dont_touch flip-flops stop the tree builder and the stitch and hold
+repair must reach their scan links. Repair may therefore resize a spare flip-flop or
+change its Vt, and the spare check accepts any scan flip-flop of the kit in
+its place. On the development top, repair upsized 18 of the 78 spare
+flip-flops (6 to SDFHx2, 12 to SDFHx4, one of them SLVT). We have not looked
+into why. The lane's eight stay SDFHx1.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Kind
+     - Pairs on
+     - Placed
+   * - Lane
+     - ``spare_core0``, ``spare_core1``
+     - full
+     - clk_core
+     - at the middle height of the write side and buffer, a quarter of the
+       width in from each register-file column
+   * - Lane
+     - ``spare_phy0``, ``spare_phy1``
+     - full
+     - clk_phy
+     - on the centre line, at the first and third quartile heights of the
+       transmit pipeline
+   * - Top
+     - ``spare_band0`` to ``spare_band18``
+     - full
+     - clk_core and clk_phy in turn
+     - along the middle of the band, about 30.7 um apart
+   * - Top
+     - ``spare_arm0_0`` to ``spare_arm2_2``
+     - full
+     - clk_core
+     - a 3 x 3 grid over the left arm
+   * - Top
+     - ``spare_reg0``, ``spare_reg1``
+     - full
+     - clk_reg
+     - among the register block's flip-flops
+   * - Top
+     - ``spare_channel0`` to ``spare_channel6``, ``spare_side0``,
+       ``spare_side1``
+     - small
+     - clk_phy
+     - at the foot of each of the seven channels and in each side margin
+
+In the lane every logic cell must lie within 25 um of a group and every
+flip-flop within 30 um of a pair of its own clock. At the top both limits
+are 40 um. The top's clk_phy flip-flops spread along the whole band, which
+is why its row alternates the two fast clocks.
+
+Where the insertion still finds a cell or flip-flop farther than the limit
+less a 6 um margin for legalisation and repair, it adds a small group on the
+clock of most of them. None was needed on the development top. Cells that
+global placement leaves under a lane, where no row has room, are passed
+over, since legalisation moves them into a row (36 of the PHY port's output
+buffers on the development top).
+
+The spare check (``make base-check-spares``) measures reach on each final
+layout, from cell centres to group and pair centres.
+
+.. list-table:: Farthest cell from a group, Euclidean (``make base-check-spares``, base's development layouts)
+   :header-rows: 1
+
+   * - Level
+     - Logic cell
+     - clk_core flip-flop
+     - clk_phy flip-flop
+     - clk_reg flip-flop
+   * - Lane (limits 25 and 30 um)
+     - 21.3 um
+     - 20.1 um
+     - 20.5 um
+     -
+   * - Top (limits 40 and 40 um)
+     - 33.4 um
+     - 33.0 um
+     - 32.2 um
+     - 15.4 um
+
+Cost
+~~~~
+
+.. list-table:: Area, utilisation and clock sinks (floorplan check and chain reports, base's development layouts)
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - Base
+   * - Lane spare cells
+     -
+     - 52, 7.23 um2
+   * - Lane starting utilisation, 60.21 um core
+     - 52.31%
+     - 52.51%
+   * - Top spare cells
+     -
+     - 480, 69.55 um2 as placed (68.41 um2 as planned)
+   * - Top starting utilisation, 584.06 x 167.67 um core
+     - 34.76%
+     - 34.82% (34.75% without the spares)
+   * - Spare cells of the block, eight lanes included
+     -
+     - 896, 127.4 um2
+   * - ``clk_core`` sinks, top and eight lanes
+     - 9,797
+     - 9,867 (38 at the top, 4 in each lane)
+   * - ``clk_phy`` sinks
+     - 7,544
+     - 7,612 (36 at the top, 4 in each lane)
+   * - ``clk_reg`` sinks
+     - 163
+     - 167
+
+The utilisations are the floorplan check's (``scripts/check_floorplan.py``
+with ``--add-placed 'spare_*'``, as ``LANE_CHECK_UTILISATION`` sets it for
+the base lane). The sinks are the flip-flops on each clock's chains in the
+flow's chain reports, since every flip-flop is on a chain.
+
+.. list-table:: Scan chains (flow chain reports, base's development layouts)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Grade
+     - Base
+     - Inverts in the base
+   * - 0, 2, ... 14 (lanes)
+     - clk_core
+     - 699
+     - 703
+     - yes
+   * - 1, 3, ... 15 (lanes)
+     - clk_phy
+     - 923
+     - 927
+     - yes
+   * - 16, 18, 20
+     - clk_core
+     - 841
+     - 849
+     - yes
+   * - 17, 19
+     - clk_core
+     - 841
+     - 848
+     - no (yes in the grade)
+   * - 21
+     - clk_phy
+     - 160
+     - 196
+     - no
+   * - 22
+     - clk_reg
+     - 163
+     - 167
+     - yes
+
+A full load takes 927 shifts (9.27 us at 100 MHz) against 923, 0.43% longer.
+The lane chains stay odd and still invert. The top's chains are held to the
+lane's 927 (``TOP_SCAN_CHAIN_LIMIT``). Chains 17 and 19 now hold an even
+number of flip-flops and pass their data true, as chain 21 has since release
+1.1. ``tests/scan/bobbin_tpf_1200_spares_chains.csv`` is the base's chain
+table.
+
+Fixes through the groups
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We worked two fixes through the groups of the development layouts with
+``make base-spare-fixes``. It runs ``flow/common/spare_fixes.tcl`` in the
+router on each level's final database with the routed SPEF, SS Liberty for
+setup and FF for hold, and the grade's functional constraints with their
+derates. The script times a reference path with the routed parasitics and
+again with placement estimates from the flow's layer values
+(``layer_rc.tcl``). It then makes the fix in memory on the spare cells,
+clearing their dont_touch and moving their pins from the tie net, estimates
+every net from placement and reports the fix's paths into
+``spares/fixes_lane.txt`` and ``spares/fixes_top.txt`` of each level's build
+folder. The database is not written. Every delay below is therefore an
+estimate. On the reference paths
+the estimate came within 0.9 ps of the routed figure (+435.4 against
++436.3 ps from ``phy_ready_q[0]`` to the state flip-flops at the top, +691.1
+against +691.8 ps on the lane's write-pointer synchroniser). Route lengths
+are Manhattan distances between cell centres.
+
+ECO 1's flag
+^^^^^^^^^^^^
+
+The base carries release 1.1's flag in its RTL, so the first fix is ECO 1
+as it would be made on a base without it. The cone is release 1.0's (ECO 1,
+The cone), and the lengths are measured to the cells of the base that carry
+the same signals: the eight ``phy_ready`` copies, ``link_enable_q``, the two
+state flip-flops' next value, the gate that takes ``~link_enable_q`` into the
+link condition (``_18970_`` in release 1.0) and the tree's OR of
+``~phy_ready_q[2]`` to ``[5]`` (``_18969_``). Their centre lies at
+(161.6, 73.2) um. The nearest group of any kind is ``spare_band5``, a full
+group with a clk_phy pair, 13.1 um (Manhattan) from that centre, and the
+base's own flag stands 12.7 um from ``spare_band5_ff0``.
+
+The group has no OR or OA gate, so the cone is made in inverting logic. The
+flag joins the link condition at the tree's ``~phy_ready_q[7]`` input, which
+in release 1.0 is the same gate as ``~link_enable_q``. The OR of the flag and
+``~phy_ready_q[7]`` then serves both the tree and the flag's set term, where
+ECO 1 needed an OR for each. ``ff0`` holds the flag's complement, so its QN
+is the flag and ECO 1's inverter is not needed. The fix takes a full group,
+because it needs three NOR functions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``nor0``
+     - p = NOR2(``~phy_ready_q[0]``, ``~phy_ready_q[1]``)
+   * - ``nor1``
+     - q = NOR2(OR of ``~phy_ready_q[2:5]``, ``~phy_ready_q[6]``)
+   * - ``nand0``
+     - b1 = NAND2(p, q), four tree inputs ORed
+   * - ``aoi0``
+     - r = NOR2(flag, ``~phy_ready_q[7]``), an AOI22 with paired inputs
+   * - ``inv0``
+     - b2 = INV(r), the flag or ``~phy_ready_q[7]``, into the tree in place
+       of ``~phy_ready_q[7]``
+   * - ``oai0``
+     - OAI22(next[0], next[1], b1, b2), the complement of ECO 1's OA22, into
+       ``ff0``'s D
+   * - ``ff0``
+     - the flag's complement, QN gives the flag
+
+The flag's next value is then (next[0] | next[1]) & (flag | any
+``phy_ready`` low), as in ECO 1, and the tree's output gains the flag through
+b2. The fix uses six of the group's ten gates and one flip-flop, and
+``ff0`` keeps its place on chain 21.
+
+.. list-table:: Routes of ECO 1's flag through ``spare_band5`` (``make base-spare-fixes``, development layouts)
+   :header-rows: 1
+
+   * - Net
+     - From
+     - To
+     - Length (um)
+   * - ``~phy_ready_q[0]``, ``[1]``
+     - the two flip-flops
+     - ``nor0``
+     - 27.2, 26.8
+   * - OR of ``~phy_ready_q[2:5]``
+     - the tree's gate
+     - ``nor1``
+     - 16.8
+   * - ``~phy_ready_q[6]``
+     - its flip-flop
+     - ``nor1``
+     - 7.3
+   * - ``~phy_ready_q[7]``
+     - its flip-flop
+     - ``aoi0``
+     - 11.4
+   * - next[0], next[1]
+     - the drivers of the state flip-flops' D
+     - ``oai0``
+     - 16.9, 16.4
+   * - b2
+     - ``inv0``
+     - the link gate
+     - 14.1
+   * - p, q, b1, flag, r, b2, d
+     - inside the group
+     -
+     - 0.6 to 4.7
+   * - All
+     -
+     -
+     - 153.7
+
+.. list-table:: Delays of ECO 1's flag at SS, estimated (``make base-spare-fixes``, development layouts)
+   :header-rows: 1
+
+   * - Stage
+     - Cell (ps)
+     - Wire (ps)
+   * - ``phy_ready_q[0]`` clock to QN with the 27.2 um route (6.8 fF)
+     - 98.6
+     - 3.0
+   * - ``phy_ready_q[7]`` clock to QN with the 11.4 um route
+     - 87.9
+     - 1.3
+   * - ``nor0``, ``nand0``
+     - 28.7, 25.0
+     - 0.1 each
+   * - ``aoi0``
+     - 28.0 to 34.7
+     - 0.1
+   * - ``inv0`` into the 14.1 um route to the tree
+     - 26.0
+     - 0.9
+   * - ``oai0``
+     - 17.3 to 23.8
+     - 0.2
+   * - ``ff0`` clock to QN
+     - 77.7
+     - 0.4
+
+.. list-table:: Slack of ECO 1's flag, estimated (``make base-spare-fixes``, development layouts)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+   * - ``phy_ready_q[0]`` through ``nor0``, ``nand0`` and ``oai0`` to the flag, SS
+     - +590.3
+   * - ``phy_ready_q[7]`` through ``aoi0``, ``inv0``, the tree and the state
+       logic to the flag, SS
+     - +401.9
+   * - The state's next value to the flag, SS
+     - +330.4
+   * - The flag into the link condition, worst at ``u_bond_ctrl.cmd[1]``, SS
+     - +297.9
+   * - Into the flag, hold at FF
+     - +35.0
+   * - From the flag through the tree, hold at FF
+     - +45.5
+
+Most of what a long route costs falls on its driver. The 27.2 um route from
+``phy_ready_q[0]`` adds 3.0 ps of wire, but the SDFHx1 drives the added load
+slowly and that flip-flop's own paths lose 43 ps. The paths through the
+seven tapped nets lose 15 to 64 ps of slack, and the worst keeps +221.8 ps.
+
+Flag into clk_phy in a lane
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second fix carries a flag from a clk_core flip-flop of the write side to
+clk_phy through a spare pair used as a two-flop synchroniser. The lane's
+clk_phy pairs, in ``spare_phy0`` and ``spare_phy1``, serve for it, and
+``spare_core0`` and ``spare_core1`` would serve a flag the other way. The
+lane's 699 clk_core flip-flops stand 6.2 um to 40.2 um (Manhattan) from the
+nearest clk_phy ``ff0``, 24.7 um at the median. We worked the farthest, the write port's input register
+``u_buffer.in_data[58]``, 40.2 um from ``spare_phy1_ff0``.
+
+The fix moves ``ff0``'s D to the source's QN and ``ff1``'s D to ``ff0``'s
+QN. That net already reaches ``ff1``'s SI through one hold buffer, and the
+pair keeps its place on chain 1. The crossing takes the bound of the lane's
+other crossings, ``set_max_delay`` of 833.3 ps with ``-ignore_clock_latency``
+and a false hold path, which the fix adds to the lane's constraints.
+
+.. list-table:: Flag into clk_phy through ``spare_phy1``, estimated (``make base-spare-fixes``, development layouts)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Route from the source's QN to ``ff0``'s D
+     - 40.2 um
+   * - Source clock to QN with the route, SS
+     - 120.7 ps (85.4 ps before the fix and 114.9 ps with it, before
+       derating)
+   * - Wire to ``ff0``
+     - 6.5 ps
+   * - Crossing path against its 833.3 ps bound, SS
+     - 127.1 ps, slack +667.9 ps
+   * - ``ff0`` to ``ff1``, SS
+     - 67.6 ps clock to QN, 0.1 ps wire (0.3 um), slack +709.2 ps
+   * - ``ff0`` to ``ff1``, hold at FF
+     - +16.0 ps
+   * - Source's own paths, SS
+     - worst slack +432.3 ps before the fix, +391.4 ps with it
+
+The settling time left to the first stage, +709.2 ps beyond setup and
+uncertainty, is close to that of the lane's own write-pointer synchroniser
+(+691.8 ps routed). The direct D link holds at FF by 16.0 ps, and must be
+timed again at FF on the routed fix, since the scan link beside it needed a
+hold buffer.
+
+Picture
+~~~~~~~
+
+``make base-top-spare-image`` draws the base's routed top into
+``build/bobbin_tpf_1200_spares/final/bobbin_tpf_spares.png``, 1200 pixels
+wide, with ``flow/common/spare_image.tcl``. The supply mesh, fill and taps
+are hidden, and each group is marked on M9, a filled square for clk_core, a
+ring for clk_phy and a cross for clk_reg. The lanes are abstracts in the
+top, so their groups are marked at the lane plan's centres.
