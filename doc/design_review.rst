@@ -405,9 +405,9 @@ Production base with spare cells (release 2.1)
 
 The base's plan (``plan.rst``, Production base with spare cells) was reviewed
 in the same way, and S1 to S5 came with it. The figures under "Covered by"
-come from the base's development layouts, through ``make base-check-spares``,
-the spare check's cases in ``make cases`` and the scan flush, and the release
-run will replace them.
+come from run ``release_2_1`` (commit 5368273), the release layouts, through
+``make base-check-spares``, the spare check's cases in ``make cases`` and the
+scan flush.
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +442,9 @@ run will replace them.
        in each side margin, and further small groups wherever the insertion
        still finds a cell out of reach.
      - The spare check holds every logic cell of the top within 40 um of a
-       group (33.4 um at most). Its case ``remove_group`` takes
+       group (37.0 um at most). Its case ``remove_group`` takes
        ``spare_channel3`` out of the top, and the check then reports the
-       group missing and 394 cells out of reach, the farthest 71.9 um.
+       group missing and 295 cells out of reach, the farthest 72.4 um.
    * - S3
      - The flip-flops were to be dont_touch like the gates. dont_touch
        flip-flops stop the tree builder, and the stitch and hold repair
@@ -455,7 +455,7 @@ run will replace them.
        place.
      - The base's flow runs through clock tree synthesis and repair with
        every spare flip-flop on an ungated leaf and on a chain, and repair
-       upsized 18 of the top's. The spare check's cases ``resized_gate``
+       upsized 20 of the top's. The spare check's cases ``resized_gate``
        (``nand0`` as NAND2x2), ``unfixed_gate`` (``xor0`` PLACED) and
        ``dont_touch_cleared`` are rejected on both levels.
    * - S4
@@ -467,7 +467,7 @@ run will replace them.
        apart, and the channel and side groups add clk_phy pairs along the
        bottom edge.
      - The spare check holds every flip-flop within 40 um of a pair of its
-       own clock (clk_phy 32.2 um at most). Its case ``clock_swap`` clocks
+       own clock (clk_phy 30.5 um at most). Its case ``clock_swap`` clocks
        ``spare_channel3_ff0`` from clk_core and is rejected ("CLK comes from
        clk_core, the plan gives clk_phy").
    * - S5

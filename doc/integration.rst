@@ -390,8 +390,8 @@ design laid out again with spare cells for later fixes in the metal layers
 (``plan.rst``, Production base with spare cells). Ports, pins, pin order,
 outline, clocks, timing budgets and the kinds of view are release 2.0's, and
 the notes under Release 2.0 hold for it. The chip sees two changes: longer scan
-chains and the spare cells themselves. The figures here come from the base's
-development layouts.
+chains and the spare cells themselves. The figures here come from run
+``release_2_1`` (commit 5368273), the release layouts.
 
 Scan chains of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -467,3 +467,222 @@ took more than its release 1.0 budget.
 ``make grade-edge-timing`` reads the lane's and the top's final netlists and
 SPEF in ``build/tpf_lane_1200`` and ``build/bobbin_tpf_1200`` and stops if a
 layout or SPEF is missing, so the table can be measured again on any rebuild.
+
+Spare-cell base (release 2.1)
+-----------------------------
+
+The base keeps the grade's budgets. Its lane is laid out again with four
+spare groups, and its own slacks through the ports at these budgets stay
+positive at SS and FF, so no budget had to move.
+
+The base's top holds its own share of every port within the lane's budget.
+Its synthesis and repair see the lane through budget views
+(``scripts/budget_views.py``), written from the lane's real views by
+``make base-budget-views``. The lane level of
+``flow/common/lane_edge_timing.tcl`` first records the lane's own setup and
+hold slack through each port with its ports at their budgets, at SS and at
+FF. Each view then moves the port's arcs by those slacks: an input's setup
+constraint grows by the setup slack and its hold constraint by the hold
+slack, and an output's clock-to-output delay grows by the setup slack in the
+slow view and shrinks by the hold slack in the fast view. A top that meets
+timing against these views therefore uses no more of a port than its
+budget leaves. Every hold move carries 10 ps more, because hold through a
+port reads worse in the flat chip than in the top's run with the lane's
+view. Sign-off, the flat timing and the hand-off read the lane's real views.
+
+``make base-edge-timing`` runs the share table on the base's final layouts in
+strict mode, which fails on any share over its budget or under its minimum
+at either corner unless ``constraints/spares_2_1/edge_allow.txt`` names the
+port with a reason. On run ``release_2_1`` (commit 5368273) every setup and
+hold budget of the 16 port groups held at SS and at FF, and the allow list
+named none that missed. ``bond_cmd`` takes 361.8 ps of its 500 ps, against
+520.0 ps on release 2.0's layouts, and lane 7's ``scan_in[1]`` arrives
+39.9 ps after the lane's clock at SS and 18.8 ps at FF, against 2.6 ps
+before it. ``phy_ready`` keeps the least: 478.8 ps of 525 ps at SS and
+8.9 ps above its 0 ps minimum at FF.
+
+The closure rounds (``runs/spares_2_1_closure.rst``) show how close the die
+pins' ports run. With the trial lane of the first rounds, ``phy_ready``'s
+minimum missed by 2.7 ps at FF in each of three attempts, and a fourth,
+which moved the die pin's budget in the top's repair, held it but moved the
+shares of ``phy_tx_data`` and the scan ports by up to 70 ps, as G8 of
+``design_review.rst`` foretells. The released top, built on the released
+lane, holds them all.
+
+The table below is written by ``scripts/edge_table.py`` from the SS and FF
+summaries of ``make base-edge-timing`` on the layouts of run ``release_2_1``.
+Each figure is the worst pin over the eight lanes.
+
+.. list-table:: Top's share of each lane budget on the base's layouts (ps), run release_2_1
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Budget
+     - Share SS
+     - Share FF
+     - Flat setup SS
+     - Minimum
+     - Equivalent SS
+     - Equivalent FF
+     - Flat hold FF
+   * - ``bond_cmd``
+     - clk_phy
+     - 500
+     - 361.8
+     - 211.6
+     - 347.2
+     - 20
+     - 99.8
+     - 56.6
+     - 54.1
+   * - ``bond_phy_ready``
+     - clk_phy
+     - 500
+     - 340.7
+     - 202.9
+     - 324.4
+     - -10
+     - 80.8
+     - 40.0
+     - 80.8
+   * - ``bond_stripe_ready``
+     - clk_phy
+     - 500
+     - 326.5
+     - 179.2
+     - 340.7
+     - -10
+     - 73.4
+     - 35.4
+     - 76.7
+   * - ``phy_ready``
+     - clk_phy
+     - 525
+     - 478.8
+     - 447.2
+     - 190.8
+     - 0
+     - 17.7
+     - 8.9
+     - 26.7
+   * - ``phy_tx_data``
+     - clk_phy
+     - 575
+     - 559.9
+     - 465.7
+     - 117.7
+     - -10
+     - 66.3
+     - 25.2
+     - 61.7
+   * - ``rst_core_n``
+     - clk_core
+     - 250
+     - 145.3
+     - 73.8
+     - 563.4
+     - 20
+     - 81.4
+     - 43.6
+     - 44.7
+   * - ``rst_phy_n``
+     - clk_phy
+     - 500
+     - 200.3
+     - 101.6
+     - 517.4
+     - 20
+     - 91.5
+     - 43.6
+     - 39.4
+   * - ``scan_in``
+     - clk_core
+     - 650
+     - 623.1
+     - 520.6
+     - 55.9
+     - 0
+     - 73.3
+     - 37.7
+     - 54.4
+   * - ``scan_in``
+     - clk_phy
+     - 650
+     - 575.4
+     - 517.3
+     - 107.4
+     - 0
+     - 39.9
+     - 18.8
+     - 34.6
+   * - ``scan_out``
+     - clk_core
+     - 675
+     - 636.0
+     - 574.4
+     - 67.0
+     - -10
+     - 27.8
+     - 16.6
+     - 37.7
+   * - ``scan_out``
+     - clk_phy
+     - 675
+     - 640.9
+     - 577.3
+     - 66.4
+     - -10
+     - 92.3
+     - 43.0
+     - 77.5
+   * - ``wr_data``
+     - clk_core
+     - 250
+     - 166.8
+     - 82.4
+     - 545.8
+     - 20
+     - 82.4
+     - 42.6
+     - 43.2
+   * - ``wr_desc``
+     - clk_core
+     - 250
+     - 182.0
+     - 99.3
+     - 530.7
+     - 20
+     - 78.3
+     - 40.9
+     - 39.9
+   * - ``wr_en``
+     - clk_core
+     - 250
+     - 121.7
+     - 63.0
+     - 262.9
+     - 20
+     - 81.0
+     - 42.8
+     - 47.8
+   * - ``wr_frame_end``
+     - clk_core
+     - 250
+     - 113.2
+     - 62.2
+     - 319.9
+     - 20
+     - 78.3
+     - 39.3
+     - 45.5
+   * - ``wr_space``
+     - clk_core
+     - 400
+     - 201.4
+     - 110.1
+     - 476.5
+     - -10
+     - 60.0
+     - 30.4
+     - 58.3

@@ -868,9 +868,9 @@ after global placement inserts the groups (``flow/common/spares.tcl``) and
 then runs the normal scan stitch. No build input of releases 1.0, 1.1 or 2.0
 changes.
 
-The figures in this section come from the base's development layouts, as the
-build folders held them when the section was written, and each table names
-the target or check that made them. The release run will replace them.
+The figures in this section come from run ``release_2_1`` (commit 5368273),
+the release layouts of both levels, and each table names the target or check
+that made them.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -953,9 +953,9 @@ keeps repair, legalisation and the router off them. The flip-flops stay free,
 because dont_touch flip-flops stop the tree builder and the stitch and hold
 repair must reach their scan links. Repair may therefore resize a spare flip-flop or
 change its Vt, and the spare check accepts any scan flip-flop of the kit in
-its place. On the development top, repair upsized 18 of the 78 spare
-flip-flops (6 to SDFHx2, 12 to SDFHx4, one of them SLVT). We have not looked
-into why. The lane's eight stay SDFHx1.
+its place. On the release top, repair upsized 20 of the 78 spare flip-flops
+(6 to SDFHx2 and 14 to SDFHx4, all LVT), and 19 of them are an ``ff1``. We
+have not looked into why. The lane's eight stay SDFHx1.
 
 Placement and reach
 ~~~~~~~~~~~~~~~~~~~
@@ -1009,15 +1009,15 @@ is why its row alternates the two fast clocks.
 
 Where the insertion still finds a cell or flip-flop farther than the limit
 less a 6 um margin for legalisation and repair, it adds a small group on the
-clock of most of them. None was needed on the development top. Cells that
+clock of most of them. None was needed on the release top. Cells that
 global placement leaves under a lane, where no row has room, are passed
-over, since legalisation moves them into a row (36 of the PHY port's output
-buffers on the development top).
+over, since legalisation moves them into a row (42 of the PHY port's output
+buffers on the release top).
 
 The spare check (``make base-check-spares``) measures reach on each final
 layout, from cell centres to group and pair centres.
 
-.. list-table:: Farthest cell from a group, Euclidean (``make base-check-spares``, base's development layouts)
+.. list-table:: Farthest cell from a group, Euclidean (``make base-check-spares``, run release_2_1)
    :header-rows: 1
 
    * - Level
@@ -1026,20 +1026,20 @@ layout, from cell centres to group and pair centres.
      - clk_phy flip-flop
      - clk_reg flip-flop
    * - Lane (limits 25 and 30 um)
-     - 21.3 um
+     - 21.5 um
      - 20.1 um
      - 20.5 um
      -
    * - Top (limits 40 and 40 um)
-     - 33.4 um
-     - 33.0 um
-     - 32.2 um
-     - 15.4 um
+     - 37.0 um
+     - 33.7 um
+     - 30.5 um
+     - 16.1 um
 
 Cost
 ~~~~
 
-.. list-table:: Area, utilisation and clock sinks (floorplan check and chain reports, base's development layouts)
+.. list-table:: Area, utilisation and clock sinks (floorplan check, spare lists and chain reports, run release_2_1)
    :header-rows: 1
 
    * - Figure
@@ -1053,13 +1053,13 @@ Cost
      - 52.51%
    * - Top spare cells
      -
-     - 480, 69.55 um2 as placed (68.41 um2 as planned)
+     - 480, 69.72 um2 in the final layout (68.41 um2 as planned)
    * - Top starting utilisation, 584.06 x 167.67 um core
      - 34.76%
-     - 34.82% (34.75% without the spares)
+     - 34.84% (34.77% without the spares)
    * - Spare cells of the block, eight lanes included
      -
-     - 896, 127.4 um2
+     - 896, 127.6 um2
    * - ``clk_core`` sinks, top and eight lanes
      - 9,797
      - 9,867 (38 at the top, 4 in each lane)
@@ -1072,10 +1072,12 @@ Cost
 
 The utilisations are the floorplan check's (``scripts/check_floorplan.py``
 with ``--add-placed 'spare_*'``, as ``LANE_CHECK_UTILISATION`` sets it for
-the base lane). The sinks are the flip-flops on each clock's chains in the
-flow's chain reports, since every flip-flop is on a chain.
+the base lane, and with the same option on the top's placed DEF). The final
+areas are taken from the masters in the spare lists. The sinks are the
+flip-flops on each clock's chains in the flow's chain reports, since every
+flip-flop is on a chain.
 
-.. list-table:: Scan chains (flow chain reports, base's development layouts)
+.. list-table:: Scan chains (flow chain reports, run release_2_1)
    :header-rows: 1
 
    * - Chains
@@ -1124,7 +1126,7 @@ table.
 Fixes through the groups
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We worked two fixes through the groups of the development layouts with
+We worked two fixes through the groups of the release layouts with
 ``make base-spare-fixes``. It runs ``flow/common/spare_fixes.tcl`` in the
 router on each level's final database with the routed SPEF, SS Liberty for
 setup and FF for hold, and the grade's functional constraints with their
@@ -1135,11 +1137,10 @@ clearing their dont_touch and moving their pins from the tie net, estimates
 every net from placement and reports the fix's paths into
 ``spares/fixes_lane.txt`` and ``spares/fixes_top.txt`` of each level's build
 folder. The database is not written. Every delay below is therefore an
-estimate. On the reference paths
-the estimate came within 0.9 ps of the routed figure (+435.4 against
-+436.3 ps from ``phy_ready_q[0]`` to the state flip-flops at the top, +691.1
-against +691.8 ps on the lane's write-pointer synchroniser). Route lengths
-are Manhattan distances between cell centres.
+estimate. On the reference paths the estimate came within 1.6 ps of the
+routed figure (+465.2 against +463.6 ps from ``phy_ready_q[0]`` to the state
+flip-flops at the top, +681.6 against +682.4 ps on the lane's write-pointer
+synchroniser). Route lengths are Manhattan distances between cell centres.
 
 ECO 1's flag
 ^^^^^^^^^^^^
@@ -1151,9 +1152,9 @@ the same signals: the eight ``phy_ready`` copies, ``link_enable_q``, the two
 state flip-flops' next value, the gate that takes ``~link_enable_q`` into the
 link condition (``_18970_`` in release 1.0) and the tree's OR of
 ``~phy_ready_q[2]`` to ``[5]`` (``_18969_``). Their centre lies at
-(161.6, 73.2) um. The nearest group of any kind is ``spare_band5``, a full
-group with a clk_phy pair, 13.1 um (Manhattan) from that centre, and the
-base's own flag stands 12.7 um from ``spare_band5_ff0``.
+(160.9, 71.8) um. The nearest group of any kind is ``spare_band5``, a full
+group with a clk_phy pair, 15.4 um (Manhattan) from that centre, and the
+base's own flag stands 15.1 um from ``spare_band5_ff0``.
 
 The group has no OR or OA gate, so the cone is made in inverting logic. The
 flag joins the link condition at the tree's ``~phy_ready_q[7]`` input, which
@@ -1190,7 +1191,7 @@ The flag's next value is then (next[0] | next[1]) & (flag | any
 b2. The fix uses six of the group's ten gates and one flip-flop, and
 ``ff0`` keeps its place on chain 21.
 
-.. list-table:: Routes of ECO 1's flag through ``spare_band5`` (``make base-spare-fixes``, development layouts)
+.. list-table:: Routes of ECO 1's flag through ``spare_band5`` (``make base-spare-fixes``, run release_2_1)
    :header-rows: 1
 
    * - Net
@@ -1200,87 +1201,87 @@ b2. The fix uses six of the group's ten gates and one flip-flop, and
    * - ``~phy_ready_q[0]``, ``[1]``
      - the two flip-flops
      - ``nor0``
-     - 27.2, 26.8
+     - 41.7, 39.2
    * - OR of ``~phy_ready_q[2:5]``
      - the tree's gate
      - ``nor1``
-     - 16.8
+     - 18.7
    * - ``~phy_ready_q[6]``
      - its flip-flop
      - ``nor1``
-     - 7.3
+     - 9.2
    * - ``~phy_ready_q[7]``
      - its flip-flop
      - ``aoi0``
-     - 11.4
+     - 16.0
    * - next[0], next[1]
      - the drivers of the state flip-flops' D
      - ``oai0``
-     - 16.9, 16.4
+     - 18.4, 19.1
    * - b2
      - ``inv0``
      - the link gate
-     - 14.1
+     - 16.0
    * - p, q, b1, flag, r, b2, d
      - inside the group
      -
-     - 0.6 to 4.7
+     - 0.6 to 4.8
    * - All
      -
      -
-     - 153.7
+     - 195.2
 
-.. list-table:: Delays of ECO 1's flag at SS, estimated (``make base-spare-fixes``, development layouts)
+.. list-table:: Delays of ECO 1's flag at SS, estimated (``make base-spare-fixes``, run release_2_1)
    :header-rows: 1
 
    * - Stage
      - Cell (ps)
      - Wire (ps)
-   * - ``phy_ready_q[0]`` clock to QN with the 27.2 um route (6.8 fF)
-     - 98.6
-     - 3.0
-   * - ``phy_ready_q[7]`` clock to QN with the 11.4 um route
-     - 87.9
-     - 1.3
+   * - ``phy_ready_q[0]`` clock to QN with the 41.7 um route (9.4 fF)
+     - 109.7
+     - 6.5
+   * - ``phy_ready_q[7]`` clock to QN with the 16.0 um route
+     - 94.6
+     - 1.9
    * - ``nor0``, ``nand0``
-     - 28.7, 25.0
+     - 32.3, 26.8
      - 0.1 each
    * - ``aoi0``
-     - 28.0 to 34.7
+     - 27.8 to 36.3
      - 0.1
-   * - ``inv0`` into the 14.1 um route to the tree
-     - 26.0
-     - 0.9
+   * - ``inv0`` into the 16.0 um route to the tree
+     - 29.0
+     - 1.4
    * - ``oai0``
-     - 17.3 to 23.8
+     - 17.6 to 25.7
      - 0.2
    * - ``ff0`` clock to QN
      - 77.7
      - 0.4
 
-.. list-table:: Slack of ECO 1's flag, estimated (``make base-spare-fixes``, development layouts)
+.. list-table:: Slack of ECO 1's flag, estimated (``make base-spare-fixes``, run release_2_1)
    :header-rows: 1
 
    * - Path
      - Slack (ps)
    * - ``phy_ready_q[0]`` through ``nor0``, ``nand0`` and ``oai0`` to the flag, SS
-     - +590.3
+     - +564.6
    * - ``phy_ready_q[7]`` through ``aoi0``, ``inv0``, the tree and the state
        logic to the flag, SS
-     - +401.9
+     - +414.8
    * - The state's next value to the flag, SS
-     - +330.4
+     - +359.2
    * - The flag into the link condition, worst at ``u_bond_ctrl.cmd[1]``, SS
-     - +297.9
+     - +301.9
    * - Into the flag, hold at FF
-     - +35.0
+     - +36.2
    * - From the flag through the tree, hold at FF
-     - +45.5
+     - +46.5
 
-Most of what a long route costs falls on its driver. The 27.2 um route from
-``phy_ready_q[0]`` adds 3.0 ps of wire, but the SDFHx1 drives the added load
-slowly and that flip-flop's own paths lose 43 ps. The paths through the
-seven tapped nets lose 15 to 64 ps of slack, and the worst keeps +221.8 ps.
+Most of what a long route costs falls on its driver. The 41.7 um route from
+``phy_ready_q[0]`` adds 6.5 ps of wire, but the SDFHx1 drives the added load
+slowly and that flip-flop's own paths lose 53 ps. The paths through the
+seven tapped nets lose 12 to 55 ps of slack, and the worst keeps +245.9 ps.
 
 Flag into clk_phy in a lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1289,9 +1290,10 @@ The second fix carries a flag from a clk_core flip-flop of the write side to
 clk_phy through a spare pair used as a two-flop synchroniser. The lane's
 clk_phy pairs, in ``spare_phy0`` and ``spare_phy1``, serve for it, and
 ``spare_core0`` and ``spare_core1`` would serve a flag the other way. The
-lane's 699 clk_core flip-flops stand 6.2 um to 40.2 um (Manhattan) from the
-nearest clk_phy ``ff0``, 24.7 um at the median. We worked the farthest, the write port's input register
-``u_buffer.in_data[58]``, 40.2 um from ``spare_phy1_ff0``.
+lane's 699 clk_core flip-flops stand 6.3 um to 40.3 um (Manhattan) from the
+nearest clk_phy ``ff0``, 24.7 um at the median. We worked the farthest, the
+write port's input register ``u_buffer.in_data[58]``, 40.3 um from
+``spare_phy1_ff0``.
 
 The fix moves ``ff0``'s D to the source's QN and ``ff1``'s D to ``ff0``'s
 QN. That net already reaches ``ff1``'s SI through one hold buffer, and the
@@ -1299,30 +1301,30 @@ pair keeps its place on chain 1. The crossing takes the bound of the lane's
 other crossings, ``set_max_delay`` of 833.3 ps with ``-ignore_clock_latency``
 and a false hold path, which the fix adds to the lane's constraints.
 
-.. list-table:: Flag into clk_phy through ``spare_phy1``, estimated (``make base-spare-fixes``, development layouts)
+.. list-table:: Flag into clk_phy through ``spare_phy1``, estimated (``make base-spare-fixes``, run release_2_1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Route from the source's QN to ``ff0``'s D
-     - 40.2 um
+     - 40.3 um
    * - Source clock to QN with the route, SS
-     - 120.7 ps (85.4 ps before the fix and 114.9 ps with it, before
+     - 122.5 ps (87.1 ps before the fix and 116.7 ps with it, before
        derating)
    * - Wire to ``ff0``
      - 6.5 ps
    * - Crossing path against its 833.3 ps bound, SS
-     - 127.1 ps, slack +667.9 ps
+     - 129.0 ps, slack +666.0 ps
    * - ``ff0`` to ``ff1``, SS
-     - 67.6 ps clock to QN, 0.1 ps wire (0.3 um), slack +709.2 ps
+     - 68.0 ps clock to QN, 0.1 ps wire (0.5 um), slack +708.6 ps
    * - ``ff0`` to ``ff1``, hold at FF
-     - +16.0 ps
+     - +16.1 ps
    * - Source's own paths, SS
-     - worst slack +432.3 ps before the fix, +391.4 ps with it
+     - worst slack +468.6 ps before the fix, +435.1 ps with it
 
-The settling time left to the first stage, +709.2 ps beyond setup and
+The settling time left to the first stage, +708.6 ps beyond setup and
 uncertainty, is close to that of the lane's own write-pointer synchroniser
-(+691.8 ps routed). The direct D link holds at FF by 16.0 ps, and must be
+(+682.4 ps routed). The direct D link holds at FF by 16.1 ps, and must be
 timed again at FF on the routed fix, since the scan link beside it needed a
 hold buffer.
 
