@@ -55,3 +55,10 @@ grade_round_7,2026-12-26,bobbin_tpf_1200,detail route,,,,2,,,32ce672,"bonding ou
 grade_round_8,2026-12-26,bobbin_tpf_1200,detail route,-0.0308,-0.0404,-0.0068,3,,,32ce672-draft,"bonding inputs 600 ps, outputs 550 ps, scan_in minimum -10 ps: top adds ten hold buffers on scan_out[1], flat fails; reverted to round 7"
 release_2_0,2026-12-26,tpf_lane_1200,signoff,0.0156,0.0,0.0138,,0,1117.6,9ee3689,"fresh clone: SIGNOFF PASS, then --release SIGNOFF PASS (29 passed, record 16 of 16); IR 0.48%; final DEF equal to the tree's round 7"
 release_2_0,2026-12-26,bobbin_tpf_1200,signoff,0.0614,0.0,0.0136,,0,4257.7,9ee3689,"fresh clone: make signoff --record SIGNOFF PASS at all five levels in 7,008 s, every own check passes, release 1.0/1.1 DEFs equal runs/release_1_1.sha256; flat +36.9 ps SS, +4.1 ps hold FF; IR 0.80%/0.71%, 438.6 mW"
+spares_round_1,2026-12-26,tpf_lane_1200_spares,signoff,0.0226,0.0,0.0139,,0,1137.9,3d47c2c,"first base lane: tie net named like its tie cell refused by the sign-off's netlist reader, renamed spare_<group>_low; then every check but the record passes; 4 groups, chains 703 and 927"
+spares_round_2,2026-12-26,bobbin_tpf_1200_spares,place,,,,,,,27b6f48,"side margin rows 5.56 um against a 5.83 um small group: groups split into two runs; 36 PHY output buffers under the lanes at global placement passed over; 39 groups"
+spares_round_3,2026-12-26,bobbin_tpf_1200_spares,signoff,0.0237,0.0,0.0123,,0,4436.8,27b6f48,"budget views (setup at SS, hold at FF): every check but levels and record passes; IR 0.88%, 440.8 mW; bond_cmd share 340.8 of 500 ps, scan_in[1] min +8.0 ps FF, phy_ready min -4.5 ps SS, -3.2 ps FF"
+spares_round_4,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"budget views with setup and hold at both corners and a 10 ps hold margin: phy_ready min -4.5 ps SS, -2.7 ps FF, every other share held; released settings"
+spares_round_5,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 20 ps early at its minimum in the repair: phy_ready min -3.8 SS, -1.1 FF; repair left the top's own hold at -20.2 ps; reverted"
+spares_round_6,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 30 ps early at its maximum too: minimum held (+34.3 SS, +13.8 FF) but phy_ready share 555.5 of 525 ps; reverted"
+spares_round_7,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 17 ps early at both ends: phy_ready held, phy_tx_data 644.4 of 575 ps, scan_out[1] 689.2 of 675 ps, scan_in[0] min -6.0 ps; reverted to round 4"
