@@ -41,6 +41,27 @@ bobbin_tpf_1200,setup_slack_ns,0.06143
 bobbin_tpf_1200,synth_cells,17842
 bobbin_tpf_1200,timed_endpoints,20859
 bobbin_tpf_1200,wire_length_um,323772
+bobbin_tpf_1200_spares,bench_burst_beats_accepted,1024
+bobbin_tpf_1200_spares,bench_burst_peak_lane_words,142
+bobbin_tpf_1200_spares,bench_bursty_beats_per_1000_cycles,875
+bobbin_tpf_1200_spares,bench_hold_peak_lane_words,257
+bobbin_tpf_1200_spares,bench_input_beats_per_1000_cycles,909
+bobbin_tpf_1200_spares,bench_tlast_beats_per_1000_cycles,909
+bobbin_tpf_1200_spares,bench_window_end_ns,9233
+bobbin_tpf_1200_spares,bench_window_start_ns,2569
+bobbin_tpf_1200_spares,cell_area_um2,4394.65
+bobbin_tpf_1200_spares,core_area_um2,97930
+bobbin_tpf_1200_spares,die_area_um2,99561.1
+bobbin_tpf_1200_spares,excepted_endpoints,410
+bobbin_tpf_1200_spares,exceptions,15
+bobbin_tpf_1200_spares,hold_slack_ns,0.012976
+bobbin_tpf_1200_spares,max_delays_ns,0.8333
+bobbin_tpf_1200_spares,period_ns,0.8333
+bobbin_tpf_1200_spares,power_mw,438.601
+bobbin_tpf_1200_spares,setup_slack_ns,0.036935
+bobbin_tpf_1200_spares,synth_cells,17979
+bobbin_tpf_1200_spares,timed_endpoints,21015
+bobbin_tpf_1200_spares,wire_length_um,328728
 bobbin_tpf_eco1,bench_burst_beats_accepted,1024
 bobbin_tpf_eco1,bench_burst_peak_lane_words,143
 bobbin_tpf_eco1,bench_bursty_beats_per_1000_cycles,875
@@ -90,3 +111,17 @@ tpf_lane_1200,setup_slack_ns,0.01556
 tpf_lane_1200,synth_cells,4977
 tpf_lane_1200,timed_endpoints,7288
 tpf_lane_1200,wire_length_um,41332.9
+tpf_lane_1200_spares,bench_buffer_words,256
+tpf_lane_1200_spares,cell_area_um2,1108.43
+tpf_lane_1200_spares,core_area_um2,3625.24
+tpf_lane_1200_spares,die_area_um2,3890.02
+tpf_lane_1200_spares,excepted_endpoints,256
+tpf_lane_1200_spares,exceptions,12
+tpf_lane_1200_spares,hold_slack_ns,0.014089
+tpf_lane_1200_spares,max_delays_ns,0.8333
+tpf_lane_1200_spares,period_ns,0.8333
+tpf_lane_1200_spares,power_mw,51.7932
+tpf_lane_1200_spares,setup_slack_ns,0.028968
+tpf_lane_1200_spares,synth_cells,4977
+tpf_lane_1200_spares,timed_endpoints,7304
+tpf_lane_1200_spares,wire_length_um,41178.3
