@@ -1,3 +1,82 @@
+Release 2.1
+===========
+
+Release 2.1 of Bobbin-TPF is the 1.2 GHz grade of release 2.0 laid out again
+as a production base with spare cells, as the levels ``tpf_lane_1200_spares``
+and ``bobbin_tpf_1200_spares``. The next functional fix can then be made in
+the metal and via layers alone, keeping every cell, filler and tap in its
+place. Function, RTL, benches, constraints, ports, pins, pin order, outlines,
+register map and every frame and block format are release 2.0's, at the same
+clocks. Release 2.1 supersedes 2.0 for new tape-outs. Its design and figures
+come from commit 5368273; the commits after it add only recorded figures,
+run records, documents, a generated table and the removal of a pending row
+that the release run showed unused.
+
+Base
+----
+
+Each lane holds four spare groups between its register-file columns and the
+top 39 (30 full, 9 small), placed after global placement and before the scan
+stitch (``plan.rst``, Production base with spare cells). A group is two scan
+flip-flops stitched as one unit on an ungated leaf of its clock, ten gates
+(seven in a small group) and a tie cell that holds every input. Gates and tie
+cells are fixed and dont_touch; the flip-flops are free, so repair upsized 20
+of the top's. The lane chains grow to 703 and 927 flip-flops and the top's to
+849 or 848 (``clk_core``), 196 (``clk_phy``) and 167 (``clk_reg``); chains 17
+and 19 no longer invert (``integration.rst``, Release 2.1). The top's repair
+sees the lane through budget views, and on the released layouts every lane
+port's share holds its budget at SS and FF (``lane_budgets.rst``, Spare-cell
+base). The run records are ``runs/spares_2_1_closure.rst`` and
+``runs/release_2_1.rst``.
+
+Runs
+----
+
+All runs were made in a fresh clone of 5368273 with an empty ``build/``, at
+eight threads (run ``release_2_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at all seven levels, every own check passes on each release's layouts, and the rebuilt release 1.0, 1.1 and 2.0 layouts equal their records, 10,557 s
+   * - ``make handoff``, ``handoff-2.0``, ``handoff-1.1``, ``handoff-1.0``
+     - every view of each release written, with its list and release 2.1's spare lists
+   * - ``make cases``
+     - 160 of 160 bad inputs rejected
+   * - ``signoff run signoff/tpf_lane_1200_spares.toml --release``
+     - SIGNOFF PASS, 29 passed, record 16 of 16, on the same build after the record was committed
+   * - ``signoff run signoff/bobbin_tpf_1200_spares.toml --release``
+     - SIGNOFF PASS, 30 passed, record 23 of 23, on the same build after the record was committed
+
+Views
+-----
+
+``make handoff`` writes release 2.1's views into ``build/handoff`` for both
+base levels, of the same kinds as release 2.0's, and adds each level's spare
+list (``tpf_lane/tpf_lane_spares.csv``, ``bobbin_tpf/bobbin_tpf_spares.csv``:
+instance, cell, place, clock, chain and position). ``make handoff-2.0``,
+``handoff-1.1`` and ``handoff-1.0`` write the earlier releases' views into
+folders of their own.
+
+Known limits
+------------
+
+Release 2.0's limits hold, except for its lane port shares and timing
+margins. In addition:
+
+- The base's thinnest margins are hold at FF (+13.0 ps at the top and in
+  flat timing), ``phy_ready``'s minimum share (8.9 ps at FF) and setup at
+  SS (+36.9 ps at the top, +36.6 ps flat).
+- A fix that uses a lane's groups is a lane change in all eight copies, with
+  every view of the lane written again. A pair used as a synchroniser needs
+  its ``ff0`` to ``ff1`` link timed again at FF.
+- No ECO was made on the base. Its fixes in ``plan.rst`` are estimates.
+- The top draws 438.6 mW with an IR drop of 0.80% on VDD and 0.83% on VSS.
+  Both rest on the register file's typical-only model and are estimates.
+
 Release 2.0
 ===========
 
@@ -53,8 +132,8 @@ eight threads (run ``release_2_0``).
 Views
 -----
 
-``make handoff`` writes release 2.0's views into ``build/handoff``, for both
-grade levels, of the same kinds as release 1.0's: GDS (the top's with the
+``make handoff`` wrote release 2.0's views into ``build/handoff`` (now
+``make handoff-2.0`` into ``build/handoff_2_0``), for both grade levels, of the same kinds as release 1.0's: GDS (the top's with the
 lanes merged), LEF (the top's with the notch free), Liberty at SS, TT and FF
 written one corner a session without checks on the reset ports, netlist,
 SPEF, and the SDC of ``func`` and ``shift``. ``make handoff-1.1`` and

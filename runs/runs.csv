@@ -62,3 +62,5 @@ spares_round_4,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,
 spares_round_5,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 20 ps early at its minimum in the repair: phy_ready min -3.8 SS, -1.1 FF; repair left the top's own hold at -20.2 ps; reverted"
 spares_round_6,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 30 ps early at its maximum too: minimum held (+34.3 SS, +13.8 FF) but phy_ready share 555.5 of 525 ps; reverted"
 spares_round_7,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 17 ps early at both ends: phy_ready held, phy_tx_data 644.4 of 575 ps, scan_out[1] 689.2 of 675 ps, scan_in[0] min -6.0 ps; reverted to round 4"
+release_2_1,2026-12-27,tpf_lane_1200_spares,signoff,0.0290,0.0,0.0141,,0,1108.4,5368273,"fresh clone: SIGNOFF PASS, then --release SIGNOFF PASS (29 passed, record 16 of 16); IR 0.48%; 4 spare groups, chains 703 and 927; final DEF equal to the tree's rebuild"
+release_2_1,2026-12-27,bobbin_tpf_1200_spares,signoff,0.0369,0.0,0.0130,,0,4394.6,5368273,"fresh clone: make signoff --record SIGNOFF PASS at all seven levels in 10,557 s, every own check passes, release 1.0/1.1/2.0 DEFs equal their hashes; --release SIGNOFF PASS (30 passed, record 23 of 23); 39 spare groups; every lane port share held; flat +36.6 ps SS, +13.0 ps hold FF; IR 0.80%/0.83%, 438.6 mW"

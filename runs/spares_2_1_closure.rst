@@ -1,5 +1,5 @@
 Spare-cell base, first layouts to sign-off
-=========================================
+==========================================
 
 We took the base's two levels from the grade's sources to signed-off layouts
 in seven rounds. A round rebuilds the lane or the top with

@@ -6,10 +6,58 @@ and stripes each frame over eight bonded 64-bit PHY lanes with 64b/66b
 encoding, scrambling and alignment markers. It is built in ASAP7 as the top
 level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each holding its
 256-word lane buffer on four `fakeregfile_64x64` macros. Releases 1.0 and 1.1
-run `clk_core` and `clk_phy` at 1.0 GHz, and release 2.0 is the same block
-as a 1.2 GHz speed grade.
+run `clk_core` and `clk_phy` at 1.0 GHz, release 2.0 is the same block
+as a 1.2 GHz speed grade, and release 2.1 is that grade laid out again as a
+production base with spare cells.
 
-![routed top level of release 2.0](runs/bobbin_tpf_1200_routed.png)
+![routed top level of release 2.1 with its spare groups marked](runs/bobbin_tpf_1200_spares_routed.png)
+
+## Release 2.1: the grade's production base with spare cells
+
+Release 2.1 is release 2.0's design laid out again with spare cells, as the
+levels `tpf_lane_1200_spares` and `bobbin_tpf_1200_spares`, so that the next
+functional fix can be made in the metal and via layers alone. Every
+requirement of release 2.0 stands at 0.8333 ns, and the RTL, benches,
+constraints, outlines, pins and pin order are the grade's. A spare group
+holds two scan flip-flops and ten gates on a tie cell; each lane has four
+groups and the top 39 (`doc/plan.rst`, Production base with spare cells).
+The groups go in after global placement and before the scan stitch
+(`flow/common/spares.tcl`), and each group's flip-flop pair is stitched as
+one unit. The top's repair sees the lane through budget views, so that it
+holds its share of every lane port within the lane's budget
+(`doc/lane_budgets.rst`, Spare-cell base). The base is built by release
+1.0's make rules in a make of its own (`mk/spares_2_1.mk`), so no input of
+releases 1.0, 1.1 or 2.0's builds changed.
+
+Both base levels are **signed off**. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of 5368273 with an empty `build/` gave SIGNOFF PASS at all
+seven levels with every own check passing on every release's layouts, the
+rebuilt release 1.0 and 1.1 layouts equal to `runs/release_1_1.sha256` and the
+rebuilt release 2.0 layouts equal to `runs/release_2_0.sha256`
+10,557 s; `make cases` then rejected all 160 bad inputs, and `signoff run --release` gave SIGNOFF PASS at both base levels. Its design and figures come from commit 5368273; later
+commits add only records, documents, generated tables and the removal of an
+unused pending row (run `release_2_1`, [runs/release_2_1.rst](runs/release_2_1.rst);
+closure rounds in [runs/spares_2_1_closure.rst](runs/spares_2_1_closure.rst)).
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.029 ns at SS, hold +0.014 ns, IR drop 0.48% of 0.8%, 51.8 mW | `release_2_1`, 5368273 |
+| Top sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS: setup +0.037 ns at SS, hold +0.013 ns, port skew 8.0 ps, clock slew 30.3 ps, DRC and LVS pass | `release_2_1`, 5368273 |
+| Top static IR drop | 1.2% per rail | 0.80% VDD, 0.83% VSS (438.6 mW) | `release_2_1`, 5368273 |
+| Spare groups | lane: every cell within 25 um of a group, every flip-flop within 30 um of a pair of its clock; top: 40 and 40 um | lane 4 groups, 21.5 um and 20.5 um at most; top 39 groups, 37.0 um and 33.7 um at most; ties, clock leaves, pairs, fixed and dont_touch gates pass | `make base-check-spares`, `release_2_1`, 5368273 |
+| Lane port shares | every share within its budget at SS and FF | all 16 port groups within budget and minimum at both corners; least margin `phy_ready`, 8.9 ps above its minimum at FF | `make base-edge-timing`, `release_2_1`, 5368273 |
+| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +36.6 ps at SS (func), hold +13.0 ps at FF | `make base-checks`, `release_2_1`, 5368273 |
+| Scan shift through every chain | every chain flushes at 100 MHz | 2 lane chains (703, 927) and all 23 top chains, as the base's chain table | `make base-checks`, `release_2_1`, 5368273 |
+| Four-state check | no control output unknown after a reset | 23 runs pass | `make base-checks`, `release_2_1`, 5368273 |
+| Bonding loop | at most 5 PHY clocks | 5 on every idle-link stripe of six 200,000-cycle runs | `make base-checks`, `release_2_1`, 5368273 |
+| SLVT share | at most 28% | lane 0.70%, top 6.26% after placement (top 9.06% final) | `make base-checks`, `release_2_1`, 5368273 |
+| Channels between lanes | at most 12 um | 10.21 um | `make base-checks`, `release_2_1`, 5368273 |
+| Lane outline and pins | release 1.0's 62.37 um square and pin table | all 173 signal pins in place; starting utilisation 52.31%, 52.51% with the spares | `make base-checks`, `release_2_1`, 5368273 |
+| Input throughput, burst, buffer | at least 875 beats in 1,000 cycles; 1,024 beats; 256 words | 909, 909, 875; 1,024; 256 | benches, `release_2_1`, 5368273 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | lane 100% / 100%, top 100% / 99.6%; 30 of 30 and 20 of 20 at both levels | sign-off, `release_2_1`, 5368273 |
+| Die area goals | lane at most 3,891 um2, top at most 99,562 um2 | 3,890 and 99,561 | `release_2_1`, 5368273 |
+| Releases 1.0, 1.1 and 2.0 kept | rebuilt layouts equal to their records | every final DEF equal by hash | `make signoff`, `release_2_1`, 5368273 |
+
 
 ## Release 2.0: speed grade at 1.2 GHz
 
@@ -172,7 +220,29 @@ notes are in [doc/release.rst](doc/release.rst) and the integration notes in
 ## What is open
 
 `signoff/pending` has no rows, and no target is open. The known limits of
-every release are in [doc/release.rst](doc/release.rst). Release 2.0 adds:
+every release are in [doc/release.rst](doc/release.rst). Release 2.1 adds:
+
+- The base's thinnest margins are the top's hold at FF (+13.0 ps, also the
+  flat figure), the lane's port share of `phy_ready`'s minimum (8.9 ps at FF)
+  and the top's setup (+36.9 ps at SS, flat +36.6 ps).
+- The top's own run and the flat chip still reference the die pins' budgets
+  to different registers (G8). The budget views hold the lane ports' shares
+  on the released layouts, but the closure rounds show that a change of the
+  top's constraints on one die-pin port moved the others' shares by up to
+  70 ps (`runs/spares_2_1_closure.rst`).
+- Repair upsized 20 of the top's 78 spare flip-flops (to SDFHx2 and SDFHx4),
+  which the spare check allows. A fix that uses a spare pair as a
+  synchroniser must time the direct link from `ff0` to `ff1` again at FF
+  (about +16 ps estimated in the lane).
+- The scan flush benches print a `%Fatal` line after `FLUSH PASS`, because
+  `$fatal` follows `$finish` in the same block and the simulator runs on to
+  it. The verdict counts only the exit code and the `FLUSH PASS` line, so it
+  is not affected; the benches were left as they are.
+- No ECO was made on the base, so the metal-only fix that the base is for is
+  untried. The fixes in `doc/plan.rst` are worked through the groups with
+  estimated parasitics only.
+
+Release 2.0 adds:
 
 - The grade's thinnest margins are flat hold at FF (+4.1 ps, the die pin
   `scan_in[21]` into the top's `lane_phy_rst_n[0]`), the lane's own setup
@@ -303,6 +373,25 @@ models of the bonding protocol (outside CI), release 1.1's included.
 `make formal-survivors` runs the proofs of mutant survivors; all four run
 outside CI.
 
+Release 2.1 runs from the same commands. `make signoff` builds and signs
+off the base first (`signoff-base-lane`, `signoff-base-top`), runs every
+own check on the base's layouts (`base-checks`), the spare check
+(`base-check-spares`) and the lane port share table in strict mode
+(`base-edge-timing`), then builds and signs off releases 1.0, 1.1 and 2.0 as
+before and compares their rebuilt layouts with `runs/release_1_1.sha256` and
+`runs/release_2_0.sha256` (`check-release-2-0-layouts`). `make signoff-2.1`
+runs the base alone. In the run `release_2_1` on eight threads the whole
+`make signoff` took 10,557 s (2 h 56 min): the base about 49 minutes (lane
+6, top 39, own checks 4), release 1.0 about 43, release 1.1 about 39 and
+release 2.0 about 44, as seen from the build's file times. The base's stages are `base-lane-*`
+and `base-top-*` like the grade's, `make base-budget-views` writes the lane's
+budget views for the top, `make base-spare-lists` each level's spare list,
+`make base-spare-fixes` the worked fixes and `make base-top-spare-image` the
+picture above. `make handoff` now writes release 2.1's views with the spare
+lists, and `make handoff-2.0` writes release 2.0's into `build/handoff_2_0`.
+CI (`make test`) runs the `lock`, `design` and `bench` groups of both base
+levels beside the groups of the earlier levels.
+
 Release 2.0 runs from the same commands. `make signoff` builds and signs
 off the grade after release 1.1 (`signoff-grade-lane`, `signoff-grade-top`),
 runs every own check on the grade's layouts (`grade-checks`) and compares the
@@ -320,7 +409,8 @@ constraints and configurations. `make handoff` writes release 2.0's views,
 `make handoff-1.0` release 1.0's, and `make grade-integration-tables` the
 grade's pin and clock tables. `make grade-edge-timing` measures the top's
 share of each lane port budget. `make test` also runs the bench groups of
-both grade levels.
+both grade levels. (At release 2.0, `make handoff` wrote release 2.0's views;
+that is now `make handoff-2.0`.)
 
 Release 1.1 runs from the same commands. `make signoff` goes on from
 release 1.0's top to the ECO: `eco-src` applies the patches in `eco/` to a
@@ -353,6 +443,7 @@ the ECO level's bench group. Stage targets are `lane-synth`,
 | `tb/`, `tests/` | sign-off benches of both levels, unit tests, depth test, formal proofs of mutant survivors, check inputs |
 | `eco/` | release 1.1's patches of the RTL, benches, unit test and models |
 | `constraints/grade_1200/`, `flow/*_1200/` | the 1.2 GHz grade's constraints, flow configurations and release 1.0's lane pin table |
+| `flow/*_1200_spares/`, `constraints/spares_2_1/` | the spare-cell base's flow configurations and insertion hooks, and the share table's allow list |
 | `model/` | Python reference model and the Murphi models |
 | `constraints/`, `flow/`, `mk/` | SDC by level and mode, floorplan, power and hook scripts, make rules |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
