@@ -33,10 +33,11 @@ Both base levels are **signed off**. One `make signoff SIGNOFF_FLAGS=--record`
 from a fresh clone of 5368273 with an empty `build/` gave SIGNOFF PASS at all
 seven levels with every own check passing on every release's layouts, the
 rebuilt release 1.0 and 1.1 layouts equal to `runs/release_1_1.sha256` and the
-rebuilt release 2.0 layouts equal to `runs/release_2_0.sha256`
-10,557 s; `make cases` then rejected all 160 bad inputs, and `signoff run --release` gave SIGNOFF PASS at both base levels. Its design and figures come from commit 5368273; later
-commits add only records, documents, generated tables and the removal of an
-unused pending row (run `release_2_1`, [runs/release_2_1.rst](runs/release_2_1.rst);
+rebuilt release 2.0 layouts equal to `runs/release_2_0.sha256`, in
+10,557 s. `make cases` then rejected all 160 bad inputs, and
+`signoff run --release` gave SIGNOFF PASS at both base levels. The design
+and figures come from commit 5368273; later commits add only records,
+documents, a table generator and the removal of an unused pending row (run `release_2_1`, [runs/release_2_1.rst](runs/release_2_1.rst);
 closure rounds in [runs/spares_2_1_closure.rst](runs/spares_2_1_closure.rst)).
 
 | Target | Requirement | Measured | Run, commit |
