@@ -529,6 +529,16 @@ from west to east.
 Chain 21 held 159 flip-flops in release 1.0 and inverted. Release 1.1 adds the
 controller's drop flag to it, so it holds 160 and passes its data true.
 
+Release 2.1 adds each spare group's flip-flop pair to a chain of its clock, so
+its chains are these:
+
+.. csv-table::
+   :file: ../tests/scan/bobbin_tpf_1200_spares_chains.csv
+   :header-rows: 1
+
+Chains 17 and 19 then hold an even number of flip-flops and pass their data
+true. The spare flip-flops take a tied-low D, so in capture they load 0.
+
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout. The top level's
 figures are those of ``INPUT_DEPTH`` 1.
