@@ -7,7 +7,10 @@ endif
 
 ECO_BUILD ?= build/bobbin_tpf_eco1
 ECO_SRC ?= $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's patches by name: later releases add theirs in eco/ without changing this copy.
+RELEASE_1_1_PATCHES := eco/10_bond_ctrl.patch eco/20_bond_unit.patch eco/30_py_model.patch \
+  eco/40_top_bench.patch eco/50_bond_cycle.patch
+ECO_PATCHES := $(RELEASE_1_1_PATCHES)
 ECO_COPIED := rtl tb model tests/model tests/unit
 ECO_FROZEN_FILES := $(foreach dir,$(ECO_COPIED),$(shell find $(dir) -type f))
 

@@ -31,7 +31,7 @@ grade-lane-image:
 # the grade's build folder by the ECO level's own rule. A timing patch of the grade alone would
 # go in grade_1200/ and be applied after them.
 GRADE_SRC := $(GRADE_TOP_BUILD)/src
-GRADE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade_1200/*.patch))
+GRADE_PATCHES := $(RELEASE_1_1_PATCHES) $(sort $(wildcard grade_1200/*.patch))
 GRADE_TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(wildcard rtl/*.sv)))
 
 grade-src:
