@@ -21,6 +21,7 @@ include mk/grade_1200_edge.mk
 include mk/grade_1200_checks.mk
 include mk/formal.mk
 include mk/spares_2_1.mk
+include mk/release_2_2.mk
 
 SIGNOFF ?= signoff
 JOBS ?= 4
