@@ -481,3 +481,106 @@ scan flush.
        lane. The top's scan flush compares all 23 chains, the 16 lane chains
        among them, with the base's chain table, and the flush shifted a
        walking one through 703 and 927 flip-flops with the parity right.
+
+ECO 2 (release 2.2)
+-------------------
+
+ECO 2's plan (``plan.rst``, ECO 2) was reviewed in the same way, and R1 to
+R4 came with it. The table was written before the first ECO run, so it names
+the test or check for each row and gives no result. Top run ``ready_drop`` is
+the patched top bench (release 2.2's bench patch on top of
+``eco/40_top_bench.patch``) with ``+test=ready_drop``. The broken copies are
+the planted faults ``tests/cases/faults/eco2_*.patch``, and each of them must
+fail that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On an idle running link, ``phy_ready[3]`` is low for one cycle in a
+       free slot. The link condition fails at once, the next state is down,
+       and release 1.1's flag takes only a drop whose next state is not
+       down, so it never sets. The same holds in every TRAIN slot. A bit set
+       on the flag's rise would therefore miss most drops, among them the
+       recovered drop that ECO 2 exists to record.
+     - high
+     - ``READY_DROP`` records every ``clk_phy`` cycle of training or running
+       in which any registered ``phy_ready`` copy is low (``interface.rst``,
+       Ready drop status). P is set from the state flip-flops and an OR of
+       the eight copies' complements, not from the flag
+       (``eco/60_ready_drop_rtl.patch``).
+     - Top run ``ready_drop``: one-cycle drops in a free slot of an idle
+       running link, in a TRAIN slot, in a PAUSE slot, in an AM slot and
+       inside a stripe, each read back as 1 and then as 0. The planted
+       fault that sets P on the flag's rise must fail it.
+   * - R2
+     - A plain incremental route on the routed database also moves
+       neighbours and clock trunks, and there the router cannot lower a
+       net's top layer, because it keeps to the old guides. ECO 1's stage
+       routed 20 nets again for the 16 it was given (run ``release_1_1``).
+       One neighbour moved on ``M5``, or a moved clock trunk, fails the held
+       layers, and every extra net breaks the ``nets_rerouted`` goal.
+     - high
+     - The changed nets are routed in a scratch session read from release
+       2.1's final DEF, with every unchanged net made special so that its
+       wiring stays, on ``M1`` to ``M4`` only. Their wiring is spliced into
+       the patched DEF. A net that only gains a load keeps its wiring and
+       gains a branch on ``M1`` to ``M4``.
+     - The frozen check of the level's sign-off against release 2.1's final
+       top layout, with ``V4`` to ``M9`` held, the base layers, clock tree,
+       ports, pins, pin order and outline kept, no cell added, removed,
+       resized or moved, and ``nets_rerouted`` at most the plan's count of
+       changed nets. The changed-mask list (``make eco2-mask-list``), which
+       compares release 2.2's and 2.1's top GDS layer by layer and fails
+       when a layer outside ``M1`` to ``M4`` and ``V1`` to ``V3`` differs.
+       ``make cases`` gives it a changed held layer, which it must reject.
+   * - R3
+     - The grade's constraints bound the status crossing by the names
+       ``u_regs.u_phy_status_crossing.hold_q*`` and ``copy_q*``. In the
+       layout the hold bit and S are spare flip-flops that keep their
+       ``spare_`` names, so the path between them would have no maximum
+       delay and no false hold. It would be timed as an ordinary ``clk_phy``
+       to ``clk_reg`` path, where twelve ``clk_phy`` periods end 0.4 ps
+       before a ``clk_reg`` edge, and fail setup. The crossings check would
+       report it as unlisted.
+     - high
+     - The ECO's own constraints (``constraints/eco2/bobbin_tpf_eco2.sdc``),
+       read beside the grade's, add a maximum delay of 833.3 ps with clock
+       latency ignored and a false hold path from the hold bit's flip-flop
+       ``spare_band5_ff1`` to S (``spare_reg1_ff0``). The level's crossing
+       table names both in the qualified entry.
+     - The level's timing check at 0.8333 ns at SS and FF, in which the P
+       and hold-bit paths are timed at 0.8333 ns, S's at 10 ns and every new
+       path for hold at FF. The level's crossings check, which must find the
+       path in the qualified entry and no unlisted crossing. The bound's
+       path is quoted in the ECO's record in ``runs/``.
+   * - R4
+     - The register domain leaves reset, and P leaves it two or three
+       ``clk_phy`` cycles later. A drop inside a stripe then sets P, the
+       first launch copies it into the hold bit and clears P, and an S that
+       ignores the first capture after a register reset, as the copy does,
+       never reports it.
+     - medium
+     - S takes every capture. Both sides of the status crossing take the
+       register reset and P is reset with it, so the first capture carries
+       a hold bit loaded after the reset. The copy ignores its first capture
+       because its destination can be reset alone. The specification leaves
+       out a low cycle within three ``clk_phy`` cycles after the end of the
+       reset reaches ``clk_phy``.
+     - Top run ``ready_drop``: a register reset with a drop during it, read
+       back as 0, and a drop in the first snapshot round after it, read back
+       as 1. The planted fault in which S ignores the first capture after a
+       register reset must fail it.
+
+The same run checks the rest of the read rule. Two drops between reads read
+as one 1, a drop that reaches the register as a read is served is returned
+by the next read only, and a write to ``LINK_STATUS``, reads of other
+registers and a data-path reset after a taken drop all leave the bit set. Two
+more planted faults, a read that does not clear and a clear that drops a
+capture of the same cycle, must fail it as well.

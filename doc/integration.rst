@@ -11,7 +11,9 @@ These notes are for release 2.0, the 1.2 GHz speed grade, and for release
 2.0 lays out both levels again with release 1.1's function and keeps release
 1.0's ports, pins and outline. The notes of release 1.0 therefore still hold
 except where a section says otherwise, and the grade's changes are collected
-under Release 2.0.
+under Release 2.0. Release 2.1, the grade's production base with spare
+cells, and release 2.2, a fix in the metal layers of release 2.1's top, have
+sections of their own.
 
 The pin and clock tables are generated from the final layouts and stand in
 ``pins.rst`` and ``clocks.rst``. The committed ones come from the layouts of
@@ -440,6 +442,78 @@ Spare cells
   crossing exceptions of the block's other synchronisers (``set_max_delay``
   of one fast-clock period with ``-ignore_clock_latency`` and a false hold
   path), and its first stage is followed on its chain by the second.
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``READY_DROP``, bit 2 of ``LINK_STATUS``, which records a
+``phy_ready`` drop that the link has already recovered from
+(``interface.rst``, Ready drop status). It is made as ECO 2 on release 2.1's
+routed top, level ``bobbin_tpf_1200_eco2``, in the base's spare cells. Every
+base layer (cells, taps and fill) and every layer from ``V4`` up is release
+2.1's, so only ``M1`` to ``M4`` and ``V1`` to ``V3`` are new masks. The lanes
+are release 2.1's ``tpf_lane_1200_spares`` and are not touched. Ports, pins,
+pin order, outline, clocks and timing budgets are release 2.1's, and the
+notes under Release 2.0 and Release 2.1 hold for it. Their figures were
+measured on the layouts of those releases, and these notes give none
+measured on the ECO layout. Release 2.2 replaces release 2.1 for new
+tape-outs.
+
+The hand-off adds two lists to the views: the masks that differ from release
+2.1's, from a per-layer comparison of the two top GDS files, and the top's
+spare list with every spare marked used or free.
+
+Software
+~~~~~~~~
+
+- Every read of ``LINK_STATUS`` clears bit 2, whatever the reader wanted from
+  it. A driver that polls ``LINK_STATUS`` for the link state, for example
+  while it waits for running after setting ``LINK_ENABLE``, must OR bit 2 of
+  every read into a copy of its own and clear that copy once it has handled
+  the drop. Otherwise one agent must own the register and be its only
+  reader. Two readers, such as a driver and a debugger, split the drops
+  between them, and each sees only the ones its own reads returned.
+- Releases 1.0 to 2.1 read bit 2 as 0. A driver that compares the whole
+  ``LINK_STATUS`` word with a value, such as 0xFF02 for a running link with
+  every ``phy_ready`` high, must mask bit 2 first.
+- A 1 means at least one drop since the previous read. It does not count
+  the drops or name the lane, and the same read can show the link running
+  with every ``phy_ready`` high again.
+- A read served 12 or more ``clk_reg`` cycles (120 ns at 100 MHz) after a
+  drop returns it. Software that makes a drop on purpose and then checks for
+  it must wait that long before it reads.
+- A ``phy_ready`` low while the link is down is not recorded. Software that
+  takes a PHY down on purpose can avoid a report by writing ``LINK_ENABLE``
+  to 0 first and waiting until the link state reads 0.
+
+Resets
+~~~~~~
+
+- ``rst_reg_n`` clears bit 2. A drop before or during the register reset, or
+  within three ``clk_phy`` cycles after the end of the reset reaches
+  ``clk_phy``, is not reported, so a driver that resets the registers must
+  first read ``LINK_STATUS`` if it needs the drops until then. The first read
+  after the reset waits for the register's first snapshot, as in every
+  release, and returns the drops since the reset.
+- ``rst_core_n`` and ``rst_phy_n`` do not clear bit 2, and a drop before a
+  data-path reset is still reported after it. The link is down during a
+  data-path reset, so the reset itself never reads as a drop.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+- The 23 chains and the chain table are release 2.1's. ECO 2's three
+  flip-flops, a ``clk_phy`` spare pair and a ``clk_reg`` spare flip-flop,
+  keep their scan links, but in capture they now load the record's state
+  where release 2.1's spare flip-flops load 0, and the spare gates that ECO
+  2 takes now carry logic. Patterns made for release 2.1 must therefore be
+  made again on release 2.2's netlist.
+- ECO 2 takes a ``clk_phy`` spare pair by the bonding controller, one
+  ``clk_reg`` spare flip-flop by the register block and gates from the
+  groups nearest its logic. ``plan.rst`` (ECO 2) gives each cell with its
+  function. The used cells keep their names, places, masters and placement
+  status, and every other spare is as in release 2.1. Three of the top's
+  four ``clk_reg`` spare flip-flops stay free.
 
 Power
 -----

@@ -434,8 +434,9 @@ next request. ``reg_ack`` stays low while the register domain is in reset.
      - ``LINK_STATUS``
      - RO
      - 0x0
-     - 1:0 link state (0 down, 1 training, 2 running); 15:8 ``phy_ready`` as
-       seen by the controller; other bits 0
+     - 1:0 link state (0 down, 1 training, 2 running); 2 ``READY_DROP``
+       from release 2.2, cleared by a read; 15:8 ``phy_ready`` as seen by
+       the controller; other bits 0
    * - 0x3
      - ``FRAME_COUNT``
      - RO
@@ -463,6 +464,84 @@ next request. ``reg_ack`` stays low while the register domain is in reset.
 - After a register reset, a read of ``LINK_STATUS``, ``FRAME_COUNT`` or
   ``STRIPE_COUNT`` waits for that register's first snapshot, so it is
   acknowledged only while ``clk_core`` and ``clk_phy`` run.
+
+Ready drop status
+^^^^^^^^^^^^^^^^^
+
+Release 2.2 adds ``READY_DROP``, bit 2 of ``LINK_STATUS``. It records that
+the link lost a ``phy_ready``, also when the link has trained again before
+the register is read, which the live fields cannot show. Every other bit and
+register, the ports, the lane and every frame and block format are those of
+release 2.1. In releases 1.0 to 2.1 bit 2 reads as 0.
+
+.. list-table:: ``LINK_STATUS`` in release 2.2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - 1:0
+     - link state
+     - RO
+     - 0 down, 1 training, 2 running
+   * - 2
+     - ``READY_DROP``
+     - RO, cleared by a read of ``LINK_STATUS``
+     - 1 if a low cycle came since the previous read of ``LINK_STATUS`` or
+       since the register reset
+   * - 7:3
+     -
+     -
+     - read as 0
+   * - 15:8
+     - ``phy_ready``
+     - RO
+     - the controller's registered copy, lane ``n`` at bit ``8+n``
+   * - 31:16
+     -
+     -
+     - read as 0
+
+A low cycle is a ``clk_phy`` cycle of training or running in which the
+controller's registered copy of at least one lane's ``phy_ready`` is low.
+Every slot counts (TRAIN, AM, PAUSE, a free slot and every cycle inside a
+stripe), so every drop that the controller acts on is recorded. That
+includes a drop seen in a slot that tests the link. Such a drop takes the
+link down in that slot and never sets release 1.1's held flag (Held
+phy_ready drop), so the flag is no record of it. A low while the link is
+down is not a low cycle.
+
+Any number of low cycles between two reads of ``LINK_STATUS`` give one 1,
+and the read that returns it clears the bit. Writes to ``LINK_STATUS`` and
+reads of other addresses leave it unchanged. A 1 says that at least one drop
+came, not how many, on which lane or when, and the same read can show the
+link running with every ``phy_ready`` high.
+
+``READY_DROP`` is a record, not a snapshot, so the age rule of the other
+status fields does not apply to it. A read is served at the ``clk_reg`` edge
+at which ``reg_ack`` rises, one edge before it completes.
+
+- A read served 12 or more ``clk_reg`` cycles after a low cycle returns 1,
+  unless an earlier read already returned that low cycle. A read served
+  sooner can return it or leave it to the next read.
+- No low cycle is lost, and none is returned by two reads. A low cycle that
+  reaches ``READY_DROP`` at the edge that serves a read is returned by the
+  next read, not by that one.
+
+The ``clk_phy`` side of the record takes the register reset through a
+synchroniser, as the status snapshot does.
+
+- The register reset clears ``READY_DROP``. A low cycle before or during a
+  register reset is not reported. One within three ``clk_phy`` cycles after
+  the end of the reset reaches ``clk_phy`` may go unreported, because the
+  reset leaves the ``clk_phy`` side through a two-stage synchroniser (the
+  register unit bench saw a low in the second such cycle dropped and one in
+  the third reported). Every later low cycle is reported, also one in the
+  first snapshot round after the reset.
+- A data-path reset does not clear ``READY_DROP``, and a low cycle that came
+  before it is still reported. The link is down during the reset, so the
+  reset itself gives no low cycle.
 
 Resets
 ------
@@ -538,6 +617,10 @@ its chains are these:
 
 Chains 17 and 19 then hold an even number of flip-flops and pass their data
 true. The spare flip-flops take a tied-low D, so in capture they load 0.
+
+Release 2.2 keeps these chains. Its record of ``READY_DROP`` uses three spare
+flip-flops (two on ``clk_phy`` and one on ``clk_reg``), and in capture those
+three load their functional value.
 
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The RTL ties
 ``scan_out`` low, and the chains are stitched in the layout. The top level's
@@ -750,7 +833,13 @@ Registers and settings
      - The read returns the older or the newer snapshot. Every bit of a read
        comes from one edge of the source clock, so a count never mixes two
        values, also where it wraps from 0xFFFF_FFFF to 0. Reads of two
-       registers can return snapshots from different moments.
+       registers can return snapshots from different moments. Release 2.2's
+       ``READY_DROP`` is not a snapshot and keeps its own rule (Ready drop
+       status).
+   * - A low cycle reaches ``READY_DROP`` at the edge that serves a
+       ``LINK_STATUS`` read (release 2.2)
+     - The read returns the bit as it stood before that edge, and the bit
+       stays set for the next read, which returns the 1.
    * - A write or read completes while a data-path reset is asserted
      - It is served normally and is not delayed by the reset. A written
        setting reaches the data path with the others when the settings are
@@ -759,7 +848,8 @@ Registers and settings
      - The snapshots go on during the reset. ``FRAME_COUNT`` and
        ``STRIPE_COUNT`` read 0 and ``LINK_STATUS`` reads 0 (link down,
        ``phy_ready`` field 0), subject to the snapshot age given under
-       Registers.
+       Registers. In release 2.2 bit 2 of ``LINK_STATUS`` still returns a
+       low cycle from before the reset.
    * - A request is waiting or being acknowledged when ``rst_reg_n`` falls
      - ``rst_reg_n`` acts at the third ``clk_reg`` edge after it falls. A
        request can still complete at the first three edges, and a write that

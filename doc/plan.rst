@@ -1337,3 +1337,296 @@ wide, with ``flow/common/spare_image.tcl``. The supply mesh, fill and taps
 are hidden, and each group is marked on M9, a filled square for clk_core, a
 ring for clk_phy and a cross for clk_reg. The lanes are abstracts in the
 top, so their groups are marked at the lane plan's centres.
+
+ECO 2 (release 2.2)
+-------------------
+
+Release 2.2 adds ``LINK_STATUS`` bit 2, ``READY_DROP`` (``interface.rst``),
+on release 2.1's routed top and in metal alone. Every cell, tap and fill
+cell of the base keeps its place and size, and every mask from ``V4`` up
+stays as released, so only ``M1`` to ``M4`` and ``V1`` to ``V3`` are new.
+The RTL change is ``eco/60_ready_drop_rtl.patch``, applied with release
+1.1's patches to a copy (``make eco2-src``). Its synthesis with the base's
+script and lane views is the reference for equivalence only (``make
+eco2-synth``). The lanes are release 2.1's, untouched. The figures below
+come from ``make eco2-plan`` on release 2.1's routed top, with the edits
+applied and parasitics estimated from placement.
+
+Structure
+~~~~~~~~~
+
+- In ``clk_phy``, beside the controller, a pending flip-flop P is set in
+  every cycle of training or running (``state != LINK_DOWN``) in which a
+  registered ``phy_ready`` copy is low. It is cleared when the status
+  snapshot launches, unless a set comes in the same cycle, and it takes the
+  register reset in ``clk_phy`` (``phy_handshake_rst_n``), like the
+  handshake.
+- The snapshot's hold register gets a 43rd bit, which takes P at launch and
+  holds otherwise. Like the other 42 it has no reset.
+- In ``clk_reg`` a sticky flip-flop S is set at every capture whose hold bit
+  is 1, cleared at the edge that serves a ``LINK_STATUS`` read unless a
+  capture sets it in the same cycle, and reset by the register reset. S takes
+  the first capture after a register reset too, since P was reset with the
+  handshake and the first hold bit was loaded after the reset.
+- Bit 2 of the read data takes S on a ``LINK_STATUS`` read, under the read
+  data's own reset and serve terms.
+
+The netlist's link condition ORs the eight ``phy_ready`` complements with
+release 1.1's flag in one tree, so no net of it carries "a ``phy_ready``
+low" alone. Three gates rebuild it from the tree's own inputs: the OR of
+``~phy_ready_q[2]`` to ``[5]`` (``_06290_``), the buffered complements of
+copies 0, 1, 6 and 7, and the state's true outputs. The groups have no AND,
+OR or mux, so the logic is written in inverting gates. The flip-flops have
+only ``QN``, so P, the hold bit and S are used inverted where that saves a
+gate. An OAI22 whose two A inputs share one net serves as an OR into an
+inverting output, and an AOI22 whose B inputs share the reset serves as
+the reset's AND.
+
+Spare cells taken
+~~~~~~~~~~~~~~~~~
+
+Twenty cells of four groups, listed with their nets in
+``flow/bobbin_tpf_1200_eco2/used_spares.csv``. The read data flip-flop of bit
+2 moves its ``D`` from the old data (``_05760_``) to the new OR
+(``moved_pins.csv``). No other pin of the base moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instance
+     - Cell
+     - Function
+   * - ``spare_band5``
+     - ``nor0``, ``nor1``, ``nand0``
+     - NOR2x1, NOR2x1, NAND2x1
+     - copies 0 to 6 high, then "a copy of 0 to 6 low"
+   * - ``spare_band5``
+     - ``oai0``
+     - OAI22x1
+     - set term inverted, ``~((state[0] | state[1]) & (low 0-6 | ~phy_ready_q[7]))``
+   * - ``spare_band5``
+     - ``inv0``, ``nand1``
+     - INVx2, NAND2x1
+     - P, and ``~(P & ~launch)``
+   * - ``spare_band5``
+     - ``aoi0``
+     - AOI22x1
+     - P's next state with the handshake reset
+   * - ``spare_band5``
+     - ``ff0``, ``ff1``
+     - SDFHx1
+     - P and the hold bit (``clk_phy``)
+   * - ``spare_band4``
+     - ``oai0``
+     - OAI22x1
+     - hold bit load mux, ``launch ? P : hold``
+   * - ``spare_reg0``
+     - ``nand0``, ``nand1``, ``nor0``, ``inv0``
+     - NAND2x1, NAND2x1, NOR2x1, INVx2
+     - ``LINK_STATUS`` read served, and its complement
+   * - ``spare_reg0``
+     - ``inv1``, ``oai0``
+     - INVx2, OAI22x1
+     - read data bit 2: old data OR (read and S)
+   * - ``spare_reg1``
+     - ``nand0``, ``inv0``
+     - NAND2x1, INVx2
+     - S's clear (a read or the register reset), capture inverted
+   * - ``spare_reg1``
+     - ``oai0``, ``ff0``
+     - OAI22x1, SDFHx1
+     - S's next state, and S (``clk_reg``)
+
+``spare_band5`` stands at (167, 78) um, 15 um from the controller's state
+flip-flops, and ``spare_band4`` at (141, 78) um among the status crossing's
+source flip-flops, where the hold register's load enable and its
+complement run. ``spare_reg0`` at (127, 88) um lies beside the read data
+flip-flop of bit 2, and ``spare_reg1`` at (144, 88) um takes S, the capture
+and the clear.
+
+Left free afterwards: three ``clk_reg`` flip-flops (``spare_reg0_ff0``,
+``spare_reg0_ff1``, ``spare_reg1_ff1``), ``spare_band5``'s ``inv1``, ``xor0``
+and ``buf0``, ``spare_band4`` but its OAI22, ``spare_reg0``'s ``nor1``,
+``aoi0``, ``xor0`` and ``buf0``, ``spare_reg1``'s ``inv1``, ``nand1``, both
+NOR2, ``aoi0``, ``xor0`` and ``buf0``, and every other group whole.
+
+Nets
+~~~~
+
+The changed nets are routed on ``M2`` to ``M4`` (pins on ``M1``). A net
+that only gains loads keeps its wiring and gains a branch, whose length is
+the distance from each new load to the nearest wire of the net on ``M1`` to
+``M4``. A new net's length is its half perimeter. The tie nets of the four
+groups used lose pins and are routed again inside their groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+     - Length (um)
+   * - ``_05721_``
+     - branch
+     - 0.8
+   * - ``_05736_``
+     - branch
+     - 11.8
+   * - ``_05738_``
+     - branch
+     - 11.4
+   * - ``_05739_``
+     - branch
+     - 10.5
+   * - ``_05760_``
+     - rewired
+     - 2.0
+   * - ``_06136_``
+     - branch
+     - 16.9
+   * - ``_06290_``
+     - branch
+     - 18.9
+   * - ``eco2_capture_n``
+     - new
+     - 2.4
+   * - ``eco2_drop_clear``
+     - new
+     - 1.9
+   * - ``eco2_drop_next``
+     - new
+     - 3.8
+   * - ``eco2_drop_set_n``
+     - new
+     - 0.5
+   * - ``eco2_hold_next``
+     - new
+     - 26.9
+   * - ``eco2_pending``
+     - new
+     - 0.8
+   * - ``eco2_pending_kept_n``
+     - new
+     - 1.1
+   * - ``eco2_pending_next``
+     - new
+     - 4.3
+   * - ``eco2_rdata2_next``
+     - new
+     - 5.8
+   * - ``eco2_rdata2_old_n``
+     - new
+     - 2.2
+   * - ``eco2_read_valid_n``
+     - new
+     - 0.3
+   * - ``eco2_ready_01``
+     - new
+     - 0.6
+   * - ``eco2_ready_26``
+     - new
+     - 1.0
+   * - ``eco2_ready_low``
+     - new
+     - 1.9
+   * - ``eco2_status_read``
+     - new
+     - 1.1
+   * - ``eco2_status_read_n``
+     - new
+     - 17.5
+   * - ``eco2_status_request_n``
+     - new
+     - 0.6
+   * - ``net11789``
+     - branch
+     - 9.9
+   * - ``net1245``
+     - branch
+     - 18.8
+   * - ``net1246``
+     - branch
+     - 18.7
+   * - ``net1251``
+     - branch
+     - 4.0
+   * - ``net1278``
+     - branch
+     - 55.0
+   * - ``net2437``
+     - branch
+     - 7.6
+   * - ``net2440``
+     - branch
+     - 14.8
+   * - ``net4474``
+     - branch
+     - 8.2
+   * - ``net4512``
+     - branch
+     - 23.7
+   * - ``net4589``
+     - branch
+     - 6.5
+   * - ``spare_band4_low``
+     - tie
+     - 6.0
+   * - ``spare_band5_low``
+     - tie
+     - 3.7
+   * - ``spare_band5_q0``
+     - branch
+     - 28.3
+   * - ``spare_band5_q1``
+     - branch
+     - 57.6
+   * - ``spare_reg0_low``
+     - tie
+     - 5.5
+   * - ``spare_reg1_low``
+     - tie
+     - 5.3
+   * - ``spare_reg1_q0``
+     - branch
+     - 16.6
+
+That is 41 changed nets, 17 new, 19 with a branch, the four tie nets and
+the old read data of bit 2, with about 435 um of new wire. The count sets
+the level's ``nets_rerouted`` goal at 41, and the cell goals
+(``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``) at
+0.
+
+Timing
+~~~~~~
+
+P and the hold bit are timed at 0.8333 ns, S and the read data at 10 ns,
+with hold at FF on every new path. The hold bit to S is held data like the
+other 42 bits, but it keeps its spare name, so the grade's bounds by
+``hold_q`` and ``copy_q`` miss it. ``constraints/eco2/bobbin_tpf_eco2.sdc``
+adds the same 833.3 ps maximum delay and false hold from
+``spare_band5_ff1`` to ``spare_reg1_ff0``, and the level's crossing table
+lists both in the qualified entry. Estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - P (``spare_band5_ff0``)
+     - 436.4
+     - 35.3
+   * - hold bit (``spare_band5_ff1``)
+     - 310.6
+     - 51.8
+   * - S (``spare_reg1_ff0``), hold bit to S against 833.3 ps
+     - 654.1
+     - 37.7
+   * - read data bit 2
+     - 4401.5
+     - 34.9
+
+The new loads cost the tapped drivers at most 97 ps of their worst slack at
+SS (P's own output ``spare_band5_q0``, from 701.2 to 604.4 ps), and the
+least slack through a tapped driver is 245.9 ps (``_06290_``, from 268.0
+ps).
