@@ -78,10 +78,10 @@ lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 # Every level from its sources to GDS, the sign-off command at each level,
 # and the project's own checks. Runs outside CI; one whole sign-off run at a
 # time, since a run takes most of the machine's memory at the top.
-# Release 2.1's levels go first, so that its layouts are judged before the older releases are
-# rebuilt and compared with their records.
+# Releases 2.1 and 2.2 go first, so that their layouts are judged before the older releases
+# are rebuilt and compared with their records.
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-2.1 signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
+signoff: signoff-2.1 signoff-2.2 signoff-lane signoff-top checks scan-flush-lane scan-flush-top flat-timing \
   lane-check-floorplan lane-check-memory top-check-floorplan check-views top-check-abstract \
   top-abstract-readback
 
@@ -147,3 +147,12 @@ signoff: check-release-2-0-layouts
 cases: check-release-2-0-layouts-case base-check-spares-cases base-checks-cases base-edge-timing-case
 
 signoff-2.1: signoff-base-top base-checks base-check-spares base-edge-timing
+
+# RELEASE 2.2: ECO 2 ON THE BASE
+# The ECO level after the base, with every own check on the ECO layout, the spare check in its
+# ECO form, the changed-mask list and the check that the base rebuilt unchanged.
+.PHONY: signoff-2.2
+signoff: check-release-2-1-layouts
+cases: check-release-2-1-layouts-case eco2-checks-cases eco2-check-spares-cases eco2-mask-list-cases eco2-unit-case
+
+signoff-2.2: signoff-eco2 eco2-checks eco2-check-spares eco2-mask-list eco2-unit

@@ -6,16 +6,25 @@ include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/bobbin_tpf_handoff.
 endif
 
 # RELEASES
-# Release 2.1 is the 1.2 GHz grade's base with spare cells and release 2.0 the grade. Their
-# levels are built in makes of their own (mk/spares_2_1.mk, mk/grade_1200.mk), so their views
-# are taken as those build folders hold them, and make base-lane-handoff, base-top-handoff,
-# grade-lane-handoff and grade-top-handoff write them. Release 2.1 adds each level's spare
-# list. Release 1.1 takes the top from the ECO layout. Releases 2.0, 1.1 and 1.0 stay
-# buildable with make handoff-2.0, handoff-1.1 and handoff-1.0.
-HANDOFF_RELEASE ?= 2.1
+# Release 2.2 is ECO 2 on release 2.1's top, with release 2.1's lane. Release 2.1 is the 1.2 GHz
+# grade's base with spare cells and release 2.0 the grade. Their levels are built in makes of
+# their own (mk/release_2_2.mk, mk/spares_2_1.mk, mk/grade_1200.mk), so their views are taken as
+# those build folders hold them, and make eco2-handoff, base-lane-handoff, base-top-handoff,
+# grade-lane-handoff and grade-top-handoff write them. Release 2.1 adds each level's spare list,
+# and release 2.2 the top's list marked used and free and the changed-mask list. Release 1.1
+# takes the top from the ECO layout. Releases 2.1, 2.0, 1.1 and 1.0 stay buildable with make
+# handoff-2.1, handoff-2.0, handoff-1.1 and handoff-1.0.
+HANDOFF_RELEASE ?= 2.2
 
-ifeq ($(HANDOFF_RELEASE),2.1)
+ifeq ($(HANDOFF_RELEASE),2.2)
 HANDOFF := build/handoff
+HANDOFF_GRADE_LANE := build/tpf_lane_1200_spares
+HANDOFF_GRADE_TOP := build/bobbin_tpf_1200_eco2
+HANDOFF_LANE_TARGET := base-lane-handoff
+HANDOFF_TOP_TARGET := eco2-handoff
+HANDOFF_TOP_CONSTRAINTS := constraints/eco2
+else ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF := build/handoff_2_1
 HANDOFF_GRADE_LANE := build/tpf_lane_1200_spares
 HANDOFF_GRADE_TOP := build/bobbin_tpf_1200_spares
 HANDOFF_LANE_TARGET := base-lane-handoff
@@ -28,7 +37,7 @@ HANDOFF_LANE_TARGET := grade-lane-handoff
 HANDOFF_TOP_TARGET := grade-top-handoff
 endif
 
-ifneq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
+ifneq ($(filter 2.0 2.1 2.2,$(HANDOFF_RELEASE)),)
 HANDOFF_CONSTRAINTS := constraints/grade_1200
 HANDOFF_LANE_VIEWS := $(HANDOFF_GRADE_LANE)/views
 HANDOFF_LANE_ODB := $(HANDOFF_GRADE_LANE)/flow/results/asap7/tpf_lane/base/6_final.odb
@@ -44,15 +53,16 @@ HANDOFF := build/handoff_1_0
 HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
 HANDOFF_TOP_ODB := $(TOP_FINAL_ODB)
 else
-$(error Releases 2.1, 2.0, 1.1 and 1.0 have a hand-off, $(HANDOFF_RELEASE) has none)
+$(error Releases 2.2, 2.1, 2.0, 1.1 and 1.0 have a hand-off, $(HANDOFF_RELEASE) has none)
 endif
 
-ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
+ifeq ($(filter 2.0 2.1 2.2,$(HANDOFF_RELEASE)),)
 HANDOFF_CONSTRAINTS := constraints
 HANDOFF_LANE_VIEWS := $(LANE_VIEWS)
 HANDOFF_LANE_ODB := $(LANE_FINAL_ODB)
 HANDOFF_TOP_LEF := $(HANDOFF_TOP_VIEWS)/bobbin_tpf.lef
 endif
+HANDOFF_TOP_CONSTRAINTS ?= $(HANDOFF_CONSTRAINTS)
 
 # FILES
 HANDOFF_LANE := $(HANDOFF)/tpf_lane
@@ -69,17 +79,36 @@ HANDOFF_TOP_SDC := $(HANDOFF_MODES:%=$(HANDOFF_TOP)/bobbin_tpf_%.sdc)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP)/bobbin_tpf.gds $(HANDOFF_TOP)/bobbin_tpf.lef \
   $(filter-out %.gds,$(HANDOFF_TOP_COPIES)) $(HANDOFF_TOP_SDC)
 
-# Spare lists of release 2.1, written from each level's final layout by the spare check
-ifeq ($(HANDOFF_RELEASE),2.1)
+# Spare lists of release 2.1, written from each level's final layout by the spare check.
+# Release 2.2 keeps the lane's and gives the top's marked used and free, with the changed masks.
+ifneq ($(filter 2.1 2.2,$(HANDOFF_RELEASE)),)
 HANDOFF_LANE_FILES += $(HANDOFF_LANE)/tpf_lane_spares.csv
 HANDOFF_TOP_FILES += $(HANDOFF_TOP)/bobbin_tpf_spares.csv
-HANDOFF_SPARE_LISTS := base-spare-lists
 
 $(HANDOFF_LANE)/tpf_lane_spares.csv: $(HANDOFF_GRADE_LANE)/spares/spare_list.csv
 	mkdir -p $(dir $@)
 	cp $< $@
+endif
+
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_SPARE_LISTS := base-spare-lists
 
 $(HANDOFF_TOP)/bobbin_tpf_spares.csv: $(HANDOFF_GRADE_TOP)/spares/spare_list.csv
+	mkdir -p $(dir $@)
+	cp $< $@
+endif
+
+ifeq ($(HANDOFF_RELEASE),2.2)
+ECO2_SPARE_LIST ?= build/bobbin_tpf_1200_eco2/spares/spare_list.csv
+ECO2_MASK_LIST ?= build/bobbin_tpf_1200_eco2/handoff_masks/changed_masks.csv
+HANDOFF_SPARE_LISTS := base-spare-lists eco2-check-spares eco2-mask-list
+HANDOFF_TOP_FILES += $(HANDOFF_TOP)/bobbin_tpf_changed_masks.csv
+
+$(HANDOFF_TOP)/bobbin_tpf_spares.csv: $(ECO2_SPARE_LIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_TOP)/bobbin_tpf_changed_masks.csv: $(ECO2_MASK_LIST)
 	mkdir -p $(dir $@)
 	cp $< $@
 endif
@@ -126,11 +155,11 @@ $(HANDOFF_TOP)/bobbin_tpf.lef: $(HANDOFF_TOP_LEF) $(HANDOFF_STAMP)
 HANDOFF_TOP_LIBERTY = $(filter-out %/tpf_lane_SS.lib,$(call top_views_liberty,SS)) $(HANDOFF_LANE_VIEWS)/tpf_lane_SS.lib
 
 $(HANDOFF_TOP_SDC): $(HANDOFF_TOP)/bobbin_tpf_%.sdc: $(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef \
-  $(HANDOFF_CONSTRAINTS)/bobbin_tpf_%.sdc $(HANDOFF_CONSTRAINTS)/bobbin_tpf.sdc $(HANDOFF_LANE_VIEWS)/tpf_lane_SS.lib \
+  $(HANDOFF_TOP_CONSTRAINTS)/bobbin_tpf_%.sdc $(HANDOFF_CONSTRAINTS)/bobbin_tpf.sdc $(HANDOFF_LANE_VIEWS)/tpf_lane_SS.lib \
   flow/common/write_mode_sdc.tcl $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_TOP)
 	MODE_LIBERTY="$(HANDOFF_TOP_LIBERTY)" LAYOUT_ODB=$(HANDOFF_TOP_ODB) \
-	LAYOUT_SPEF=$(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef MODE_SDC=$(HANDOFF_CONSTRAINTS)/bobbin_tpf_$*.sdc MODE_SDC_OUT=$@ \
+	LAYOUT_SPEF=$(HANDOFF_TOP_VIEWS)/bobbin_tpf.spef MODE_SDC=$(HANDOFF_TOP_CONSTRAINTS)/bobbin_tpf_$*.sdc MODE_SDC_OUT=$@ \
 	$(PNR_RUN) flow/common/write_mode_sdc.tcl > $(HANDOFF)/bobbin_tpf_$*_sdc.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/bobbin_tpf_$*_sdc.log; rm -f $@; exit 1; }
 
@@ -147,7 +176,7 @@ handoff_current = for file in $(1) $(2); do \
   done
 
 handoff-check:
-ifneq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
+ifneq ($(filter 2.0 2.1 2.2,$(HANDOFF_RELEASE)),)
 	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_LANE_SOURCES),$(HANDOFF_LANE_TARGET))
 	@$(call handoff_current,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_SOURCES),$(HANDOFF_TOP_TARGET))
 	@$(call handoff_current,$(HANDOFF_LANE_ODB),$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_TARGET))
@@ -170,7 +199,7 @@ $(HANDOFF)/handoff.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) | handoff-che
 
 handoff: $(HANDOFF_SPARE_LISTS) handoff-check $(HANDOFF)/handoff.txt
 
-handoff-2.0 handoff-1.1 handoff-1.0:
+handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$(patsubst handoff-%,%,$@)
 
 # BAD INPUTS

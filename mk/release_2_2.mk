@@ -69,7 +69,7 @@ $(ECO2_STAGE)/scratch.def: $(ECO2_START_DEF) $(ECO2_SCRIPTS)
 $(ECO2_STAGE)/bobbin_tpf.def: $(ECO2_STAGE)/scratch.def scripts/def_splice.py
 	$(PYTHON) scripts/def_splice.py --base $(ECO2_START_DEF) --scratch $< \
 	  --rerouted $(ECO2_STAGE)/rerouted.txt --branched $(ECO2_STAGE)/branched.txt \
-	  --output $@ --report $(ECO2_STAGE)/changed_nets.csv
+	  --output $@ --report $(ECO2_STAGE)/changed_nets.csv --marks $(ECO2_STAGE)/new_wiring.txt
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_STAGE)/bobbin_tpf.def $(ECO2_FLOW_DIR)/load.tcl $(ECO2_BASE_RESULTS)/6_1_fill.sdc $(ECO2_SDC)
 	mkdir -p $(ECO2_RESULTS)
@@ -96,18 +96,86 @@ ECO2_FLOW = $(FLOW_MAKE) \
   TOP_LANE_LIB_FAST=$(abspath $(ECO2_LANE_VIEWS)/tpf_lane_FF.lib) \
   DONT_USE_CELLS='$(TOP_FLOW_DONT_USE)'
 
+# Not in the hand-off make, whose release 1.0 rules serve the same files
+ifneq ($(TOP_BUILD),$(ECO2_BUILD))
 $(ECO2_FINAL)/bobbin_tpf.gds: $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_LANE_VIEWS)/tpf_lane.gds
 	$(ECO2_FLOW) CORNERS='slow fast' ADDITIONAL_GDS=$(abspath $(ECO2_LANE_VIEWS)/tpf_lane.gds) GDS_ALLOW_EMPTY='fake.*' \
 	  do-6_report do-gds
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 	mkdir -p $(ECO2_FINAL)
 	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/bobbin_tpf.def
 	cp $(ECO2_RESULTS)/6_final.gds $@
 
 $(ECO2_FINAL)/bobbin_tpf.def $(addprefix $(ECO2_RESULTS)/6_final.,odb def v sdc gds): $(ECO2_FINAL)/bobbin_tpf.gds
 	test -f $@
+endif
 
 .PHONY: eco2-final
 eco2-final: $(ECO2_FINAL)/bobbin_tpf.gds
+
+# VIEWS AND HAND-OFF OF THE ECO LAYOUT
+# Release 1.0's rules in a make of their own with the level's folders. The final stage's files
+# are taken as built (-o), so that this make never reaches back into the layout flow. The
+# views' constraints are the grade's with the ECO's own.
+ECO2_FLOW_SDC := $(ECO2_BUILD)/constraints/bobbin_tpf.sdc
+ECO2_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO2_BUILD) TOP_SDC=$(ECO2_FLOW_SDC) \
+  TOP_CONFIG=$(ECO2_FLOW_DIR)/config.mk TOP_RTL='$(ECO2_TOP_RTL)' TOP_LANE_VIEWS=$(BASE_LANE_BUILD)/views \
+  ABSTRACT_BUILD=$(ECO2_BUILD)/abstract \
+  $(addprefix -o ,$(ECO2_FINAL)/bobbin_tpf.gds $(addprefix $(ECO2_RESULTS)/6_final.,odb def v sdc gds) \
+    $(ECO2_FINAL)/bobbin_tpf.def $(ECO2_NETLIST) $(ECO2_BUILD)/lane_views/tpf_lane.lef $(ECO2_BUILD)/lane_views/tpf_lane_SS.lib)
+
+$(ECO2_FLOW_SDC): $(GRADE_CONSTRAINTS)/bobbin_tpf.sdc $(ECO2_SDC)
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+.PHONY: eco2-handoff
+eco2-handoff: eco2-synth eco2-final $(ECO2_FLOW_SDC)
+	$(ECO2_TOP_MAKE) top-handoff
+
+# RELEASE 2.1 KEPT
+# The rebuilt base lane and top must equal release 2.1's layouts by the hashes taken from the
+# rebuild of its release commit (runs/release_2_1.rst).
+RELEASE_2_1_HASHES := runs/release_2_1.sha256
+
+.PHONY: check-release-2-1-layouts check-release-2-1-layouts-case
+
+check-release-2-1-layouts: base-lane-final base-top-final
+	sha256sum --check $(RELEASE_2_1_HASHES)
+
+# A hash list with one changed digit must fail.
+check-release-2-1-layouts-case:
+	@mkdir -p build/checks/cases
+	@if sha256sum --check tests/cases/eco2/release_2_1_changed.sha256 > build/checks/cases/release_2_1_layouts.log 2>&1; then \
+	  echo "CASE FAIL release_2_1_layouts: the changed hash passed"; exit 1; \
+	elif ! grep -q "tpf_lane_1200_spares/final/tpf_lane.def: FAILED" build/checks/cases/release_2_1_layouts.log; then \
+	  echo "CASE FAIL release_2_1_layouts: failed without the expected miss"; cat build/checks/cases/release_2_1_layouts.log; exit 1; \
+	else \
+	  echo "CASE PASS release_2_1_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_2_1_layouts.log)"; \
+	fi
+
+# SIGN-OFF OF THE ECO LEVEL
+# On a built base: the level's own layout, views and sign-off run.
+.PHONY: signoff-eco2 bench-eco2
+signoff-eco2: eco2-src eco2-synth eco2-final eco2-handoff
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bobbin_tpf_1200_eco2_full
+
+# The sign-off groups that CI runs
+bench-eco2: eco2-src
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_eco2.toml --only lock,design,bench -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200_eco2.bench
+
+# PICTURE
+# The whole top and the cone, from x 110 to 185 um and y 62 to 96 um
+ECO2_IMAGE := $(ECO2_FINAL)/bobbin_tpf_eco2.png
+ECO2_CONE_IMAGE := $(ECO2_FINAL)/bobbin_tpf_eco2_cone.png
+
+.PHONY: eco2-image
+eco2-image: $(ECO2_FINAL)/bobbin_tpf.def
+	IMAGE_LEF='$(ECO2_LEFS)' IMAGE_DEF=$(ECO2_FINAL)/bobbin_tpf.def IMAGE_MARKS=$(ECO2_STAGE)/new_wiring.txt \
+	IMAGE_SPARES=$(ECO2_SPARES) IMAGE_PNG=$(abspath $(ECO2_IMAGE)) IMAGE_CONE_PNG=$(abspath $(ECO2_CONE_IMAGE)) \
+	IMAGE_AREA='110 62 185 96' $(IMAGE_RUN) $(ECO2_FLOW_DIR)/image.tcl > $(ECO2_FINAL)/image.log 2>&1 \
+	  || { tail -n 5 $(ECO2_FINAL)/image.log; exit 1; }
+	grep '^ECO2 image' $(ECO2_FINAL)/image.log
 
 # PLAN FIGURES
 # Route lengths, changed nets and estimated slack of the ECO's paths on release 2.1's routed

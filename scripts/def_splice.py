@@ -52,6 +52,15 @@ def connections(entry):
     return re.findall(r'\( (\S+) (\S+) \)', head)
 
 
+def segments(path):
+    """Centre lines of one routed path: ( x y ) points, '*' repeating the last value."""
+    points = []
+    for x, y in re.findall(r'\( (\S+) (\S+)(?: \S+)? \)', path):
+        last = points[-1] if points else (None, None)
+        points.append((int(last[0]) if x == '*' else int(x), int(last[1]) if y == '*' else int(y)))
+    return [(a[0], a[1], b[0], b[1]) for a, b in zip(points, points[1:])]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True)
@@ -60,6 +69,7 @@ def main():
     parser.add_argument('--branched', required=True, help='file of nets that gain a branch')
     parser.add_argument('--output', required=True)
     parser.add_argument('--report', required=True)
+    parser.add_argument('--marks', help='centre lines of the new wiring, for the picture')
     args = parser.parse_args()
 
     base = open(args.base).read()
@@ -73,6 +83,7 @@ def main():
 
     replaced = {}
     added = []
+    new_paths = []
     report = []
     used_vias = set()
     for name in rerouted:
@@ -86,6 +97,7 @@ def main():
         else:
             added.append(entry)
         report.append(f'{name},rerouted,{len(routing(entry))}')
+        new_paths.extend(routing(entry))
         used_vias.update(re.findall(r' (\S+)$', ' '.join(routing(entry))))
 
     for name in branched:
@@ -111,6 +123,7 @@ def main():
                   + ''.join(f'\n      NEW {path}' for path in paths) + ' ;\n')
         replaced[name] = joined
         report.append(f'{name},branched,{len(paths)}')
+        new_paths.extend(paths)
         used_vias.update(path.split()[-1] for path in paths)
 
     for name in used_vias:
@@ -134,6 +147,11 @@ def main():
     with open(args.report, 'w') as handle:
         handle.write('net,change,paths\n')
         handle.write('\n'.join(sorted(report)) + '\n')
+    if args.marks:
+        with open(args.marks, 'w') as handle:
+            for path in new_paths:
+                for x0, y0, x1, y1 in segments(path):
+                    handle.write(f'{x0} {y0} {x1} {y1}\n')
     print(f'SPLICE {len(rerouted)} nets routed anew, {len(branched)} branched, {len(added)} added, '
           f'{count} nets in all')
 
