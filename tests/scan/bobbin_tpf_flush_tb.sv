@@ -50,14 +50,16 @@ module bobbin_tpf_flush_tb;
   );
 
   // VERDICT
-  // done starts from a random value, so only its rising edge counts.
+  // done starts from a random value, so only its rising edge counts. $finish lets the block
+  // run on to the end of the time step, so the failure stays in the else branch.
   initial begin
     @(posedge done);
     if (passed) begin
       $display("FLUSH PASS: bobbin_tpf, 23 chains");
       $finish;
+    end else begin
+      $fatal(1, "FLUSH FAIL: bobbin_tpf");
     end
-    $fatal(1, "FLUSH FAIL: bobbin_tpf");
   end
 
 endmodule

@@ -101,8 +101,10 @@ fi
 
 # RUNS
 # Every run starts from a different random state of the flops and sends its own sequence.
-# A run passes only with a result line for every chain. Shifted flops drive the register
-# files' read enables, so their read check is turned off.
+# A run passes only with a result line for every chain and no failure line anywhere in its
+# log. Shifted flops drive the register files' read enables, so their read check is turned
+# off.
+failure_lines=(-e "%Fatal" -e "%Error" -e "FLUSH FAIL")
 passed=0
 failed=0
 for seed in $seeds; do
@@ -111,12 +113,14 @@ for seed in $seeds; do
     +verilator+rand+reset+2 +regfile_unchecked > "$log" 2>&1
   code=$?
   results=$(grep -c "^FLUSH chain [0-9]*: [0-9]* scan flops" "$log")
-  if [ "$code" -eq 0 ] && grep -q "^FLUSH PASS" "$log" && [ "$results" -eq "$index" ]; then
+  if [ "$code" -eq 0 ] && grep -q "^FLUSH PASS" "$log" && [ "$results" -eq "$index" ] \
+      && ! grep -q "${failure_lines[@]}" "$log"; then
     passed=$((passed + 1))
     grep -h "^FLUSH chain" "$log" | sed "s/^/seed $seed: /"
   else
     failed=$((failed + 1))
     grep -h "^FLUSH" "$log" | sed "s/^/seed $seed: /"
+    grep -h "${failure_lines[@]}" "$log" | grep -v "^FLUSH" | sed "s/^/seed $seed: /"
   fi
 done
 

@@ -46,14 +46,16 @@ module tpf_lane_flush_tb;
   );
 
   // VERDICT
-  // done starts from a random value, so only its rising edge counts.
+  // done starts from a random value, so only its rising edge counts. $finish lets the block
+  // run on to the end of the time step, so the failure stays in the else branch.
   initial begin
     @(posedge done);
     if (passed) begin
       $display("FLUSH PASS: tpf_lane, 2 chains");
       $finish;
+    end else begin
+      $fatal(1, "FLUSH FAIL: tpf_lane");
     end
-    $fatal(1, "FLUSH FAIL: tpf_lane");
   end
 
 endmodule
