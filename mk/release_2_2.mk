@@ -114,15 +114,16 @@ endif
 eco2-final: $(ECO2_FINAL)/bobbin_tpf.gds
 
 # VIEWS AND HAND-OFF OF THE ECO LAYOUT
-# Release 1.0's rules in a make of their own with the level's folders. The final stage's files
-# are taken as built (-o), so that this make never reaches back into the layout flow. The
-# views' constraints are the grade's with the ECO's own.
+# Release 1.0's rules in a make of their own with the level's folders. The route stage and the
+# copies made for synthesis are taken as built (-o), so that this make never reaches back into
+# the layout flow, while a newer final layout still brings the views up to date. The views'
+# constraints are the grade's with the ECO's own.
 ECO2_FLOW_SDC := $(ECO2_BUILD)/constraints/bobbin_tpf.sdc
 ECO2_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO2_BUILD) TOP_SDC=$(ECO2_FLOW_SDC) \
   TOP_CONFIG=$(ECO2_FLOW_DIR)/config.mk TOP_RTL='$(ECO2_TOP_RTL)' TOP_LANE_VIEWS=$(BASE_LANE_BUILD)/views \
   ABSTRACT_BUILD=$(ECO2_BUILD)/abstract \
-  $(addprefix -o ,$(ECO2_FINAL)/bobbin_tpf.gds $(addprefix $(ECO2_RESULTS)/6_final.,odb def v sdc gds) \
-    $(ECO2_FINAL)/bobbin_tpf.def $(ECO2_NETLIST) $(ECO2_BUILD)/lane_views/tpf_lane.lef $(ECO2_BUILD)/lane_views/tpf_lane_SS.lib)
+  $(addprefix -o ,$(ECO2_RESULTS)/5_route.odb $(ECO2_NETLIST) \
+    $(addprefix $(ECO2_BUILD)/lane_views/tpf_lane,.gds .lef _SS.lib _FF.lib))
 
 $(ECO2_FLOW_SDC): $(GRADE_CONSTRAINTS)/bobbin_tpf.sdc $(ECO2_SDC)
 	mkdir -p $(dir $@)
