@@ -178,6 +178,16 @@ eco2-image: $(ECO2_FINAL)/bobbin_tpf.def
 	  || { tail -n 5 $(ECO2_FINAL)/image.log; exit 1; }
 	grep '^ECO2 image' $(ECO2_FINAL)/image.log
 
+# NEW PATHS ON THE ECO LAYOUT
+# The slack of the ECO's paths with the extracted parasitics, for the run record.
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_FINAL)/bobbin_tpf.def
+	PATHS_SLOW_LIBERTY="$(call eco2_liberty,SS)" PATHS_FAST_LIBERTY="$(call eco2_liberty,FF)" \
+	PATHS_ODB=$(ECO2_RESULTS)/6_final.odb PATHS_SPEF=$(ECO2_FINAL)/bobbin_tpf.spef \
+	PATHS_SDC="$(GRADE_CONSTRAINTS)/bobbin_tpf_func.sdc $(ECO2_SDC)" PATHS_REPORT=$(ECO2_STAGE)/paths.txt \
+	$(PNR_RUN) $(ECO2_FLOW_DIR)/paths.tcl > $(ECO2_STAGE)/paths.log 2>&1 || { tail -n 20 $(ECO2_STAGE)/paths.log; exit 1; }
+	cat $(ECO2_STAGE)/paths.txt
+
 # PLAN FIGURES
 # Route lengths, changed nets and estimated slack of the ECO's paths on release 2.1's routed
 # top, for the plan. Nothing is written back.
