@@ -13,6 +13,10 @@ rebuilt release 2.0 layouts with ``runs/release_2_0.sha256``. The hashes of
 release 2.0 were taken from the final DEFs of run ``release_2_0``, the
 rebuild of its release commit 9ee3689 from a clean checkout.
 
+The final DEFs of this run's base lane and top are release 2.1's record:
+their hashes are kept in ``runs/release_2_1.sha256``, against which ``make
+signoff`` compares the rebuilt base from release 2.2 on.
+
 .. list-table::
    :header-rows: 1
 
