@@ -78,7 +78,7 @@
       "+test=burst +seed=3",
       "+test=bursty +seed=4",
       "+test=link_hold +seed=5",
-      "+test=lane_drop +seed=6",
+      "+test=ready_drop +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8",
       "+test=reset_transfer +seed=9",

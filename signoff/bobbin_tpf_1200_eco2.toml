@@ -129,3 +129,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 41
+
+# PLANTED FAULTS
+# Broken copies of the patched RTL that the top bench must reject (R1, R4 and the read rule).
+[[fault]]
+name = "ready_drop_on_flag_rise"
+patch = "tests/cases/faults/eco2_flag_rise.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_drop_first_capture_ignored"
+patch = "tests/cases/faults/eco2_first_capture.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_drop_read_keeps"
+patch = "tests/cases/faults/eco2_read_keeps.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_drop_clear_wins"
+patch = "tests/cases/faults/eco2_clear_wins.patch"
+fails = "bench"
