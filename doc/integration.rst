@@ -27,16 +27,22 @@ be compared with the committed tables first. The grade's tables are
 Views
 -----
 
-``make handoff`` gathers every view of release 2.0 into ``build/handoff``
-and lists each file with its size and hash in ``build/handoff/handoff.txt``,
-with the commit it was built from and any tracked file that differed from
-that commit. The grade's levels are built in makes of their own, so the
-views are taken as the grade's build folders hold them. ``make
-grade-lane-handoff`` writes the lane's into ``build/tpf_lane_1200/views``,
-and ``make grade-top-handoff`` the top's into ``build/bobbin_tpf_1200/views``
-and its abstract into ``build/bobbin_tpf_1200/abstract``. ``make handoff``
-stops if one of them is missing or older than the final layout it was
-written from, or if the top's layout is older than the lane's.
+``make handoff`` gathers every view of the newest release, 2.2, into
+``build/handoff`` and lists each file with its size and hash in
+``build/handoff/handoff.txt``, with the commit it was built from and any
+tracked file that differed from that commit. The lane is release 2.1's
+(``make base-lane-handoff`` writes its views into
+``build/tpf_lane_1200_spares/views``), and ``make eco2-handoff`` writes the
+ECO top's into ``build/bobbin_tpf_1200_eco2/views`` and its abstract into
+``build/bobbin_tpf_1200_eco2/abstract``. Release 2.2 adds the top's spare
+list marked used and free (``bobbin_tpf/bobbin_tpf_spares.csv``) and the
+changed-mask list (``bobbin_tpf/bobbin_tpf_changed_masks.csv``), and its
+mode constraints carry the ECO's own bound from the hold bit to the sticky
+bit. ``make handoff`` stops if a view is missing or older than the final
+layout it was written from, or if the top's layout is older than the lane's.
+``make handoff-2.1`` writes release 2.1's views into ``build/handoff_2_1``
+and ``make handoff-2.0`` release 2.0's into ``build/handoff_2_0``, from the
+build folders of those levels in the same way.
 
 ``make handoff-1.1`` writes release 1.1's views the same way into
 ``build/handoff_1_1``, the top from the ECO layout, and ``make handoff-1.0``

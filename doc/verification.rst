@@ -797,6 +797,42 @@ lane's commands from the controller in ``rtl/``, which is release 1.0's, so
 those runs drive the lane as release 1.0's controller does. ``make cases``
 rejects a bad input of the grade for each of these checks.
 
+Release 2.2
+-----------
+
+The ECO level runs the base's top bench with release 2.2's patch
+(``eco/70_ready_drop_bench.patch``) on the patched copy
+(``build/bobbin_tpf_1200_eco2/src``). The bench's model carries
+``READY_DROP``: at every ``LINK_STATUS`` read bit 2 must be what the record
+of low cycles allows, where a low cycle within 12 ``clk_reg`` cycles of the
+read may be returned by that read or the next, a low cycle older than that
+must be returned, and no low cycle may be returned twice. The sign-off
+allows 12 runs, so the ``ready_drop`` run takes the place of ``lane_drop``.
+It first runs the directed cases and then every drop of ``lane_drop``:
+
+- one-cycle drops in a free slot of an idle running link, in a TRAIN slot,
+  a PAUSE slot and an AM slot and inside a stripe, each read back as 1 and
+  then 0 (R1)
+- two drops between reads, read as one 1
+- a drop that reaches the register at the edge that serves a read, returned
+  by the next read only
+- a write to ``LINK_STATUS`` and reads of the other registers, which leave
+  the bit set
+- a register reset with a drop during it (read as 0) and a drop in the first
+  snapshot round after it (read as 1, R4)
+- a data-path reset after a taken drop (still 1)
+
+Four broken copies of the patched RTL are planted faults at the level
+(``tests/cases/faults/eco2_*.patch``) and each must fail the bench: P set on
+the rise of release 1.1's held flag, S ignoring the first capture after a
+register reset, a read that does not clear, and a clear that wins over a
+capture of the same cycle. The register unit bench (``make eco2-unit``,
+``eco/90_ready_drop_unit.patch``) checks bit 2 against its own reference over
+random traffic and directed reads on the capture edge, and rejects three
+broken register copies (``make eco2-unit-case``). The Python reference model
+(``eco/80_ready_drop_py_model.patch``, ``make eco2-model-test``) has 25 tests
+of the bit. Coverage and mutants run at the level in its sign-off.
+
 Open points
 -----------
 
