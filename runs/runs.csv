@@ -64,3 +64,7 @@ spares_round_6,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,
 spares_round_7,2026-12-27,bobbin_tpf_1200_spares,detail route,,,,,,,pre-5368273,"phy_ready die budget 17 ps early at both ends: phy_ready held, phy_tx_data 644.4 of 575 ps, scan_out[1] 689.2 of 675 ps, scan_in[0] min -6.0 ps; reverted to round 4"
 release_2_1,2026-12-27,tpf_lane_1200_spares,signoff,0.0290,0.0,0.0141,,0,1108.4,5368273,"fresh clone: SIGNOFF PASS, then --release SIGNOFF PASS (29 passed, record 16 of 16); IR 0.48%; 4 spare groups, chains 703 and 927; final DEF equal to the tree's rebuild"
 release_2_1,2026-12-27,bobbin_tpf_1200_spares,signoff,0.0369,0.0,0.0130,,0,4394.6,5368273,"fresh clone: make signoff --record SIGNOFF PASS at all seven levels in 10,557 s, every own check passes, release 1.0/1.1/2.0 DEFs equal their hashes; --release SIGNOFF PASS (30 passed, record 23 of 23); 39 spare groups; every lane port share held; flat +36.6 ps SS, +13.0 ps hold FF; IR 0.80%/0.83%, 438.6 mW"
+eco2_route_1,2026-12-27,bobbin_tpf_1200_eco2,eco route,,,,,,,pre-250709f,"scratch route from release 2.1's DEF with every other net special and the 19 tapped nets left routed: the router routed anew the 7 tapped nets with wire above M4; dropped"
+eco2_route_2,2026-12-27,bobbin_tpf_1200_eco2,eco route,,,,,0,,250709f,"a branch net to a pin over each tapped net's wire: 41 nets changed (22 anew, 19 branched), 483 um of global route; the 55 router violations left all lie between a held net and its own branch"
+eco2_try1,2026-12-27,bobbin_tpf_1200_eco2,signoff,,,,,,,250709f,"--only frozen,goals,equiv,crossings,structure: all four pass; frozen 16 of 16 with V4 to M9 held, nets_rerouted 41, cells added/removed/moved/resized 0"
+eco2_try2,2026-12-27,bobbin_tpf_1200_eco2,signoff,0.0369,0.0,0.0130,,0,4394.6,250709f,"whole run with the locked bench only: layout, timing and logic checks pass (DRC, LVS, IR 0.82%); bench, coverage, mutants and gatesim fail where the locked bench reads LINK_STATUS bit 2 as 0; levels fails on the working tree's older lane report"
