@@ -85,7 +85,7 @@ followed by the drops of lane_drop.
      wait_running("power-on");
      stream(100, KEEP_FULL, 10);
      for (int round = 0; round < 8; round++) begin
-@@ -1432,6 +1455,253 @@
+@@ -1432,6 +1455,261 @@
      reset_drop_case("idle link, data-path reset with the flag set");
    endtask
  
@@ -235,15 +235,23 @@ followed by the drops of lane_drop.
 +  endtask
 +
 +  // REGISTER RESETS
-+  // A drop just before a register reset and one during it are not reported.
++  // A drop before a register reset, already in READY_DROP or still on its way, and one
++  // during the reset are not reported.
 +  task automatic register_reset_drops();
 +    wait_running("a drop");
++    core_cycles(100);
++    drop_now(8'h80);
++    repeat (DROP_READ_CYCLES + 1) @(posedge clk_reg);
++    pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS);
++    wait_running("a drop before a register reset");
++    read_back("drop taken before a register reset", 0);
++
 +    core_cycles(100);
 +    drop_now(8'h08);
 +    repeat (2) @(posedge clk_reg);
 +    pulse_resets(0, 0, 1, 0.0, REG_RESET_MIN_NS);
 +    wait_running("a drop before a register reset");
-+    read_back("drop before a register reset", 0);
++    read_back("drop just before a register reset", 0);
 +
 +    core_cycles(100);
 +    fork
@@ -339,7 +347,7 @@ followed by the drops of lane_drop.
    // the IDLE_CLOSE value in force, probed with gaps of value-1 and value
    task automatic probe_idle_close(int value);
      add_bytes(200);
-@@ -2104,6 +2374,8 @@
+@@ -2104,6 +2382,8 @@
          phy_ppm = -900;
          limit = 150000.0;
        end
@@ -348,7 +356,7 @@ followed by the drops of lane_drop.
        default: ;
      endcase
  
-@@ -2148,6 +2420,8 @@
+@@ -2148,6 +2428,8 @@
          test_link_hold();
        "lane_drop":
          test_lane_drop();
@@ -357,7 +365,7 @@ followed by the drops of lane_drop.
        "registers":
          test_registers();
        "resets":
-@@ -2165,6 +2439,16 @@
+@@ -2165,6 +2447,16 @@
      endcase
  
      core_cycles(50);
