@@ -151,3 +151,8 @@ fails = "bench"
 name = "ready_drop_clear_wins"
 patch = "tests/cases/faults/eco2_clear_wins.patch"
 fails = "bench"
+
+[[fault]]
+name = "ready_drop_sticky_without_reset"
+patch = "tests/cases/faults/eco2_sticky_no_reset.patch"
+fails = "bench"
