@@ -41,6 +41,27 @@ bobbin_tpf_1200,setup_slack_ns,0.06143
 bobbin_tpf_1200,synth_cells,17842
 bobbin_tpf_1200,timed_endpoints,20859
 bobbin_tpf_1200,wire_length_um,323772
+bobbin_tpf_1200_eco2,bench_burst_beats_accepted,1024
+bobbin_tpf_1200_eco2,bench_burst_peak_lane_words,142
+bobbin_tpf_1200_eco2,bench_bursty_beats_per_1000_cycles,875
+bobbin_tpf_1200_eco2,bench_hold_peak_lane_words,257
+bobbin_tpf_1200_eco2,bench_input_beats_per_1000_cycles,909
+bobbin_tpf_1200_eco2,bench_tlast_beats_per_1000_cycles,909
+bobbin_tpf_1200_eco2,bench_window_end_ns,9233
+bobbin_tpf_1200_eco2,bench_window_start_ns,2569
+bobbin_tpf_1200_eco2,cell_area_um2,4394.65
+bobbin_tpf_1200_eco2,core_area_um2,97930
+bobbin_tpf_1200_eco2,die_area_um2,99561.1
+bobbin_tpf_1200_eco2,excepted_endpoints,414
+bobbin_tpf_1200_eco2,exceptions,17
+bobbin_tpf_1200_eco2,hold_slack_ns,0.012976
+bobbin_tpf_1200_eco2,max_delays_ns,0.8333
+bobbin_tpf_1200_eco2,period_ns,0.8333
+bobbin_tpf_1200_eco2,power_mw,438.205
+bobbin_tpf_1200_eco2,setup_slack_ns,0.036935
+bobbin_tpf_1200_eco2,synth_cells,17676
+bobbin_tpf_1200_eco2,timed_endpoints,21021
+bobbin_tpf_1200_eco2,wire_length_um,329119
 bobbin_tpf_1200_spares,bench_burst_beats_accepted,1024
 bobbin_tpf_1200_spares,bench_burst_peak_lane_words,142
 bobbin_tpf_1200_spares,bench_bursty_beats_per_1000_cycles,875
