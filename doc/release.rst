@@ -1,3 +1,89 @@
+Release 2.2
+===========
+
+Release 2.2 of Bobbin-TPF is ECO 2 on release 2.1: ``LINK_STATUS`` bit 2,
+``READY_DROP``, a read-clear record of every ``clk_phy`` cycle of training
+or running in which the controller's registered copy of a ``phy_ready`` was
+low (``interface.rst``, Ready drop status). It is made in metal alone on
+release 2.1's routed top, as the level ``bobbin_tpf_1200_eco2``, and is the
+first use of the base's spare cells. The lanes are release 2.1's
+``tpf_lane_1200_spares``, untouched, and every other function, register,
+port, pin, clock and format is release 2.1's. Release 2.2 supersedes 2.1 for
+new tape-outs and is made on 2.1's base masks: only ``M1`` to ``M4`` and
+``V1`` to ``V3`` are new. Its layout and figures come from run
+``release_2_2`` of commit aacf050. The commits after it add the recorded
+figures, documents, run records, the picture, one more directed case of the
+top bench and a fifth planted fault (ffc2a51, 9750b17), which the level's
+``--release`` run judged.
+
+ECO
+---
+
+Twenty spare cells of four groups take the logic: P, the 43rd snapshot bit
+and their gates in ``spare_band5`` and ``spare_band4`` (``clk_phy``), and S,
+the read path and the clear in ``spare_reg0`` and ``spare_reg1``
+(``clk_reg``). The read data flip-flop of bit 2 takes the new OR on its
+``D``. No cell is added, removed, moved or resized, and the used spares keep
+their names, places, fixed status and sizes (``plan.rst``, ECO 2). The 41
+changed nets were routed in a scratch session from release 2.1's final DEF
+with every other net held as special wiring, a net that only gains loads
+keeping its wiring and gaining a branch, and their wiring was spliced into
+that DEF (``runs/bobbin_tpf_1200_eco2.rst``). The ECO's own constraints
+(``constraints/eco2/bobbin_tpf_eco2.sdc``) bound the path from the hold bit
+to S by 833.3 ps with false hold, like the other 42 bits of the snapshot.
+
+Runs
+----
+
+All runs were made in a fresh clone of aacf050 with an empty ``build/``, at
+eight threads (run ``release_2_2``, ``runs/release_2_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at ``tpf_lane_1200_spares``, ``bobbin_tpf_1200_spares``, ``bobbin_tpf_1200_eco2`` (31 passed), ``tpf_lane`` and ``bobbin_tpf``, with the own checks of releases 2.1, 2.2 and 1.0; then stopped at ``bobbin_tpf_eco1`` (``levels``: the lane's GDS had been rebuilt by a make started from a second clone on the same build)
+   * - ``signoff run`` of ``tpf_lane`` again and of ``bobbin_tpf_eco1``, ``make eco-checks``, ``check-release-layouts``, ``signoff-2.0``, ``check-release-2-0-layouts``, ``check-release-2-1-layouts``
+     - SIGNOFF PASS at every level, every own check passes, every rebuilt release equals its record
+   * - ``signoff run signoff/bobbin_tpf_1200_eco2.toml --release``
+     - SIGNOFF PASS, 32 passed, record 23 of 23, on the same build from a clone of 4a51ddd (final bench, five planted faults)
+   * - release 2.2's bad inputs
+     - 51 of 51 rejected, 2 good inputs accepted
+   * - ``make handoff``
+     - release 2.2's views with the spare list and the changed-mask list
+
+One uninterrupted ``make signoff`` at all eight levels is still to be run for
+release 2.2.
+
+Views
+-----
+
+``make handoff`` writes release 2.2's views into ``build/handoff``: the lane
+is release 2.1's, the top is the ECO layout's (GDS with the lanes merged,
+LEF with the notch free, Liberty at SS, TT and FF, netlist, SPEF and the SDC
+of ``func`` and ``shift`` with the ECO's own bound), and the folder adds the
+top's spare list marked used and free (``bobbin_tpf/bobbin_tpf_spares.csv``)
+and the changed-mask list (``bobbin_tpf/bobbin_tpf_changed_masks.csv``).
+``make handoff-2.1`` writes release 2.1's views into ``build/handoff_2_1``.
+
+Known limits
+------------
+
+- The specification's three ``clk_phy`` cycles after a register reset
+  reaches ``clk_phy`` are read as cycles whose low may go unreported: the
+  RTL drops one in the second and reports one in the third.
+- The top bench accepts either answer for a low cycle near a data-path
+  reset, a ``LINK_ENABLE`` change or the start of a stream, and two of its
+  catches depend on timing (``README.md``, What is open).
+- No mutant of the sign-off's draw falls in the ``READY_DROP`` logic.
+- The scratch route's 55 router violations lie between each held net and
+  its own branch; the spliced layout passes the level's routing and DRC
+  checks.
+- CI does not run the ECO level's bench group or its register unit bench.
+
+
 Release 2.1
 ===========
 

@@ -8,9 +8,68 @@ level `bobbin_tpf` with eight hardened `tpf_lane` partitions, each holding its
 256-word lane buffer on four `fakeregfile_64x64` macros. Releases 1.0 and 1.1
 run `clk_core` and `clk_phy` at 1.0 GHz, release 2.0 is the same block
 as a 1.2 GHz speed grade, and release 2.1 is that grade laid out again as a
-production base with spare cells.
+production base with spare cells. Release 2.2 makes the first functional fix
+on that base in metal alone.
 
 ![routed top level of release 2.1 with its spare groups marked](runs/bobbin_tpf_1200_spares_routed.png)
+
+## Release 2.2: ECO 2 on the base, `LINK_STATUS` bit 2 `READY_DROP`
+
+Release 2.2 is the first fix that release 2.1's base was laid out for:
+`LINK_STATUS` bit 2, `READY_DROP`, a read-clear record of every `clk_phy`
+cycle of training or running in which the controller's registered copy of a
+`phy_ready` was low (`doc/interface.rst`, Ready drop status; what software
+does differently is in `doc/integration.rst`, Release 2.2). It is made on
+release 2.1's routed top in metal alone, as the level
+`bobbin_tpf_1200_eco2`. Twenty spare cells of four groups take the logic
+(`doc/plan.rst`, ECO 2), no cell is added, removed, moved or resized, and
+only `M1` to `M4` and `V1` to `V3` are new masks. The lanes are release
+2.1's `tpf_lane_1200_spares`, untouched. The RTL change is
+`eco/60_ready_drop_rtl.patch`, applied with release 1.1's patches to a copy
+and synthesised only as the reference for equivalence; the top bench, the
+Python reference model and the register unit test get the patches `eco/70`,
+`eco/80` and `eco/90`. The 41 changed nets are routed in a scratch session
+from release 2.1's final DEF with every other net held as special wiring,
+and their wiring is spliced into that DEF (`flow/bobbin_tpf_1200_eco2`,
+`scripts/def_splice.py`; attempts in
+[runs/bobbin_tpf_1200_eco2.rst](runs/bobbin_tpf_1200_eco2.rst)). No input of
+releases 1.0 to 2.1 changed.
+
+The ECO level is **signed off**: in run `release_2_2` (a fresh clone of
+aacf050 with an empty `build/`, eight threads) it gave SIGNOFF PASS with 31
+checks passed, with every own check passing on the ECO layout, and
+`signoff run --release` then gave SIGNOFF PASS on the same build (32 passed,
+record 23 of 23) with the final bench and five planted faults. The release
+run's one `make signoff` did not run through, so the acceptance item of a
+single uninterrupted run at all eight levels is **open**. It signed off
+`tpf_lane_1200_spares`, `bobbin_tpf_1200_spares`, `bobbin_tpf_1200_eco2`,
+`tpf_lane` and `bobbin_tpf` with the own checks of releases 2.1, 2.2 and 1.0,
+and then stopped at `bobbin_tpf_eco1`, whose `levels` check found no lane run
+on the lane's GDS. A make in a second clone that shared the build had renewed
+a generated make include at 10:38, and the ECO's abstract step then rebuilt
+release 1.0's lane from synthesis: its final DEF still equals
+`runs/release_1_1.sha256`, but its GDS carries new time stamps. The remaining
+levels and checks were run by their own targets in the same clone:
+the lane again on its rebuilt GDS and `bobbin_tpf_eco1` (both SIGNOFF PASS), release 1.1's own checks, `make signoff-2.0` (SIGNOFF PASS at `tpf_lane_1200` and `bobbin_tpf_1200`, with the grade's checks) and the hash checks, by which the rebuilt layouts of releases 1.0, 1.1, 2.0 and 2.1 all equal their records. `make handoff` then wrote release 2.2's views. The release 2.2 bad inputs were all rejected (51 bad, 2 good inputs accepted); `make cases` as a whole was not run in this release (`runs/release_2_2.rst`).
+
+![the cone of ECO 2 on the routed top, with the used spare cells boxed and the new wiring drawn over it](runs/bobbin_tpf_1200_eco2_cone.png)
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| ECO level sign-off | SIGNOFF PASS at 0.8333 ns, also with the release bars | PASS, 31 passed: setup +0.037 ns at SS, hold +0.013 ns at FF, port skew 8.0 ps, clock slew 30.3 ps, DRC and LVS pass; `--release` SIGNOFF PASS, 32 passed, record 23 of 23 | `release_2_2`, aacf050 |
+| Top static IR drop | 1.2% per rail | 0.81% VDD, 0.83% VSS (438.2 mW) | `release_2_2`, aacf050 |
+| Metal only | no cell added, removed, moved or resized; ports, clock tree, base layers, pins, pin order, outline and `V4` to `M9` as release 2.1's | frozen 16 of 16 items with 0 changes; cells added, removed, moved, resized 0 | `release_2_2`, aacf050 |
+| Changed nets | at most the plan's 41 | 41: 17 new, 19 with a branch, the 4 tie nets of the groups used, the old read data of bit 2 | `release_2_2`, aacf050 |
+| Changed masks | only `M1` to `M4` and `V1` to `V3` | `M2`, `M3`, `M4`, `V1`, `V2`, `V3` changed; `M1`, every base layer and every layer from `V4` up unchanged (45 layers compared) | `make eco2-mask-list`, `release_2_2`, aacf050 |
+| Spare cells | the plan's 20 used, every other spare as in release 2.1 | 20 used as the plan gives, 460 free as in release 2.1 | `make eco2-check-spares`, `release_2_2`, aacf050 |
+| New paths | P and the hold bit at 0.8333 ns, S at 10 ns, hold at FF; hold bit to S within 833.3 ps | setup +417.3 ps (P), +288.9 ps (hold bit), +643.3 ps (S, against the 833.3 ps bound) at SS; hold +42.0, +63.8 and +38.6 ps at FF | `make eco2-paths` on the ECO layout, 9750b17 |
+| Flat timing across the hierarchy | no negative slack, SS and FF, both modes | setup +36.6 ps at SS (func), hold +13.0 ps at FF | `make eco2-checks`, `release_2_2`, aacf050 |
+| Own checks of the base on the ECO layout | four-state check, loop, Vt, channels, layers, floorplan and scan targets, memory release, views, abstract, scan flush, lane port shares | all pass: 23 four-state runs, loop 5 of 5 edges, SLVT 9.06% final, channels 10.21 um, every chain as release 2.1's table, every lane port share held (least margin `phy_ready` minimum 8.8 ps at FF) | `make eco2-checks`, `release_2_2`, aacf050 |
+| `READY_DROP` | directed cases of R1 and R4; broken copies rejected | `ready_drop` run passes; 5 of 5 planted faults caught; register unit bench 12 of 12 with 3 broken copies rejected; 66 model tests | sign-off, `make eco2-unit`, `eco2-unit-case`, `eco2-model-test` |
+| Input throughput, burst | at least 875 beats in 1,000 cycles; 1,024 beats | 909, 909, 875; 1,024 | benches, `release_2_2`, aacf050 |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 30 of 30 and 20 of 20 | sign-off, `release_2_2`, aacf050 |
+| Releases 1.0 to 2.1 kept | rebuilt layouts equal to their records | every final DEF equal by hash (`check-release-layouts`, `check-release-2-0-layouts`, `check-release-2-1-layouts`) | `release_2_2`, aacf050 |
+
 
 ## Release 2.1: the grade's production base with spare cells
 
@@ -221,7 +280,54 @@ notes are in [doc/release.rst](doc/release.rst) and the integration notes in
 ## What is open
 
 `signoff/pending` has no rows, and no target is open. The known limits of
-every release are in [doc/release.rst](doc/release.rst). Release 2.1 adds:
+every release are in [doc/release.rst](doc/release.rst). Release 2.2 adds:
+
+- The specification says that a low cycle within three `clk_phy` cycles
+  after the end of a register reset reaches `clk_phy` is not reported. The
+  RTL, whose structure the plan fixes (P reset by the register reset through
+  a two-stage synchroniser), drops one in the second such cycle and reports
+  one in the third, as the register unit bench and the top bench saw, so
+  `doc/interface.rst` says that such a cycle may go unreported.
+- The top bench relies on the design's fixed delays (the drop delay, the
+  two-edge reset synchroniser, a data-path reset acting at the sixth or
+  seventh `clk_phy` edge), so it accepts either answer for a low cycle near a
+  data-path reset, a `LINK_ENABLE` change or the start of a stream, and the
+  `skew` run does not check bit 2. Two catches depend on timing: the
+  planted fault that ignores the first capture after a register reset is
+  caught by one trial that must land on the fourth `clk_phy` edge (it did in
+  40 of 40 seeds), and a read served in the cycle of a capture is hit in
+  about half of the back-to-back trials.
+- With `clk_phy` stopped during a register reset, P and the hold bit keep
+  their state and a drop from before the reset can be reported after it. The
+  clocks must run during a reset, and this case has no test.
+- No mutant of the sign-off's draw falls in the `READY_DROP` logic. Five
+  hand-made mutants there fail the bench, and the five planted faults are
+  caught.
+- The sign-off allows 12 bench runs, so the ECO level runs `ready_drop`
+  (its directed cases followed by every drop of `lane_drop`) in place of
+  `lane_drop`.
+- In the scratch route the router reports 55 end-of-line keep-out
+  violations, every one between a held net and its own branch, which are one
+  net after the splice. The level's routing and DRC checks pass on the
+  spliced layout.
+- One uninterrupted `make signoff` from a clean checkout at all eight levels
+  has not been run for release 2.2. Run `release_2_2` stopped at
+  `bobbin_tpf_eco1` after a make in a second clone sharing its build renewed
+  a generated make include, and the remaining levels were signed off by their
+  own targets in the same clone (`runs/release_2_2.rst`). A second clone must
+  never run make on a shared build. `make cases` as a whole was not run for
+  release 2.2: its own bad inputs were (51 rejected), and the flush's bad
+  inputs of every release were run again after the verdict fix.
+- The release run `release_2_2` ran the bench patch of aacf050. One directed
+  case (a taken drop, then a register reset, read as 0) and the fifth planted
+  fault came after it (ffc2a51, 9750b17); run `eco2_try4` and the level's
+  `--release` run judged them.
+- CI runs the Python model tests of release 2.2 but not the ECO level's
+  bench group or the register unit bench (`make eco2-unit`, about three
+  minutes), which would take CI past its 20-minute aim; `make signoff` runs
+  both.
+
+Release 2.1 adds:
 
 - The base's thinnest margins are the top's hold at FF (+13.0 ps, also the
   flat figure), the lane's port share of `phy_ready`'s minimum (8.9 ps at FF)
@@ -235,13 +341,9 @@ every release are in [doc/release.rst](doc/release.rst). Release 2.1 adds:
   which the spare check allows. A fix that uses a spare pair as a
   synchroniser must time the direct link from `ff0` to `ff1` again at FF
   (about +16 ps estimated in the lane).
-- The scan flush benches print a `%Fatal` line after `FLUSH PASS`, because
-  `$fatal` follows `$finish` in the same block and the simulator runs on to
-  it. The verdict counts only the exit code and the `FLUSH PASS` line, so it
-  is not affected; the benches were left as they are.
-- No ECO was made on the base, so the metal-only fix that the base is for is
-  untried. The fixes in `doc/plan.rst` are worked through the groups with
-  estimated parasitics only.
+- The fixes in `doc/plan.rst` (Fixes through the groups) are worked through
+  the groups with estimated parasitics only; release 2.2 made a different
+  fix through them.
 
 Release 2.0 adds:
 
@@ -373,6 +475,31 @@ models of the bonding protocol (outside CI), release 1.1's included.
 `doc/verification.rst` and `make bench-seeds-cases` its bad inputs, and
 `make formal-survivors` runs the proofs of mutant survivors; all four run
 outside CI.
+
+Release 2.2 runs from the same commands. `make signoff` signs off the base
+first, then the ECO level (`signoff-2.2`): `eco2-src` applies release 1.1's
+and 2.2's patches to a copy under `build/bobbin_tpf_1200_eco2/src`,
+`eco2-synth` synthesises it, `eco2-route` routes the changed nets in the
+scratch session and splices them into release 2.1's final DEF, `eco2-stage`
+and `eco2-final` write the ECO's database, DEF and GDS, `eco2-handoff` its
+views, and the sign-off command runs at the level. It then runs every own
+check of the base on the ECO layout (`eco2-checks`), the spare check in its
+ECO form (`eco2-check-spares`), the changed-mask list (`eco2-mask-list`) and
+the register unit bench (`eco2-unit`), and after the older releases compares
+the rebuilt base with `runs/release_2_1.sha256`
+(`check-release-2-1-layouts`). `make signoff-2.2` runs the ECO level alone
+on a built base. In run `release_2_2` on eight threads the base took about
+46 minutes and the ECO level with its own checks about 46 (its sign-off 34),
+as seen from the build's file times; release 1.0 took about 52 with other
+runs beside it (`runs/release_2_2.rst`). `make eco2-plan` gives the plan's figures,
+`make eco2-paths` the slack of the new paths on the ECO layout and
+`make eco2-image` the picture above. `make handoff` now writes release 2.2's
+views with the spare list marked used and free and the changed-mask list,
+and `make handoff-2.1` writes release 2.1's into `build/handoff_2_1`. CI
+(`make test`) adds release 2.2's model tests (`eco2-model-test`) and keeps
+the earlier groups; the ECO level's `lock`, `design` and `bench` groups and
+its unit bench stay out of CI, because CI took 1,044 s of its 20-minute aim
+without them.
 
 Release 2.1 runs from the same commands. `make signoff` builds and signs
 off the base first (`signoff-base-lane`, `signoff-base-top`), runs every
