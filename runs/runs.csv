@@ -68,3 +68,4 @@ eco2_route_1,2026-12-27,bobbin_tpf_1200_eco2,eco route,,,,,,,pre-250709f,"scratc
 eco2_route_2,2026-12-27,bobbin_tpf_1200_eco2,eco route,,,,,0,,250709f,"a branch net to a pin over each tapped net's wire: 41 nets changed (22 anew, 19 branched), 483 um of global route; the 55 router violations left all lie between a held net and its own branch"
 eco2_try1,2026-12-27,bobbin_tpf_1200_eco2,signoff,,,,,,,250709f,"--only frozen,goals,equiv,crossings,structure: all four pass; frozen 16 of 16 with V4 to M9 held, nets_rerouted 41, cells added/removed/moved/resized 0"
 eco2_try2,2026-12-27,bobbin_tpf_1200_eco2,signoff,0.0369,0.0,0.0130,,0,4394.6,250709f,"whole run with the locked bench only: layout, timing and logic checks pass (DRC, LVS, IR 0.82%); bench, coverage, mutants and gatesim fail where the locked bench reads LINK_STATUS bit 2 as 0; levels fails on the working tree's older lane report"
+release_2_2,2026-12-27,bobbin_tpf_1200_eco2,signoff,0.0369,0.0,0.0130,,0,4394.6,aacf050,"fresh clone: SIGNOFF PASS (31 passed), own checks, spare check, mask list (M2-M4, V1-V3) and unit bench pass; --release from a clone of 4a51ddd on the same build SIGNOFF PASS (32 passed, record 23 of 23); make signoff stopped at bobbin_tpf_eco1 (levels) after a second clone's make renewed a generated include, remaining levels passed by their own targets"

@@ -32,8 +32,10 @@ Python reference model and the register unit test get the patches `eco/70`,
 from release 2.1's final DEF with every other net held as special wiring,
 and their wiring is spliced into that DEF (`flow/bobbin_tpf_1200_eco2`,
 `scripts/def_splice.py`; attempts in
-[runs/bobbin_tpf_1200_eco2.rst](runs/bobbin_tpf_1200_eco2.rst)). No input of
-releases 1.0 to 2.1 changed.
+[runs/bobbin_tpf_1200_eco2.rst](runs/bobbin_tpf_1200_eco2.rst)). No build
+input of releases 1.0 to 2.1 changed. The scan flush benches, which every
+release's checks share, now reach their failure branch only on a failure, and
+a log with a failure line fails; every release's verdict is unchanged.
 
 The ECO level is **signed off**: in run `release_2_2` (a fresh clone of
 aacf050 with an empty `build/`, eight threads) it gave SIGNOFF PASS with 31
