@@ -266,8 +266,9 @@ payload byte, ``payload[7:0]``, of a control block is its type.
   the first block.
 - A receiver tells TRAIN and AM blocks from scrambled control blocks by their
   whole fixed part (type, zero bits and pattern), not by the type alone.
-- The first flag is set on the first AM after each training. Its BIP-8 covers
-  blocks that the far end may not have seen, so it is not checked.
+- The first flag is set on the first AM after each training. Its BIP-8
+  follows the same rule. It covers blocks that the far end may not have seen,
+  so a receiver does not check it.
 
 Scrambler
 ---------
@@ -308,7 +309,7 @@ cycle. The link has three states.
      - IDLE
      - ``LINK_ENABLE`` is 1 and all eight ``phy_ready`` are high: to training
    * - training
-     - 64 TRAIN blocks, then AM with the first flag, then at least one IDLE
+     - 64 TRAIN blocks, then AM with the first flag, then one IDLE
      - the IDLE is sent: to running. A held ``phy_ready`` drop or
        ``LINK_ENABLE`` 0 first: to down
    * - running
@@ -316,6 +317,9 @@ cycle. The link has three states.
      - a held ``phy_ready`` drop or ``LINK_ENABLE`` 0 with no stripe in
        progress: to down
 
+- A slot whose decision changes the link state sends IDLE, and the new state
+  holds from the next slot, so the first TRAIN follows the block slot that
+  leaves down.
 - After a data-path reset the link is down, and it stays down until the
   register settings have reached the ``clk_phy`` domain.
 - In running, a stripe starts when every lane holds a complete stripe that

@@ -846,8 +846,8 @@ Open points
   model ignores a write whose enable or address is unknown; no macro pin was
   unknown after 50 ns in one dump that was read, but the harness does not
   check it. The top RTL case is rejected only because no beat is accepted.
-- The BIP-8 of the first-flagged AM is not checked, because the
-  specification leaves it free.
+- The BIP-8 of the first-flagged AM is not checked, although the
+  specification gives it by the same rule as every AM.
 - ``FRAME_COUNT`` and ``STRIPE_COUNT`` pass through their wrap only from
   deposited values, because a wrap from reset takes 2^32 events. The benches
   of both levels still see small values of both counters, and the whole-lane
