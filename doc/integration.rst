@@ -495,12 +495,13 @@ Software
 Resets
 ~~~~~~
 
-- ``rst_reg_n`` clears bit 2. A drop before or during the register reset, or
-  within three ``clk_phy`` cycles after the end of the reset reaches
-  ``clk_phy``, is not reported, so a driver that resets the registers must
-  first read ``LINK_STATUS`` if it needs the drops until then. The first read
-  after the reset waits for the register's first snapshot, as in every
-  release, and returns the drops since the reset.
+- ``rst_reg_n`` clears bit 2. A drop before or during the register reset is
+  not reported, and one within three ``clk_phy`` cycles after the end of the
+  reset reaches ``clk_phy`` (the second or third ``clk_reg`` edge after
+  ``rst_reg_n`` rises) may go unreported. A driver that resets the registers
+  must therefore first read ``LINK_STATUS`` if it needs the drops until then.
+  The first read after the reset waits for the register's first snapshot, as
+  in every release, and returns the drops since the reset.
 - ``rst_core_n`` and ``rst_phy_n`` do not clear bit 2, and a drop before a
   data-path reset is still reported after it. The link is down during a
   data-path reset, so the reset itself never reads as a drop.

@@ -408,13 +408,16 @@ Registers
 
 The register port is synchronous to ``clk_reg``. A request is presented with
 ``reg_req`` high and ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
-until it completes. It completes at the first rising edge at which
-``reg_req`` and ``reg_ack`` are both high. ``reg_ack`` is a flip-flop output
-that is high for exactly one cycle per request and never in two consecutive
-cycles. ``reg_rdata`` is valid in that cycle, and is 0 after a write. It is
-0 in every cycle with ``reg_ack`` low once ``rst_reg_n`` has acted. The
-requester may hold ``reg_req`` high after the completing edge to present the
-next request. ``reg_ack`` stays low while the register domain is in reset.
+until it completes. ``reg_ack`` rises at the first ``clk_reg`` edge that sees
+``reg_req`` high and ``reg_ack`` low, except that a status read after a
+register reset first waits for its snapshot (see below). The request completes
+at the first rising edge at which ``reg_req`` and ``reg_ack`` are both high.
+``reg_ack`` is a flip-flop output that is high for exactly one cycle per
+request and never in two consecutive cycles. ``reg_rdata`` is valid in that
+cycle, and is 0 after a write. It is 0 in every cycle with ``reg_ack`` low
+once ``rst_reg_n`` has acted. The requester may hold ``reg_req`` high after
+the completing edge to present the next request. ``reg_ack`` stays low while
+the register domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +491,10 @@ release 2.1. In releases 1.0 to 2.1 bit 2 reads as 0.
    * - 1:0
      - link state
      - RO
-     - 0 down, 1 training, 2 running
+     - 0 down, 1 training, 2 running. The link state changes at the
+       ``clk_phy`` edge that registers the decision of the slot that changes
+       it, 8 edges before the ``phy_tx_data`` word that completes that slot's
+       IDLE.
    * - 2
      - ``READY_DROP``
      - RO, cleared by a read of ``LINK_STATUS``
@@ -526,9 +532,9 @@ link running with every ``phy_ready`` high.
 status fields does not apply to it. A read is served at the ``clk_reg`` edge
 at which ``reg_ack`` rises, one edge before it completes.
 
-- A read served 12 or more ``clk_reg`` cycles after a low cycle returns 1,
-  unless an earlier read already returned that low cycle. A read served
-  sooner can return it or leave it to the next read.
+- A read served 12 or more ``clk_reg`` cycles after the ``clk_phy`` edge that
+  ends a low cycle returns 1, unless an earlier read already returned that
+  low cycle. A read served sooner can return it or leave it to the next read.
 - No low cycle is lost, and none is returned by two reads. A low cycle that
   reaches ``READY_DROP`` at the edge that serves a read is returned by the
   next read, not by that one.
@@ -537,9 +543,11 @@ The ``clk_phy`` side of the record takes the register reset through a
 synchroniser, as the status snapshot does.
 
 - The register reset clears ``READY_DROP``. A low cycle before or during a
-  register reset is not reported. One within three ``clk_phy`` cycles after
-  the end of the reset reaches ``clk_phy`` may go unreported, because the
-  reset leaves the ``clk_phy`` side through a two-stage synchroniser (the
+  register reset is not reported. The end of the register reset reaches
+  ``clk_phy`` at the second ``clk_reg`` edge after ``rst_reg_n`` rises (the
+  third where its synchroniser takes the rise late). A low cycle within three
+  ``clk_phy`` cycles after that may go unreported, because the reset leaves
+  the ``clk_phy`` side through a two-stage synchroniser (the
   register unit bench saw a low in the second such cycle dropped and one in
   the third reported). Every later low cycle is reported, also one in the
   first snapshot round after the reset.

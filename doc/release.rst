@@ -72,7 +72,8 @@ Known limits
 ------------
 
 - The specification's three ``clk_phy`` cycles after a register reset
-  reaches ``clk_phy`` are read as cycles whose low may go unreported: the
+  reaches ``clk_phy`` (the second or third ``clk_reg`` edge after
+  ``rst_reg_n`` rises) are read as cycles whose low may go unreported: the
   RTL drops one in the second and reports one in the third.
 - The top bench accepts either answer for a low cycle near a data-path
   reset, a ``LINK_ENABLE`` change or the start of a stream, and two of its

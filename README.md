@@ -289,7 +289,9 @@ every release are in [doc/release.rst](doc/release.rst). Release 2.2 adds:
   RTL, whose structure the plan fixes (P reset by the register reset through
   a two-stage synchroniser), drops one in the second such cycle and reports
   one in the third, as the register unit bench and the top bench saw, so
-  `doc/interface.rst` says that such a cycle may go unreported.
+  `doc/interface.rst` and `doc/integration.rst` say that such a cycle may go
+  unreported. The end of the reset reaches `clk_phy` at the second or third
+  `clk_reg` edge after `rst_reg_n` rises.
 - The top bench relies on the design's fixed delays (the drop delay, the
   two-edge reset synchroniser, a data-path reset acting at the sixth or
   seventh `clk_phy` edge), so it accepts either answer for a low cycle near a
