@@ -249,7 +249,7 @@ layouts of run ``clean_signoff_1``:
      - low for 16 ns with both fast clocks running, and the power-up order
      - 532 ps
    * - ``rst_reg_n``
-     - low for 80 ns with ``clk_reg`` running
+     - low for 80 ns with ``clk_reg`` and ``clk_phy`` running
      - 25 ps
 
 Timing budgets

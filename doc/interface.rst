@@ -130,6 +130,12 @@ Top-level ports
      -
      - scan chain outputs
 
+The three clocks are asynchronous to each other. The rules that count
+``clk_reg`` cycles hold while ``clk_core`` and ``clk_phy`` each run at least
+four times as fast as ``clk_reg``. The throughput and burst figures under Trace
+input and the bound on waiting frames under Frames and lane buffers hold while
+``clk_phy`` runs at least as fast as ``clk_core``.
+
 Every output is driven from a flip-flop, except ``trace_tready`` at
 ``INPUT_DEPTH`` = 1 (see below).
 
@@ -470,7 +476,8 @@ the register domain is in reset.
 - A read of a register after a completed write to it returns the new value.
 - After a register reset, a read of ``LINK_STATUS``, ``FRAME_COUNT`` or
   ``STRIPE_COUNT`` waits for that register's first snapshot, so it is
-  acknowledged only while ``clk_core`` and ``clk_phy`` run.
+  acknowledged only once the snapshot's own clock has run (``clk_phy`` for
+  ``LINK_STATUS`` and ``STRIPE_COUNT``, ``clk_core`` for ``FRAME_COUNT``).
 
 Ready drop status
 ^^^^^^^^^^^^^^^^^
@@ -575,7 +582,7 @@ synchronously, so the clocks must run during a reset.
      - 16 ns with ``clk_core`` and ``clk_phy`` running
      - the whole trace data path, both domains
    * - ``rst_reg_n``
-     - 80 ns with ``clk_reg`` running
+     - 80 ns with ``clk_reg`` and ``clk_phy`` running
      - the registers only
 
 - ``rst_core_n`` and ``rst_phy_n`` act alike. Either one, alone or with the
@@ -600,6 +607,16 @@ synchronously, so the clocks must run during a reset.
   The data path takes them within 12 ``clk_reg`` cycles after the reset ends.
 - ``trace_tready`` is low and ``reg_ack`` is low while the logic behind them is
   in reset.
+
+Outside a reset any clock may stop. Every crossing (the register handshakes,
+the ``READY_DROP`` record and the lane buffers' pointers) moves only on the
+edges of its two clocks, so a stopped clock holds it where it is and nothing
+in it is lost. Rules given in cycles of one clock count its running cycles. A
+rule that counts ``clk_reg`` cycles across a crossing, such as a setting's
+delay, the snapshot age or ``READY_DROP``'s 12 cycles, holds while both clocks
+of that crossing run. A setting, a snapshot or a low cycle that waits on a
+stopped clock, the first snapshot after a register reset included, moves on
+once that clock runs again.
 
 Scan
 ----

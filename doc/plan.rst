@@ -88,6 +88,13 @@ cycle. The requirement of 7 beats in 8 cycles is 56 bytes a cycle, so the
 margin is 4.3% with full frames. The reference model's test
 ``test_lane_capacity_margin`` counts the same figure from the command stream.
 
+The lanes' figure is per ``clk_phy`` cycle and the input's per ``clk_core``
+cycle, so the throughput and burst figures need ``clk_phy`` at least as fast
+as ``clk_core`` to keep that margin. A slower ``clk_phy`` spends it, and at
+56 / 58.40 = 0.959 times the ``clk_core`` frequency none is left. The top
+bench measures throughput with ``clk_phy`` 0.3% slower than ``clk_core``,
+inside the margin.
+
 An early close costs the rest of its frame on the lanes, since every lane
 pads its stripe to 32 words. Take a bursty input of ``B`` full beats then
 ``G`` idle cycles at 7/8 load, so ``B`` = 7\ ``G``. Each period needs
@@ -185,6 +192,25 @@ The clocks are mutually asynchronous. Every crossing goes through a
 
 Each crossing path carries ``set_max_delay`` of 1 ns with
 ``-ignore_clock_latency`` and a false hold path, named by its registers.
+
+The register handshakes set how fast ``clk_core`` and ``clk_phy`` must be
+against ``clk_reg`` for the 12-cycle rules of ``interface.rst``. A fast side
+answers a change within three of its cycles (two synchroniser stages and the
+flop that acts). At four times the ``clk_reg`` frequency that is 0.75 of a
+``clk_reg`` cycle, so the register side samples each answer at its next edge
+and acts two edges later, and a round trip takes 6 ``clk_reg`` cycles. Then:
+
+- A status value is at most 10 ``clk_reg`` cycles old when its read
+  completes (3 to its capture, 6 to the next capture and 1 to complete).
+- A low cycle that just misses a launch reaches ``READY_DROP`` within 9.
+- A setting written as its previous value is launched takes effect within 7.
+- After a data-path reset the copy needs a second capture, which takes
+  effect at most 9 ``clk_reg`` and 12 fast cycles after the reset port falls.
+  At the ratio of four that is 12 ``clk_reg`` cycles after the fall, and so
+  less after the reset ends. This case sets the ratio.
+
+A slower fast clock lets an answer miss the next ``clk_reg`` edge, which
+adds a cycle to each half of the handshake.
 
 In ``shift`` all three clocks run at 100 MHz from their own ports,
 ``scan_en`` is high and the resets are held inactive. Chains are per clock
