@@ -149,13 +149,15 @@ increasing byte index, and beats enter it in transfer order. A beat with no
 kept byte transfers normally and adds nothing to the stream except its
 ``trace_tlast``.
 
-``trace_tready`` is low while the data path is in reset and stays low for at
-least one cycle after the core-domain reset ends. It also falls when the lane
-buffers have no room for the transfers that can be in flight. With the link
-running, the input sustains at least 875 beats in 1,000 cycles of full beats,
-for any ``trace_tlast`` pattern, and a 1,024-beat burst at one beat a cycle
-after an idle period of at least 1,000 cycles is accepted with
-``trace_tready`` high throughout.
+``trace_tready`` is low while the data path is in reset. At every
+``INPUT_DEPTH`` it rises at the 11th ``clk_core`` edge after both data-path
+reset ports are high, so a beat can first transfer at the 12th edge. A
+synchroniser that takes the rise late adds one edge. ``trace_tready`` also
+falls when the lane buffers have no room for the transfers that can be in
+flight. With the link running, the input sustains at least 875 beats in 1,000
+cycles of full beats, for any ``trace_tlast`` pattern, and a 1,024-beat burst
+at one beat a cycle after an idle period of at least 1,000 cycles is accepted
+with ``trace_tready`` high throughout.
 
 ``INPUT_DEPTH`` (1 to 3, default 1) sets the entries of the input buffer.
 At depths 2 and 3 ``trace_tready`` is a flip-flop output. At depth 1 it is one
@@ -963,7 +965,9 @@ Frames and lane buffers
      - The close waits in its place in the stream, and the input stalls
        (``trace_tready`` low) once the input buffer is full. The frame holds
        the same bytes as without the wait, and beats that transfer after the
-       idle period go into the next frame.
+       idle period go into the next frame. At the top a close enters the
+       lanes only while each has 8 free descriptor entries, so at most 9
+       frames wait in the lanes.
    * - An early close and a new beat
      - They cannot meet. The close needs ``IDLE_CLOSE`` cycles with
        ``trace_tvalid`` low, and a beat that transfers after them starts the
