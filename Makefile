@@ -31,10 +31,11 @@ SIGNOFF_OUT := build/signoff
 .PHONY: test check-model unit bench-lane bench-top early-lane early-top
 
 # CI CHECKS
-# Everything that a landing must pass, in order: models, unit tests, the
-# sign-off bench groups of both levels, the lane flow through placement with
-# its checks and equivalence, the early sign-off of both levels, and release
-# 1.1's model tests, controller unit bench and bench group on the patched sources.
+# Everything that a landing must pass: models, unit tests, the sign-off bench groups, the lane
+# flow through placement with its checks and equivalence, and the early sign-off of release
+# 1.0's levels, then release 1.1's model tests, controller unit bench and bench group on the
+# patched sources. Each later release adds its own below. CI runs them as parallel jobs, so a
+# target that reads what another builds names it as a prerequisite.
 test: check-model unit bench-lane bench-top lane-report lane-check-floorplan lane-check-memory \
   lane-equivalence early-lane early-top eco-model-test eco-unit bench-eco1
 
@@ -71,7 +72,7 @@ test: lane-gate top-check-floorplan
 
 lane-gate: $(LANE_RESULTS)/3_place.odb flow/common/placement_gate.tcl
 	GATE_LIBERTY="$(call lane_liberty,SS) $(LANE_MACRO_LIB)" GATE_ODB=$(LANE_RESULTS)/3_place.odb \
-	GATE_SDC=constraints/tpf_lane_flow.sdc GATE_RC=$(LANE_RC) \
+	GATE_SDC=$(LANE_FLOW_SDC) GATE_RC=$(LANE_RC) \
 	$(PNR_RUN) flow/common/placement_gate.tcl 2>&1 | tail -n 25; test $${PIPESTATUS[0]} -eq 0
 
 # SIGN-OFF
@@ -156,3 +157,39 @@ signoff: check-release-2-1-layouts
 cases: check-release-2-1-layouts-case eco2-checks-cases eco2-check-spares-cases eco2-mask-list-cases eco2-unit-case
 
 signoff-2.2: signoff-eco2 eco2-checks eco2-check-spares eco2-mask-list eco2-unit
+
+# CI: THE LATER LEVELS
+# The early sign-off of every level after release 1.0's, with the delivered lane's placement
+# gate, floorplan check and equivalence, and the bench, coverage and mutant groups of both
+# delivered levels (bench-base-lane, bench-eco2). Each recipe builds one release's folders in
+# order, so that no two jobs build in one folder. A level that CI places is judged on its placed
+# DEF and the other tops on their synthesized netlist, except release 2.2's ECO level: its
+# constraints name spare cells that only its own layout holds, so CI takes the base top to GDS
+# and judges the ECO's final DEF.
+.PHONY: early-eco1 early-grade early-base
+test: early-eco1 early-grade early-base bench-eco2
+
+early-eco1: $(ECO_NETLIST)
+	$(SIGNOFF) run signoff/bobbin_tpf_eco1.toml --early $(ECO_NETLIST) -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_eco1.early
+
+early-grade: grade-src
+	$(GRADE_LANE_MAKE) lane-report lane-views
+	$(SIGNOFF) run signoff/tpf_lane_1200.toml --early $(GRADE_LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane_1200.early
+	$(GRADE_TOP_MAKE) top-synth
+	$(SIGNOFF) run signoff/bobbin_tpf_1200.toml --early $(GRADE_TOP_BUILD)/synth_depth1/bobbin_tpf.v -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200.early
+
+early-base: grade-src eco2-src
+	$(BASE_LANE_MAKE) lane-report lane-check-floorplan lane-gate lane-equivalence lane-views
+	$(SIGNOFF) run signoff/tpf_lane_1200_spares.toml --early $(BASE_LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/tpf_lane_1200_spares.early
+	$(MAKE) --no-print-directory base-budget-views
+	$(BASE_TOP_MAKE) top-place
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_spares.toml --early $(BASE_TOP_BUILD)/flow/results/asap7/bobbin_tpf/base/3_place.def \
+	  -j $(JOBS) --out $(SIGNOFF_OUT)/bobbin_tpf_1200_spares.early
+	$(BASE_TOP_MAKE) top-final
+	$(MAKE) --no-print-directory eco2-final
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_eco2.toml --early $(ECO2_FINAL)/bobbin_tpf.def -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200_eco2.early

@@ -162,7 +162,7 @@ signoff-eco2: eco2-src eco2-synth eco2-final eco2-handoff
 
 # The sign-off groups that CI runs
 bench-eco2: eco2-src
-	$(SIGNOFF) run signoff/bobbin_tpf_1200_eco2.toml --only lock,design,bench -j $(JOBS) \
+	$(SIGNOFF) run signoff/bobbin_tpf_1200_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200_eco2.bench
 
 # PICTURE

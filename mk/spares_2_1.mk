@@ -112,9 +112,10 @@ check-release-2-0-layouts-case:
 	  echo "CASE PASS release_2_0_layouts: rejected, $$(grep -m1 FAILED build/checks/cases/release_2_0_layouts.log)"; \
 	fi
 
-# The sign-off groups that CI runs: lock, design and bench of both base levels
+# The sign-off groups that CI runs: lock, design and bench of both base levels, with coverage
+# and mutants at the delivered lane
 bench-base-lane:
-	$(SIGNOFF) run signoff/tpf_lane_1200_spares.toml --only lock,design,bench -j $(JOBS) \
+	$(SIGNOFF) run signoff/tpf_lane_1200_spares.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/tpf_lane_1200_spares.bench
 
 bench-base-top: grade-src

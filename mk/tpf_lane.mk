@@ -177,7 +177,8 @@ lane-check-floorplan: $(LANE_BUILD)/place/timing.txt $(LANE_BUILD)/place/tpf_lan
 	  --lef $(LANE_TECH_LEF) $(LANE_CELL_LEF) $(LANE_MACRO_LEF) $(LANE_CHECK_UTILISATION) \
 	  --top-pins 'clk_*' 'rst_*' 'wr_*' 'bond_*' 'scan_*' --bottom-pins 'phy_*' --top-layer M6 --chain-limit $(LANE_CHECK_CHAIN_LIMIT)
 
-lane-check-memory: $(LANE_BUILD)/memory_views.mk
+# The files searched are those present when it runs, so it waits for the placement and the views.
+lane-check-memory: $(LANE_BUILD)/memory_views.mk lane-report lane-views
 	$(PYTHON) scripts/check_memory_release.py rtl models constraints designs flow mk scripts signoff tools \
 	  $(wildcard $(LANE_BUILD)/*.mk $(LANE_SYNTH_DIR)/*.v $(LANE_RESULTS)/*.v $(LANE_RESULTS)/*.sdc \
 	  $(LANE_BUILD)/place/*.def $(LANE_VIEWS)/*.lef $(LANE_VIEWS)/*.lib)
