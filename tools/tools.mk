@@ -19,8 +19,9 @@ PYTHON ?= python3
 PNR_RUN = $(call pnr_run_threads,$(THREADS))
 pnr_run_threads = $(LAYPNR) -threads $(1) -no_splash -exit
 
-# The flow's make with the router in place of OpenROAD.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+# The flow's make with the router in place of OpenROAD. Its goals run one at a time in the order
+# given, also under a parallel make, since a clean goal and its stage must not overlap.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # The router draws no picture, so OpenROAD reads the DEF for it.
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
