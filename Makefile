@@ -182,7 +182,7 @@ early-grade: grade-src
 	  --out $(SIGNOFF_OUT)/bobbin_tpf_1200.early
 
 early-base: grade-src eco2-src
-	$(BASE_LANE_MAKE) lane-report lane-check-floorplan lane-gate lane-equivalence lane-views
+	$(BASE_LANE_MAKE) lane-report lane-check-floorplan lane-gate lane-equivalence lane-final lane-views
 	$(SIGNOFF) run signoff/tpf_lane_1200_spares.toml --early $(BASE_LANE_BUILD)/place/tpf_lane_placed.def -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/tpf_lane_1200_spares.early
 	$(MAKE) --no-print-directory base-budget-views
