@@ -82,7 +82,7 @@ Known limits
 - The scratch route's 55 router violations lie between each held net and
   its own branch; the spliced layout passes the level's routing and DRC
   checks.
-- CI does not run the ECO level's bench group or its register unit bench.
+- CI does not run the ECO level's register unit bench.
 
 
 Release 2.1

@@ -326,10 +326,8 @@ every release are in [doc/release.rst](doc/release.rst). Release 2.2 adds:
   case (a taken drop, then a register reset, read as 0) and the fifth planted
   fault came after it (ffc2a51, 9750b17); run `eco2_try4` and the level's
   `--release` run judged them.
-- CI runs the Python model tests of release 2.2 but not the ECO level's
-  bench group or the register unit bench (`make eco2-unit`, about three
-  minutes), which would take CI past its 20-minute aim; `make signoff` runs
-  both.
+- CI does not run release 2.2's register unit bench (`make eco2-unit`, about
+  three minutes); `make signoff` runs it.
 
 Release 2.1 adds:
 
@@ -454,10 +452,36 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's tests, the unit tests, the sign-off bench,
-coverage and mutant groups of both levels, the lane flow through placement
-with its floorplan, memory-release and equivalence checks, the early
-sign-off of both levels and the top's floorplan and scan check.
+It runs the reference model's tests (release 1.1's and 2.2's patched copies
+included), the unit tests and release 1.1's controller unit bench, and at
+every level the sign-off command's early run (`--early`, constraints and taps)
+and its `lock`, `design` and `bench` groups. Both release 1.0 levels and both
+delivered levels (`tpf_lane_1200_spares` and `bobbin_tpf_1200_eco2`) also run
+`coverage` and `mutants`. Release 1.0's lane and the delivered lane go
+through placement with the placement gate (an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply
+fails), the floorplan and scan target check and the equivalence proof of the
+placed netlist, release 1.0's with the memory-release check as well. CI runs
+`.ci/run`, which calls `make -j 4 --output-sync=target test JOBS=4 THREADS=4`.
+
+| Level | Early run on | Groups |
+|---|---|---|
+| `tpf_lane` | placed DEF | lock, design, bench, coverage, mutants |
+| `bobbin_tpf` | placed DEF, with the floorplan and scan check | lock, design, bench, coverage, mutants |
+| `bobbin_tpf_eco1` | synthesized netlist | lock, design, bench |
+| `tpf_lane_1200` | placed DEF | lock, design, bench |
+| `bobbin_tpf_1200` | synthesized netlist | lock, design, bench |
+| `tpf_lane_1200_spares` | placed DEF | lock, design, bench, coverage, mutants |
+| `bobbin_tpf_1200_spares` | placed DEF | lock, design, bench |
+| `bobbin_tpf_1200_eco2` | the ECO's final DEF | lock, design, bench, coverage, mutants |
+
+The lanes of the later levels are taken to their final layout and views,
+which the tops' synthesis reads. The ECO level's constraints name two spare
+flip-flops, which exist only in a layout and carry the ECO's paths only in
+its own, so CI takes the base top to GDS, makes the ECO and judges its final
+DEF (on the synthesized netlist the `sdc` and `exceptions` checks fail, as
+seen once). Release 2.2's register unit bench (`make eco2-unit`) is not in
+CI; `make signoff` runs it.
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -500,10 +524,9 @@ runs beside it (`runs/release_2_2.rst`). `make eco2-plan` gives the plan's figur
 `make eco2-image` the picture above. `make handoff` now writes release 2.2's
 views with the spare list marked used and free and the changed-mask list,
 and `make handoff-2.1` writes release 2.1's into `build/handoff_2_1`. CI
-(`make test`) adds release 2.2's model tests (`eco2-model-test`) and keeps
-the earlier groups; the ECO level's `lock`, `design` and `bench` groups and
-its unit bench stay out of CI, because CI took 1,044 s of its 20-minute aim
-without them.
+(`make test`) adds release 2.2's model tests (`eco2-model-test`), the ECO
+level's bench, coverage and mutant groups (`bench-eco2`) and its early run
+on the ECO layout (`early-base`).
 
 Release 2.1 runs from the same commands. `make signoff` builds and signs
 off the base first (`signoff-base-lane`, `signoff-base-top`), runs every
@@ -521,8 +544,8 @@ budget views for the top, `make base-spare-lists` each level's spare list,
 `make base-spare-fixes` the worked fixes and `make base-top-spare-image` the
 picture above. `make handoff` now writes release 2.1's views with the spare
 lists, and `make handoff-2.0` writes release 2.0's into `build/handoff_2_0`.
-CI (`make test`) runs the `lock`, `design` and `bench` groups of both base
-levels beside the groups of the earlier levels.
+CI (`make test`) runs the bench groups of both base levels, with coverage and
+mutants at the lane, and the early runs and placement checks of `early-base`.
 
 Release 2.0 runs from the same commands. `make signoff` builds and signs
 off the grade after release 1.1 (`signoff-grade-lane`, `signoff-grade-top`),
@@ -540,9 +563,9 @@ constraints and configurations. `make handoff` writes release 2.0's views,
 `make handoff-1.1` release 1.1's into `build/handoff_1_1` and
 `make handoff-1.0` release 1.0's, and `make grade-integration-tables` the
 grade's pin and clock tables. `make grade-edge-timing` measures the top's
-share of each lane port budget. `make test` also runs the bench groups of
-both grade levels. (At release 2.0, `make handoff` wrote release 2.0's views;
-that is now `make handoff-2.0`.)
+share of each lane port budget. `make test` also runs the bench groups and
+early runs (`early-grade`) of both grade levels. (At release 2.0,
+`make handoff` wrote release 2.0's views; that is now `make handoff-2.0`.)
 
 Release 1.1 runs from the same commands. `make signoff` goes on from
 release 1.0's top to the ECO: `eco-src` applies the patches in `eco/` to a
@@ -551,8 +574,9 @@ synthesises it, `eco-stage` runs the ECO on release 1.0's routed top,
 `eco-final` and `eco-handoff` write its layout and views, the sign-off
 command runs at `bobbin_tpf_eco1`, and `eco-checks` runs every own check on
 the ECO layout. `make handoff-1.1` writes release 1.1's views. `make test` also
-runs the patched model tests, the controller's unit bench (`eco-unit`) and
-the ECO level's bench group. Stage targets are `lane-synth`,
+runs the patched model tests, the controller's unit bench (`eco-unit`),
+the ECO level's bench group and its early run on the patched netlist
+(`early-eco1`). Stage targets are `lane-synth`,
 `lane-place`, `lane-views`, `top-synth`, `top-floorplan`, `top-place`,
 `top-cts`, `top-route` and `top-final`.
 
