@@ -480,8 +480,10 @@ which the tops' synthesis reads. The ECO level's constraints name two spare
 flip-flops, which exist only in a layout and carry the ECO's paths only in
 its own, so CI takes the base top to GDS, makes the ECO and judges its final
 DEF (on the synthesized netlist the `sdc` and `exceptions` checks fail, as
-seen once). Release 2.2's register unit bench (`make eco2-unit`) is not in
-CI; `make signoff` runs it.
+seen once). On a clean clone of 0aea1bd, `.ci/run` as root with an empty
+`HOME` passed in 511 s, against CI's aim of 20 minutes (run `ci_trial`,
+[runs/ci_levels.rst](runs/ci_levels.rst)). Release 2.2's register unit bench
+(`make eco2-unit`) is not in CI; `make signoff` runs it.
 
     make signoff SIGNOFF_FLAGS=--record
 
