@@ -328,6 +328,13 @@ every release are in [doc/release.rst](doc/release.rst). Release 2.2 adds:
   `--release` run judged them.
 - CI does not run release 2.2's register unit bench (`make eco2-unit`, about
   three minutes); `make signoff` runs it.
+- The clock ratios in `doc/interface.rst` (each fast clock at least four
+  times as fast as `clk_reg`, and `clk_phy` at least as fast as `clk_core`
+  for the throughput, burst and waiting-frame figures) are derived in
+  `doc/plan.rst` from the handshakes' cycle counts. The benches run
+  `clk_reg` at 10 ns against 1 ns or 0.8333 ns, not near the first ratio.
+- `doc/bonding_model.rst` says that a training cut short ends with no
+  AM_FIRST. A cut in the block slot after AM_FIRST ends after it.
 
 Release 2.1 adds:
 
