@@ -284,10 +284,10 @@ Findings and decisions
 - Training must end with an IDLE before the first grant (design review
   finding 9). Without it the first HEADER reaches a far end that has not
   seen a scrambled block.
-- A training cut short by ``phy_ready`` or ``LINK_ENABLE`` ends with IDLE
-  and no AM_FIRST. Our first far-end monitor took that as an error, and we
-  decided that it is legal and that the far end starts again at the next
-  TRAIN.
+- A training cut short by ``phy_ready`` or ``LINK_ENABLE`` ends with IDLE,
+  and with no AM_FIRST unless it is cut in the block slot after AM_FIRST.
+  Our first far-end monitor took that as an error, and we decided that it is
+  legal and that the far end starts again at the next TRAIN.
 - AMs stop while the link is down. A far end that misses a due AM must see
   training again before the next stripe.
 - A due AM goes before everything but PAUSE, also inside a stripe and before

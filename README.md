@@ -333,8 +333,6 @@ every release are in [doc/release.rst](doc/release.rst). Release 2.2 adds:
   for the throughput, burst and waiting-frame figures) are derived in
   `doc/plan.rst` from the handshakes' cycle counts. The benches run
   `clk_reg` at 10 ns against 1 ns or 0.8333 ns, not near the first ratio.
-- `doc/bonding_model.rst` says that a training cut short ends with no
-  AM_FIRST. A cut in the block slot after AM_FIRST ends after it.
 
 Release 2.1 adds:
 
