@@ -159,17 +159,17 @@ low until the beats that the input buffer holds at the end of that cycle have
 entered the packer, and it rises in the cycle after the last of them enters.
 While the lane buffers have room the packer takes a beat from the input buffer
 every cycle, except that after a stall for room it may first spend one cycle
-passing on a beat that it took during the stall. So when the packer takes a
-beat in the cycle with ``trace_tvalid`` low and the lanes keep room,
-``trace_tready`` is low for at most ``INPUT_DEPTH`` - 1 cycles after it, and
-for none at depth 1. When the packer takes no beat in that cycle, as in a
-stall for room, the buffer can hold ``INPUT_DEPTH`` beats, and
-``trace_tready`` rises at most ``INPUT_DEPTH`` cycles after the packer takes
-the first of them, at depth 1 as well. With the link running, the input
-sustains at least 875 beats in 1,000 cycles of full beats, for any
-``trace_tlast`` pattern, and a 1,024-beat burst at one beat a cycle after an
-idle period of at least 1,000 cycles is accepted with ``trace_tready`` high
-throughout.
+passing on a beat that it took during the stall and then one passing on an
+early close that fell due during the stall. So when the packer takes a beat in
+the cycle with ``trace_tvalid`` low and the lanes keep room, ``trace_tready``
+is low for at most ``INPUT_DEPTH`` - 1 cycles after it, and for none at
+depth 1. When the packer takes no beat in that cycle, as in a stall for room,
+the buffer can hold ``INPUT_DEPTH`` beats, and ``trace_tready`` rises at most
+``INPUT_DEPTH`` cycles after the packer takes the first of them, at depth 1 as
+well. With the link running, the input sustains at least 875 beats in 1,000
+cycles of full beats, for any ``trace_tlast`` pattern, and a 1,024-beat burst
+at one beat a cycle after an idle period of at least 1,000 cycles is accepted
+with ``trace_tready`` high throughout.
 
 ``INPUT_DEPTH`` (1 to 3, default 1) sets the entries of the input buffer.
 At depths 2 and 3 ``trace_tready`` is a flip-flop output. At depth 1 it is one
